@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan of Luffa-OMB was reviewed against its requirements before design
+work began. Each finding below was shown with a concrete failing case and fixed
+in the plan, and each names the test or run that covers it. Finding R11 was
+found while the window was designed and was reviewed the same way. Bench runs
+are named by their plusargs (``+test=order``). Runs marked *planned* belong to
+the layout of the next release and are not yet in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A store and then a fence of core 3 are captured on consecutive cycles.
+       The fence's dependency row is computed while the store is not yet in
+       the window, so the row is empty and the fence is acknowledged before
+       the store's B. The opposite race leaves a bit set for an entry whose
+       column was cleared while the row was in flight.
+     - serious
+     - The row of a request also compares against the request one stage
+       ahead of it, and column clears during allocation are applied before
+       the row is written.
+     - Window pipeline model (``make model``), with each bypass removed as a
+       check that the model fails. ``+test=order`` cases with dependent
+       requests on consecutive cycles and a completion during allocation.
+   * - R2
+     - Stream (5, 2) posts a Normal write to a buffer and then a Normal write
+       to a flag with one AXI ID. The fabric may apply the flag first, while
+       the in-order B responses hide it.
+     - serious
+     - Back-to-back issue only for two Device requests of one stream in one
+       direction. Every other pair of one stream waits for completion.
+     - ``+test=random`` (fabric model that applies Normal writes of one ID in
+       either order) and the ``+test=order`` case with two Normal writes.
+   * - R3
+     - 32 store streams and 32 load streams share the 32 queues in pairs. With
+       completion order per queue each queue alternates write and read and
+       issues once per L+5 cycles, 0.91 requests per cycle at L = 30.
+     - serious
+     - The ordering rules compare streams. The queue keeps only the AXI ID and
+       the response order.
+     - ``+test=shared_queue`` asserts the issue rate at full load.
+   * - R4
+     - The write-data bank was chosen at allocation, in the cycle in which the
+       select picks the entry whose read it must avoid, which puts the choice
+       on the select loop.
+     - minor
+     - The row is fixed with the slot, and the bank is chosen in the cycle of
+       the SRAM write from the registered read address of that cycle.
+     - Assertion in the store logic that no bank is read and written in one
+       cycle, active in every bench run. Placed timing of the select loop
+       (``runs/``).
+   * - R5
+     - AW for write A is valid and AWREADY is high. With ready seen through a
+       register, the output register either presents A again (a duplicate
+       write and a stray B) or drops a valid before its handshake.
+     - serious
+     - AWREADY, WREADY and ARREADY drive the load enables of their output and
+       skid registers in the same cycle. Their pins sit beside their channels
+       at the south end of the east edge.
+     - ``+test=random`` with random ready backpressure and the bench's
+       protocol assertions (valid held, payload stable, each transfer once).
+       Floorplan check of pin sides.
+   * - R6
+     - The drain ended when the last response was sent. The mesh stop returned
+       that response's credit 80 cycles later, after a power cycle had reset
+       the counter to full, and the bridge could then send one response more
+       than the mesh stop holds.
+     - serious
+     - The response credit count is a configuration register, the counter of
+       unanswered responses resets to 0, and the drain also waits until every
+       credit has returned.
+     - ``+test=power`` withholds response credits across a power-down and
+       checks that ``pwr_ack`` waits and that the count restarts.
+   * - R7
+     - ``aon_rst_n`` alone in mid-traffic with a reset state that isolates: a
+       pending AWVALID is clamped before its handshake, owed responses are
+       lost, and an R of an old read is matched to a new request.
+     - serious
+     - The power controller's reset state follows ``pwr_good``. With the
+       supply good it resets into the on state and the core keeps running.
+     - ``+test=reset_aon``, with a ``pwr_req`` change in the first cycle after
+       the reset. ``+test=power`` for the reset with ``pwr_good`` low.
+   * - R8
+     - ``rst_n`` rises and the AHB manager starts a NONSEQ in the first cycle.
+       A reset synchronizer keeps the slave in reset with HREADYOUT high, so
+       a write is lost or a read returns the reset value.
+     - serious
+     - Both resets are synchronous to their clocks and act directly, with no
+       internal synchronizer.
+     - ``+test=reset_core`` and ``+test=ahb`` (write and read in the first
+       cycle after reset).
+   * - R9
+     - The isolation enable register lies on the ``clk_aon`` chain. Shifting
+       0011 raises it every other cycle, and every clamped scan output of the
+       switched region reads 0.
+     - serious
+     - The clamp enable is the isolation register ANDed with the inverse of
+       ``scan_mode``, with case analysis in mode ``shift``.
+     - Scan shift simulation through every chain of the final netlist
+       (*planned*).
+   * - R10
+     - The request credit output was placed with the request inputs in the
+       north part of the west edge, 190 um from its clamp. The always-on net
+       crosses only switched rows, repair buffers it on VDD_SW, and the output
+       is unknown with VDD_SW off.
+     - serious
+     - Every output of the switched region and every input that controls an
+       output channel sits at the south end of its edge.
+     - Floorplan check of pin sides in CI. Isolation simulation of the final
+       netlist (*planned*).
+   * - R11
+     - Streams A and B share queue 7. A's read waits for an older write of A,
+       so B's younger read issues first. The first R of ID 7 answers B's
+       read, but matching to the oldest issued entry by capture age hands it
+       to A.
+     - serious
+     - R and B are matched by issue order. The window keeps, for each queue
+       and direction, a list of issued entries in AR or AW handshake order.
+     - Window pipeline model, with age matching as a check that the model
+       fails. ``+test=order`` case with two streams in one queue.

@@ -1,0 +1,25 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_COMMAND = $(SYNTH) tools/synth.tcl netlist=$(NETLIST) threads=$(THREADS)
+
+# equivalence, of the synthesized and of the placed and stitched netlist
+EQUIV_SYNTH_COMMAND = $(PYTHON) tools/eqcheck.py --netlist $(NETLIST) --stages $(OUT)/1_synth/stages \
+  --work $(OUT)/eqcheck_synth
+EQUIV_PLACE_COMMAND = $(PYTHON) tools/eqcheck.py --scan --netlist $(OUT)/7_place.v \
+  --libraries $(OUT)/1_synth/libraries.txt --stages $(OUT)/1_synth/stages --work $(OUT)/eqcheck_place
+
+# place and route; the floorplan, which reads the netlist and constraints first, runs under
+# --no-guess, so that a constraint that matches nothing or anything dropped or guessed stops it
+PNR = laypnr
+PNR_COMMAND = $(PNR) -exit
+PNR_STRICT_COMMAND = $(PNR) --no-guess -exit
+
+# pictures
+PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# sign-off
+SIGNOFF = signoff
+EARLY_COMMAND = $(SIGNOFF) run signoff/$(DESIGN).toml --early
+
+# progress lines of the tools that the stage logs keep but the console skips
+LOG_QUIET = ^(\[INFO|read |generated-by|\s+[0-9]+ \|)

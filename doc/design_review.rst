@@ -126,3 +126,15 @@ the layout of the next release and are not yet in place.
        and direction, a list of issued entries in AR or AW handshake order.
      - Window pipeline model, with age matching as a check that the model
        fails. ``+test=order`` case with two streams in one queue.
+   * - R12
+     - Stream (2, 9) sends two Device writes. The issue matrix gives the
+       younger a bit on the elder, but the younger already shares every
+       completion wait of the elder and needs the same channel, and the select
+       takes the oldest ready entry, so the younger can never be picked first.
+       The matrix held 2,256 flip-flops at W = 48 that change no output.
+     - minor
+     - The issue matrix is removed. Rule 1 order rests on the oldest-first
+       select, and only the completion and age matrices remain.
+     - Window pipeline model without the issue matrix, with a select that may
+       take any ready entry as a check that the model fails. ``+test=order``
+       and ``+test=random`` check rule 1 at the AW and AR handshakes.

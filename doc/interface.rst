@@ -17,7 +17,7 @@ Parameters
 ============  =======  ===================================================
 name          default  meaning
 ============  =======  ===================================================
-``W``         48       window depth, the number of requests that can be
+``W``         58       window depth, the number of requests that can be
                        waiting or in flight on AXI (32 to 64)
 ============  =======  ===================================================
 

@@ -1,5 +1,5 @@
 module luffa_omb #(
-  parameter int W = 48
+  parameter int W = 58
 ) (
   // clocks, resets and test
   input  logic          clk,

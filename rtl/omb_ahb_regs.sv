@@ -1,5 +1,5 @@
 module omb_ahb_regs #(
-  parameter int W = 48
+  parameter int W = 58
 ) (
   input  logic        clk,
   input  logic        rst_n,

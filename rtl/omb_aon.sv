@@ -1,5 +1,5 @@
 module omb_aon #(
-  parameter int W = 48
+  parameter int W = 58
 ) (
   input  logic         clk,
   input  logic         clk_aon,

@@ -1,7 +1,7 @@
 module omb_ingress
   import omb_pkg::*;
 #(
-  parameter int W = 48
+  parameter int W = 58
 ) (
   input  logic         clk,
   input  logic         gclk,

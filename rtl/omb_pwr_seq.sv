@@ -32,7 +32,10 @@ module omb_pwr_seq (
     end
   end
 
-  assign core_rst_n = rst_n & ~hold_q;
+  // registered, so that the port reset reaches the core's wide reset tree from a flip-flop
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n & ~hold_q;
+  end
 
   // isolation, released only once the core is out of reset
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 module omb_window_lists
   import omb_pkg::*;
 #(
-  parameter  int W = 48,
+  parameter  int W = 58,
   localparam int INDEX_BITS = $clog2(W)
 ) (
   input  logic                         clk,

@@ -1,0 +1,839 @@
+Luffa-OMB specification
+=======================
+
+Luffa-OMB (block ``luffa_omb``) is the outbound MMIO ordering bridge between
+one mesh stop and one I/O stack. It takes uncached reads, writes and fences
+from the cores, keeps the order that the ordering rules require and no more,
+issues each read and write as one single-beat AXI4 transaction, and returns
+read data and acknowledgements to the mesh in capture order within each
+ordering queue. It is built in ASAP7 for 850 MHz at the slow corner.
+
+The block has two supplies and no power switch. The switched supply VDD_SW
+carries ``omb_core``, which holds the request and response datapath, the
+ordering window and all ten SRAMs. The package power controller removes VDD_SW
+when the I/O stack idles. The always-on supply VDD_AON carries ``omb_aon``,
+which holds the AHB-Lite configuration registers, the power handshake logic and
+the isolation clamps. Ground (VSS) is shared.
+
+The block is implemented flat, as one level with two supply regions. A hardened
+partition for VDD_SW would need an always-on buffer for every west and east
+port at the top level, outside the always-on region, and was rejected for that
+reason.
+
+The ports, registers, ordering rules at the ports, resets and power sequence
+are specified in *Luffa-OMB interface*. The sections below give the internal
+design. All widths and counts are for W = 48.
+
+Design
+------
+
+Units
+~~~~~
+
+======================  ======================================================================
+module                  function
+======================  ======================================================================
+``luffa_omb``           top level with ``omb_core``, ``omb_aon`` and the scan ports
+``omb_core``            switched region with the units below, root clock gate and SRAMs
+``omb_ingress``         receive register, classifier, slot allocation, request credit pools,
+                        header and write-data writes, write-data bank choice
+``omb_window``          window entries, completion and age matrices, oldest-ready select
+``omb_window_lists``    issued lists per queue and direction, for R and B matching
+``omb_issue``           header and write-data reads, channel occupancy, AXI payloads
+``omb_channel_buffer``  output register and skid queue of one AXI channel
+``omb_retire``          R and B receive registers, completion store write and bank choice
+``omb_resp``            response order lists, slot tags, drain, response credit counter
+``omb_idle``            idle and drained detection, root clock gate enable
+``omb_aon``             always-on region with clamps, synchronizers and the units below
+``omb_ahb_regs``        AHB-Lite slave and configuration registers
+``omb_pwr_ctrl``        power handshake controller on ``clk_aon``
+``omb_pwr_seq``         isolation register, core reset and release count on ``clk``
+======================  ======================================================================
+
+``omb_window_first`` (lowest set bit) and ``omb_window_mux`` (AND-OR
+multiplexer with a one-hot select) serve the window.
+SRAMs, the clock gate, synchronizers and clamps are used only through
+``omb_sram_64x256``, ``omb_rf_128x64``, ``omb_clock_gate``, ``omb_sync`` and
+``omb_iso_clamp``. The clock gate (``ICGx2_ASAP7_75t_R``) and the clamps
+(``AND2x2_ASAP7_75t_R``) are PDK cells instantiated in their wrappers and kept
+through synthesis. Shared constants and the queue hash are in ``omb_pkg``.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+A request passes six register stages from the mesh link to the AXI ports.
+Edges count from the ``clk`` edge that captures the flit.
+
+====  =======================================================================
+edge  registered at this edge
+====  =======================================================================
+0     flit in the receive register (ungated clock)
+1     free slot, free window entry, queue and dependency rows (stage 1)
+2     window entry valid, matrix rows, age bits, header and write data in
+      their stores, slot appended to its queue's response list
+3     select result in the pick register, picked entry no longer waiting
+4     header and write data read from the stores, issued list appended
+5     AXI output register loaded, valid at the port
+====  =======================================================================
+
+This gives five cycles from capture to AXI valid without contention, against
+the limit of seven in *Luffa-OMB interface, Throughput and latency*. The two
+spare cycles are kept for timing repair of the allocation and SRAM read stages.
+
+In the cycle after edge 0 the request is decoded straight from the receive
+register. A request is Device when it is not a fence and ``cache[1]`` is 0, and
+the serialize attribute of a fence is ignored. Opcode 3 decodes as a fence. The
+lowest free slot and the lowest free window entry are taken in that cycle, and
+the queue is computed by the hash in ``omb_pkg``.
+
+Dependency rows are computed in the cycle that ends at edge 1 and written into
+the matrices at edge 2, so the window lags the rows by one request. Two
+bypasses keep the rows exact:
+
+- The request is compared with the request one cycle ahead of it, which sits
+  in the stage-1 registers and is not yet in the window.
+- The column clears of every cycle (completions at R, B and fence picks) are
+  applied to a row when it is loaded into stage 1 and again when it is
+  written into the matrix.
+
+The pipeline has these two bypasses and no others.
+
+Select-and-clear loop
+~~~~~~~~~~~~~~~~~~~~~
+
+An entry is ready when it is valid, not yet picked, its completion row is
+empty and its channel has room (a fence needs no channel). The entry picked
+is the ready entry that no other ready entry is older than, by the age matrix.
+The pick clears the entry's waiting bit at the next edge. A picked fence is
+complete at once, so its column of the completion matrix is cleared at the
+same edge and the entry is freed.
+
+The loop from the matrix registers through the row reduction, the age
+reduction and the pick back to the waiting bits and the completion columns
+closes in one cycle. Two Device requests of one stream in one direction can
+therefore be picked on consecutive cycles.
+
+Issue side
+~~~~~~~~~~
+
+The pick register addresses the header store (the low word for reads and
+writes, the high word for writes) and the write-data store in the cycle after
+edge 3. At edge 4 the stores are read, and the data of the chosen bank is
+assembled into the channel payloads. The AW and AR payloads (63 bits) hold the
+queue as ID, the protection, cache and size attributes and the address, and
+the W payload (288 bits) holds the byte enables and the data. The length,
+burst, lock and last fields are constants (0, INCR, 0, 1). A write enters the
+AW and W channels in the same cycle, and each channel then completes on its
+own handshake.
+
+Each channel (``omb_channel_buffer``) has an output register that drives the
+port and a skid queue of three entries behind it, four transfers in all.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` drive the load enable of
+their output register and the pointers of their queue in the same cycle. A
+transfer is therefore sent exactly once, and a valid is never dropped before
+its handshake. Queue entries take every input without waiting for ready, which
+keeps the ready inputs off the wide queue enables.
+
+The select does not see the ready inputs. It sees two registered flags, one
+for reads (AR) and one for writes (AW and W together). Each cycle the issue
+unit adds up the demand on each channel: the transfers held in the channel,
+less a handshake in this cycle, plus the request in the SRAM read stage, the
+request in the pick register and one more pick if the flag allows it now. The
+flag is set for the next cycle when the demand is 3 or less, so that one more
+pick always fits. With ready held high the demand stays at 3 and the select
+picks every cycle.
+
+Return path and response drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_rready`` and ``axi_bready`` are registers that rise in the first cycle
+after the core leaves reset, so R and B never wait. Edges below count from the
+R or B handshake.
+
+====  ========================================================================
+edge  registered at this edge
+====  ========================================================================
+0     R or B in its receive register
+1     completion store written (R only), entry freed, slot status stored,
+      queue head marked ready
+2     queue picked by the drain arbiter, freed entry back in the entry pool
+3     completion store read, response fields from the slot tags, request
+      credit returned
+4     response link register loaded, slot freed
+====  ========================================================================
+
+In the cycle after edge 0 the ID and direction select the head of the issued
+list of that queue and direction (see `R and B matching`_), which names the
+entry and its slot. The completion column of the entry is cleared at edge 1.
+An R or B for an empty list breaks the AXI protocol, and the window ignores
+it.
+
+``omb_resp`` keeps, for each queue, a list of slots in capture order, appended
+at edge 2 of the request pipeline. Each queue holds its head, the slot after
+the head and its tail in registers, and a next-slot table of 128 entries links
+the rest, so that a pick needs no table lookup before the next head is known.
+A ready flag per queue is set when its head completes, or at a pick when the
+slot after the head is already complete. The arbiter serves the queues with a
+ready head in round-robin order, one pick per cycle. A fence's slot is marked
+complete at edge 4 of the request pipeline, so its response leaves at edge 7
+at the earliest.
+
+The response credit counter counts picks not yet answered by a credit. It
+rises at each pick, falls for each cycle with ``mesh_rsp_credit`` high while
+it is above 0, and the arbiter picks only while it is below ``RSP_CREDITS``.
+The counter is on the ungated clock, because credits keep returning while the
+core clock is stopped.
+
+Request credits
+~~~~~~~~~~~~~~~
+
+``omb_ingress`` keeps two credit pools, one of window entries (reset to W) and
+one of slots (reset to 128). A credit is sent in a cycle in which both pools
+are above 0 and no drain is requested, and it takes one from each pool. A
+freed entry (up to three per cycle, from a fence pick, an R and a B) returns
+to the entry pool, and a sent response returns a slot. The mesh stop thus
+never holds more credits than the smaller of the free entries and free slots,
+and every captured flit finds both.
+
+Ordering
+--------
+
+Window matrices
+~~~~~~~~~~~~~~~
+
+The rules of *Luffa-OMB interface, Ordering rules* are held in two matrices
+over the W window entries. Row i holds what entry i waits for, and a bit is
+only ever set towards an entry that is older.
+
+===========  ========  ===============================================  =====================
+matrix       bits      bit [i][j] is set at the allocation of i when    cleared
+===========  ========  ===============================================  =====================
+completion   W(W-1)    j is valid, i and j are of one core, and either  column j when j
+                       is a fence, either is serialized, or they are    completes
+                       of one stream and not a Device pair (rules 2,
+                       3 and 4)
+age          W(W-1)/2  always, since j is older (one bit per pair)      when j is allocated
+                                                                        after i
+===========  ========  ===============================================  =====================
+
+A Device pair is two Device requests of one direction, neither a fence. A
+request completes at its R or B handshake, and a fence when it is picked. A
+fence can be picked only when every older request of its core has completed,
+and every younger request of the core holds a completion bit on it. A
+serialized request holds completion bits on every older request of its core,
+and every younger request of the core holds one on it. Rows compare streams
+and cores, never queues, so sharing a queue adds no wait.
+
+Rule 1 needs no matrix (finding R12 in *Luffa-OMB design review*). The younger
+request of a Device pair of one stream holds a completion bit on every entry
+that its elder waits for, or on the elder itself when the elder is serialized,
+and it needs the same channel. It is therefore never ready while its elder
+waits, and the oldest-first select picks the elder first. Each AXI channel is
+first in, first out from the pick register to the port, so the order of picks
+in one direction is the order of handshakes.
+
+R and B matching
+~~~~~~~~~~~~~~~~
+
+R and B are matched to entries by issue order per queue and direction, not by
+capture age, because two streams that share a queue can issue out of capture
+order (finding R11 in *Luffa-OMB design review*).
+
+``omb_window_lists`` keeps 64 linked lists of issued entries, one for each
+queue and direction. Each list has a tail pointer and a busy bit, and each
+entry a next pointer and a head and a last flag. A picked read or write is
+appended to the tail of its list from the pick register at edge 4. An R or B
+takes the entry whose head flag is set and whose queue and direction match its
+ID and direction. Every entry makes this comparison itself, so that no head
+pointer has to be selected by queue on the R and B paths. The next pointer of
+the taken entry then passes the head flag on. One R and one B can be taken in
+the same cycle as an append. Because the channels are first in, first out, list order is the order
+of AR or AW handshakes, which is the order in which the AXI ordering model
+returns the responses of one ID.
+
+Absence of deadlock
+~~~~~~~~~~~~~~~~~~~
+
+Every matrix bit points from an entry to an older one, so the waits form no
+cycle. The completion bits of the oldest entry not yet picked point only to
+entries that have been picked. Those complete, because R and B never wait. The oldest unpicked entry is therefore picked once its
+channel has room, and the channels empty as the fabric accepts each valid. The
+head of each response list is the oldest request of its queue, which waits for
+nothing younger, and the response link drains as the mesh stop returns
+credits. Allocation never waits, because a credit is sent only against a free
+entry and a free slot.
+
+Memories
+--------
+
+Stores
+~~~~~~
+
+==============  ==========================  ===========================  ===========  ===============
+store           macros                      organization                 written by   read by
+==============  ==========================  ===========================  ===========  ===============
+header          2 x ``fakeregfile_128x64``  128 slots of two 64-bit      ingress      issue
+                                            words, one word per macro
+write data      4 x ``fakeram7_64x256``     4 banks of 64 rows of 32     ingress      issue (W)
+                                            bytes
+completion      4 x ``fakeram7_64x256``     4 banks of 64 rows of 32     retire (R)   response drain
+                                            bytes
+==============  ==========================  ===========================  ===========  ===============
+
+A request holds one of 128 slots from capture until its response has been
+sent. The header store is indexed by slot. Its low word holds the address,
+size, cache and protection attributes (58 bits) and its high word the byte
+enables (32 bits), and fences are not written. The register-file macros have
+separate read and write ports on one clock, so ingress writes one slot while
+issue reads another in the same cycle.
+
+The response drain needs the source core and transaction ID of a slot while
+issue uses the read port of the header store. These 13 bits per slot (the slot
+tags) are therefore kept in flip-flops in ``omb_resp``, with the response kind
+and status of each slot.
+
+The SRAM models are written by the project, because the models in the PDK are
+empty or have other ports. A disabled or writing SRAM holds its read data. No
+SRAM is read and written at one address in the same cycle.
+
+Bank choice
+~~~~~~~~~~~
+
+The write-data and completion stores are built from single-port macros, and
+each must take one write and one read in every cycle. Each gives every slot
+two rows in different banks. Slot s owns row s/2 (rounded down) of banks
+2(s mod 2) and 2(s mod 2)+1. The four banks of 64 rows hold 256 rows, which is
+exactly two for each of the 128 slots.
+
+A store is read at most once per cycle. The writer takes the lower bank of its
+pair, 2(s mod 2), unless the read of that cycle is on that bank, and then takes
+the upper one. One bit per slot and store (128 flip-flops each)
+records the bank, and the reader takes its bank from that bit. The choice is
+made in the cycle of the SRAM write and compares with the read address of that
+cycle, which comes from a register (the pick register for the write-data store
+and the drain's first stage for the completion store). This keeps the choice
+off the select loop. A write never waits for a read, and no request waits for
+a bank.
+
+Macro sizes
+~~~~~~~~~~~
+
+The sizes are those of the PDK's LEF views.
+
+======================  =====  ==============  ==========  ===========
+macro                   count  size (um)       area (um2)  total (um2)
+======================  =====  ==============  ==========  ===========
+``fakeram7_64x256``     8      33.25 x 46.80   1,556.1     12,448.8
+``fakeregfile_128x64``  2      8.36 x 33.60    280.9       561.8
+total                   10                                 13,010.6
+======================  =====  ==============  ==========  ===========
+
+Window sizing
+-------------
+
+The window depth W sets most of the area and the number of requests in flight,
+not the issue rate. It may lie between 32 and 64. The completion matrix holds
+W(W-1) bits and the age matrix W(W-1)/2, 1.5 W(W-1) flip-flops in all, which
+is 3,384 at W = 48. The plan also had an issue matrix of W(W-1) bits, 2.5
+W(W-1) or 5,640 flip-flops in all, which finding R12 removed. The table gives
+the planned budget and the flip-flops that the RTL holds at W = 48, counted
+from its widths.
+
+======================================  ===========  ===========  ===============
+part                                    flip-flops,  flip-flops,  cells, planned
+                                        planned      RTL
+======================================  ===========  ===========  ===============
+window matrices, entries, issued lists  7,100        5,849        30,000
+ingress, classifier, allocation         900          1,008        3,000
+response lists, slot tags, drain        3,500        4,042        8,500
+issue and AXI output                    900          1,688        2,000
+retire and response output              900          675          2,500
+always-on region                        500          127          2,500
+clock gate, idle detection, spare                    4            1,500
+total                                   13,800       13,393       50,000
+======================================  ===========  ===========  ===============
+
+Against the plan, the RTL saves the issue matrix and spends more on the
+payload of the three-entry skid queues (1,242) and on the per-slot response
+state (3,200).
+
+W is set after the first synthesis to the value in range whose cell count is
+nearest 50,000. The sizing run in ``runs/`` gives 41,934 standard cells at
+W = 48 and puts W = 58 nearest, at 50,572 cells and 15,378 flip-flops. The
+RTL still defaults to W = 48, and the choice is checked again at RTL freeze.
+Figures in this specification are for W = 48 unless W = 58 is named.
+
+An entry is held from allocation until its R or B, so the window limits the
+requests in flight. At full rate each request credit goes round a loop of
+L + 11 cycles, where L is the fabric's latency from AR handshake to R
+handshake in cycles, and the W credits of the entry pool keep one request per
+cycle in flight while L + 11 is at most W.
+
+=====  ====================================================================
+edges  step of one credit
+=====  ====================================================================
+2      credit register to capture, at best
+6      capture to the AR handshake
+L      AR handshake to R handshake
+3      R handshake to the credit register (entry freed, pool, register)
+=====  ====================================================================
+
+Full rate therefore holds while L is at most W - 11 cycles, which is 37 cycles
+(43.5 ns) at W = 48 and 47 cycles (55.3 ns) at W = 58. A response credit goes round a loop of D + 4 cycles, where
+D runs from the edge at which the mesh stop takes a response to the edge at
+which the bridge samples its credit, so the response link keeps full rate
+while D is at most ``RSP_CREDITS`` - 4.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+===========  ==================================  ==============================================
+clock        period                              registers
+===========  ==================================  ==============================================
+``clk``      1.176 ns (850 MHz), 10 ns in        switched region, AHB slave and configuration
+             ``shift``                           registers, power sequencer
+``clk_aon``  10 ns (100 MHz)                     power handshake controller
+===========  ==================================  ==============================================
+
+The two clocks are asynchronous. In the switched region ``clk`` passes a root
+clock gate (see `Idle detection and clock gating`_). The receive register,
+``omb_idle`` and the response credit counter stay on the ungated branch.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``aon_rst_n`` are synchronous to their own clocks and act
+directly as synchronous resets, with no internal synchronizer, so that the AHB
+slave serves a transfer in the first cycle after ``rst_n`` rises. No ASAP7
+scan flip-flop has an asynchronous reset. Only control state is reset (valid
+bits, counters, pointers, list flags and state machines). Datapath registers,
+tables and SRAM contents are read only under a valid bit that is reset.
+Synchronizers have no reset, so that they track their input through a reset.
+
+The switched region is reset by ``core_rst_n``, which is ``rst_n`` ANDed with
+the inverse of the sequencer's hold register. The port view of each reset is
+given in *Luffa-OMB interface, Resets*. Internally each works as follows.
+
+=======================  ====================================================
+reset                    internal effect
+=======================  ====================================================
+``rst_n`` alone          The configuration registers take their reset values.
+                         The sequencer sets its hold and isolation registers,
+                         so the switched region is in reset and its outputs
+                         are clamped from the same edge. After ``rst_n``
+                         rises the release count holds the core in reset for
+                         16 more cycles, and isolation drops one cycle after
+                         the hold. The power controller keeps its state.
+``aon_rst_n`` alone      The power controller takes its state from the
+                         synchronized ``pwr_good`` and ``pwr_req``. With the
+                         supply good it resets to RUN (or to DRAIN if
+                         ``pwr_req`` is high) and requests neither isolation
+                         nor hold, so a running core keeps running. With
+                         ``pwr_good`` low it resets to OFF, requests drain,
+                         isolation and hold, and raises ``pwr_ack``.
+=======================  ====================================================
+
+No port accepts a transfer while the logic behind it is in reset. In reset the
+core returns no request credit and its outputs, ``axi_rready`` and
+``axi_bready`` included, are clamped to 0. The AHB slave keeps
+``ahb_hreadyout`` high in reset.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is a single-bit level from a register through a two-flip-flop
+synchronizer (``omb_sync``).
+
+======================================  =========  =========  ==========================
+signals                                 from       to         use
+======================================  =========  =========  ==========================
+``pwr_req``, ``pwr_good``               ports      clk_aon    power controller
+drain, isolate and hold requests        clk_aon    clk        sequencer, core drain
+``pwr_ack``                             clk_aon    clk        ``STATUS.PWR_ACK``
+isolation, hold and drained registers   clk        clk_aon    power controller
+======================================  =========  =========  ==========================
+
+The drained flag is the core's drained signal ANDed with the synchronized
+drain request and registered in the sequencer, because the core reports
+drained whenever it is empty. A path from one clock into a first stage is held
+to one ``clk`` period (1,176 ps), so that the first stage stays near its
+source, and has no hold check.
+
+Modes
+~~~~~
+
+==========  ===================================  ========================================
+mode        use                                  constraints
+==========  ===================================  ========================================
+``func``    both supplies on                     ``clk`` 1.176 ns, ``clk_aon`` 10 ns,
+                                                 ``scan_en`` and ``scan_mode`` at 0
+``sw_off``  VDD_SW off, isolation raised         as ``func``, and the isolation enable
+                                                 at 1 by case analysis
+``shift``   scan shift                           both clocks at 10 ns, ``scan_en`` and
+                                                 ``scan_mode`` at 1, so the isolation
+                                                 enable is 0
+==========  ===================================  ========================================
+
+Placement and the clock tree use the functional constraints with ``scan_en``
+left free, so that the tree is built and timed to every scan flip-flop and
+clock gate.
+
+Timing budgets
+--------------
+
+Ports are registered directly behind their pins. An input path holds a wire,
+an input buffer and a register, and an output path a register, a clamp and a
+wire. The exceptions are these:
+
+- ``mesh_req_valid`` drives the load enable of the receive register.
+- The AXI ready inputs drive the load enables, queue pointers and occupancy
+  sum of their channel.
+- ``rst_n`` reaches the reset of every control register of both regions
+  through a buffer tree, in the switched region through the AND with the hold
+  register.
+- The AHB address-phase inputs pass the address decode, and
+  ``mesh_rsp_credit`` the adder of the response credit counter.
+
+The internal budget of a port path is the period less the port delay and the
+25 ps setup uncertainty. Port delays count from the mean clock arrival at the
+registers.
+
+==================================  ==========  ==========  ===============
+interface                           clock       port delay  internal budget
+==================================  ==========  ==========  ===============
+mesh links (west)                   clk         470 ps      681 ps
+AXI4 (east)                         clk         590 ps      561 ps
+AHB-Lite, ``rst_n``, scan (south)   clk         530 ps      621 ps
+``pwr_*``, ``aon_rst_n`` (south)    clk_aon     530 ps      9,445 ps
+==================================  ==========  ==========  ===============
+
+The AXI ready paths are estimated at about 335 ps of their 561 ps, because
+their pins sit beside the channels that they enable.
+
+The SRAMs have a typical view only, so their arcs carry a 10% derate on top of
+the 5% OCV of the cells and wires, and every figure that rests on them is an
+estimate. The period less the setup uncertainty leaves 1,151 ps.
+
+==================================  =======  ===========  ============================
+SRAM arc (both macros)              Liberty  with derate  left of the 1,151 ps
+==================================  =======  ===========  ============================
+clock to read data                  218 ps   240 ps       911 ps to the next register
+setup of address, data, enables     50 ps    55 ps        1,096 ps from the launching
+                                                          clock
+==================================  =======  ===========  ============================
+
+The read paths end in the AXI output registers (write data, header) and the
+response link register (completion data) after a 4-to-1 bank multiplexer. The
+longest write path runs from the pick register through the bank-select table,
+the bank choice and the address multiplexer to the SRAM.
+
+Power
+-----
+
+Domains
+~~~~~~~
+
+=========  ==========  =======================================================
+domain     supply      contents
+=========  ==========  =======================================================
+PD_AON     VDD_AON     ``omb_aon`` (configuration registers, power controller,
+                       sequencer, synchronizers and isolation clamps)
+PD_SW      VDD_SW      ``omb_core`` and the ten SRAMs
+=========  ==========  =======================================================
+
+Isolation
+~~~~~~~~~
+
+Every signal from PD_SW to a block output or into PD_AON passes a clamp in
+PD_AON, an AND gate with an idle value of 0. The RTL clamps 717 block outputs
+(the request credit, the response link, the AW, W and AR channels and the two
+ready outputs) and 11 status signals (idle, drained, entry count and the two
+error flags), and the scan stitch adds one clamp for each of the eight
+switched scan outputs. Signals from PD_AON into PD_SW (core reset, drain,
+``GATE_EN`` and ``RSP_CREDITS``) have no clamp.
+
+The clamp enable is the sequencer's isolation register ANDed with the inverse
+of ``scan_mode`` in one more clamp gate. Isolation is therefore held low
+during scan test and never cuts a scan chain (finding R9).
+
+Power controller and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port view of the handshake is given in *Luffa-OMB interface, Power
+sequence*. The power controller (``omb_pwr_ctrl``) runs on ``clk_aon`` and
+follows ``pwr_req`` and ``pwr_good``. The sequencer (``omb_pwr_seq``) runs on
+``clk`` and owns the isolation register, the hold register and the release
+count. The controller sends its drain, isolate and hold requests to the
+sequencer, and reads back the isolation and hold registers and the drained
+flag.
+
+=========  ===================================  ==============================================
+state      requests and ``pwr_ack`` set         next state
+=========  ===================================  ==============================================
+RUN        none                                 DRAIN when ``pwr_req`` is high
+DRAIN      drain                                ISOLATE when drained is seen, RUN when
+                                                ``pwr_req`` drops first
+ISOLATE    drain, isolate                       HOLD when isolation is seen
+HOLD       drain, isolate, hold                 OFF when hold is seen
+OFF        drain, isolate, hold, ``pwr_ack``    RELEASE when ``pwr_req`` is low, ``pwr_good``
+                                                high, and isolation and hold are seen
+RELEASE    drain, ``pwr_ack``                   RUN when isolation and hold are seen released
+=========  ===================================  ==============================================
+
+A low ``pwr_good`` in any state but OFF is a supply fault. The controller then
+enters OFF at once with all four outputs set, without a drain. OFF waits for
+the sequencer to confirm isolation and hold before it releases them, because a
+fault enters OFF before the sequencer has acted.
+
+The sequencer sets its hold and isolation registers while ``rst_n`` is low or
+while the controller requests them. Once the hold request drops, a four-bit
+count holds the core in reset for 16 more cycles. Isolation drops in the
+cycle after the hold register, so that no clamp opens on a register that is
+still in reset. While the drain is requested the core returns no request
+credit, and it reports drained when no flit is on the link or in the receive
+register, every unit is empty and every response credit has returned.
+
+Idle detection and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock of the switched region is gated at its root by ``omb_clock_gate`` in
+``omb_core``, whose test enable is ``scan_en``. Leaf gates alone cannot meet
+the idle power limit, because the matrix registers load in every cycle and
+take no leaf gate. ``omb_idle`` opens the gate while ``core_rst_n`` is low,
+while ``GATE_EN`` is 0, while the receive register holds a flit, and for two
+cycles after the last cycle with work. Work is any unit being busy (a stage
+valid, a window entry or response list in use, a slot held, a transfer in a
+channel) or a request credit due. The enable uses work through a register, one
+cycle late, and holds one cycle more, so that the gate closes only after the
+last edge that could have started work.
+
+A flit that arrives while the clock is stopped is captured on the ungated
+branch and opens the gate for the next edge, so it takes the same pipeline as
+in any other cycle. ``STATUS.IDLE`` is the registered absence of a flit and of
+work. Below the root gate, synthesis inserts leaf clock gates
+(``ICGx2_ASAP7_75t_R``) on register banks of 4 to 32 bits that share an
+enable, which also removes the feedback multiplexer of each register in the
+bank.
+
+UPF
+~~~
+
+The power intent is planned as IEEE 1801 UPF in three layers (constraint,
+configuration and implementation), so that the integrator can refine it by
+adding files. It is not yet written.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell area plus the macro area, divided by the
+starting utilization of 53%. The core is 1.5 times as tall (south to north) as
+it is wide (west to east). Both sides are snapped to 2.16 um, a whole number of
+sites, rows and M4 tracks, and the die adds 2.16 um on each side. The
+floorplan step computes the outline from each netlist. With the cell areas of
+the sizing run it comes to the following.
+
+==============================  ==================  ==================
+quantity                        W = 48              W = 58
+==============================  ==================  ==================
+standard-cell area              6,852 um2           8,038 um2
+macro area                      13,011 um2          13,011 um2
+core (west-east x south-north)  157.68 x 237.60 um  162.00 x 241.92 um
+die                             162.00 x 241.92 um  166.32 x 246.24 um
+utilization                     53.0%               53.7%
+==============================  ==================  ==================
+
+The first placed run, on the first complete RTL at W = 48 with 8,208 um2 of
+standard cells, had a core of 164.16 by 246.24 um.
+
+::
+
+                            north
+     +----------------------------------------------------+
+     |    +--+             +---------+ +---------+        |
+     |    |HS|             |  WDB 0  | |  CPL 0  |  AXI R,|
+     |    |  |             |         | |         |  B in  |
+     |    +--+             +---------+ +---------+        |
+     |    +--+  ingress    +---------+ +---------+        |
+     |    |HS|             |  WDB 1  | |  CPL 1  |        |
+     |    |  |             |         | |         | retire |
+     |    +--+             +---------+ +---------+        |
+     | mesh_req   window   +---------+ +---------+        |
+     | in         matrices |  WDB 2  | |  CPL 2  |        |
+     |                     |         | |         |  issue |
+     |            response +---------+ +---------+        |
+     |            lists    +---------+ +---------+       :|
+     |                     |  WDB 3  | |  CPL 3  |       :|
+     |:                    |         | |         |       :|
+     |:                    +---------+ +---------+       :|
+     |: mesh_rsp,                        AXI AW, W, AR   :|
+     |: request credit                   and ready out   :|
+     +----------------------------------------------------+
+     | always-on south strip: AHB, power control          |
+     +----------------------------------------------------+
+                            south
+
+HS is a header macro, WDB a write-data bank and CPL a completion bank. The
+colons mark the narrow always-on strips beside the switched outputs.
+
+Macros
+~~~~~~
+
+The eight ``fakeram7_64x256`` macros stand in two columns of four hanging from
+the north edge, 4.32 um apart. The columns are 200.2 um tall and leave about
+40 um of switched rows below them. The pins of these macros lie on one
+vertical edge. The write-data column (R0)
+faces west toward ingress, and the completion column (MY) faces east toward
+the AXI receive logic, with a strip of 20 um between it and the east edge of
+the core for the AXI interface. The two 256-bit read
+buses (write data to W, completion data to the response link) cross the
+columns on M5 to M7, which the macros leave free. The two header macros (R0)
+hang from the north edge one fifth of the way from the west edge to the
+write-data column, between ingress and the window.
+
+Rows stop 2.16 um from each macro, and tap cells are placed every 25 um.
+During global placement a strip of 6 um on the pin edge of each macro is held
+to 50% density, to leave room for the hold buffers that the SRAM inputs need.
+
+Pins and the always-on region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================================  ======  =========
+ports                                                                  edge    part
+=====================================================================  ======  =========
+``mesh_req_*`` inputs                                                  west    north
+``mesh_req_credit``, ``mesh_rsp_*``                                    west    south end
+``axi_r*`` and ``axi_b*`` inputs                                       east    north
+``axi_aw*``, ``axi_w*``, ``axi_ar*``, ``axi_rready``, ``axi_bready``   east    south end
+AHB-Lite, power handshake, clocks, resets, scan                        south
+=====================================================================  ======  =========
+
+Every switched output, and every input that controls one of its output
+channels, sits at the south end of its edge, packed at 0.192 um from 1.08 um
+above the core. Pins on the west and east edges use M4 and M6, and pins on the
+south edge M5 and M7.
+
+The always-on region has three parts, each an exclusive region of its own:
+
+- a south strip of 37 rows (9.99 um) across the core, which holds the AHB
+  slave, the power controller and sequencer, the synchronizers and the status
+  clamps (520 cells in the first placed run),
+- a west strip, 2.16 um (40 sites) wide, which runs 46 um up the west edge
+  beside the response link and request credit pins and holds their clamps
+  (275 cells),
+- an east strip of the same width, which runs 79 um up the east edge beside
+  the AW, W, AR and ready pins and holds their clamps (442 cells).
+
+One empty row separates the south strip from the switched rows, and each side
+strip ends one row and 20 sites short of them, so no rail is shared. A clamp
+goes to the strip of the edge whose port it drives, and every other cell
+outside ``omb_core`` goes to the south strip. An always-on net thus never
+crosses switched rows, where repair would buffer it on VDD_SW.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M2 to M7, and M8 and M9 carry power only.
+
+=======  ==========  ==============  ==============
+layer    direction   switched grid   south strip
+=======  ==========  ==============  ==============
+M1, M2   horizontal  rails on rows   rails on rows
+M5       vertical    0.12 / 5.4      0.12 / 5.4
+M6       horizontal  0.288 / 5.4     0.288 / 2.7
+M7       vertical    0.544 / 10.8    0.544 / 10.8
+M8       horizontal  1.6 / 25        1.6 / 8
+M9       vertical    1.6 / 50 each   1.6 / 50 each
+=======  ==========  ==============  ==============
+
+Figures are width and pitch in um. The west and east strips have their own
+rails, M6 straps at 5.4 um and one M5 and one M7 strap each, which run on into
+the south strip's grid. The SRAMs connect to the switched grid from M4
+through M5 and M6. The VSS straps on M9 of both grids lie on the same lines,
+which joins the two grounds.
+
+Bump pins are 16 um squares on M9 at 50 um pitch, centred on their straps. The
+VDD_AON pins sit on the south strip, and the VDD_SW and VSS pins over the
+switched rows above it. The first placed run had 4 VDD_AON, 15 VDD_SW and 12
+VSS pins.
+
+The static IR drop limit is 3% of each supply at 1.25 times the power of the
+sustained workload. Static drop is proportional to current, so the limit is
+2.4% at the power that sign-off measures. Each SRAM counts as 2.5 mW, 25 mW for
+the ten.
+
+Test
+----
+
+Every flip-flop is on a scan chain, and no chain crosses a supply or a clock.
+
+=====  ==================================  ===========  ===================
+chain  registers                           clock        flip-flops, W = 48
+=====  ==================================  ===========  ===================
+0-7    switched region                     ``clk``      1,658 or 1,659
+8      always-on region                    ``clk``      110
+9      always-on region                    ``clk_aon``  17
+=====  ==================================  ===========  ===================
+
+Scan flip-flops are swapped in after the floorplan and power grid, each
+``DFFHQN`` for the ``SDFH`` cell of the same drive and threshold voltage. The
+chains are stitched by location after global placement. The switched
+flip-flops are split into eight columns of equal count from west to east,
+given to the scan ports in the order of their pins along the south edge. Each chain runs up the west half of
+its column and back down the east half, so both ends lie near the south edge.
+The scan cells have only an inverted output, so every link of a chain inverts.
+
+A synchronizer's two stages are stitched as one element, the first stage
+directly before its second. The first stage thus feeds only the second stage,
+and no chain ends on a first stage. The root clock gate takes ``scan_en`` on
+its test enable. The switched chains leave through a clamp beside their pin
+that shares the isolation enable, and the always-on chains through a buffer. In
+the RTL the scan outputs are driven low.
+
+Cells, corners and measurements
+-------------------------------
+
+Synthesis maps to the RVT, LVT and SLVT libraries together, with SLVT at most
+32% of the standard cells. It does not use the fractional drive strengths,
+latches, negative-edge flip-flops or flip-flops with asynchronous set or reset.
+Scan flip-flops come in at the scan swap.
+
+=======  ======  ======  ==============
+corner   supply  temp.   checks
+=======  ======  ======  ==============
+SS       0.63 V  100 C   setup and hold
+FF       0.77 V  0 C     hold
+=======  ======  ======  ==============
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps. Cells and wires carry a
+5% OCV derate (0.95 early, 1.05 late), and the SRAMs 10% (0.90 and 1.10).
+
+The sign-off command measures timing, power, IR drop and the layout. The
+project measures the other targets with its own scripts.
+
+===============  ===================================================  ==========================
+target           limit                                                script
+===============  ===================================================  ==========================
+floorplan        53% starting utilization, keep-outs, pin sides,      ``make check-floorplan``
+                 macro orientation, chains, routing layers
+Vt mix           SLVT at most 32% of standard cells                   not yet written
+idle power       standard-cell power with VDD_SW on and no traffic    not yet written
+                 at most 15% of the sustained workload's
+isolation        the final netlist through an off and on sequence,    not yet written
+                 with every switched output forced unknown, leaves
+                 no block output or always-on flip-flop unknown
+scan shift       a pattern through every chain of the final netlist   not yet written
+reset            no control output unknown after reset (four-state)   not yet written
+===============  ===================================================  ==========================
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the ordering protocol, one of the
+messages and one of the window pipeline cycle by cycle. ``make model`` runs
+them.

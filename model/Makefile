@@ -11,9 +11,11 @@ mutant_omb_msg.age := MATCH_BY_AGE|R or B matched to another request
 mutant_omb_window.age := MATCH_BY_AGE|matched to another request
 mutant_omb_window.stage2 := STAGE2_BYPASS|request issued against the ordering rules
 mutant_omb_window.clear := CLEAR_BYPASS|dependencies point to valid, older, pending entries
+mutant_omb_window.oldest := OLDEST_FIRST|Device request issued ahead of an older one of its stream
 
 MODELS := omb_msg omb_window
-MUTANTS := omb_msg.slots omb_msg.age omb_window.age omb_window.stage2 omb_window.clear
+MUTANTS := omb_msg.slots omb_msg.age omb_window.age omb_window.stage2 omb_window.clear \
+  omb_window.oldest
 
 .PHONY: model mutants clean
 .SECONDARY:

@@ -8,6 +8,8 @@ const
   MATCH_BY_AGE: false;
   STAGE2_BYPASS: true;
   CLEAR_BYPASS: true;
+  OLDEST_FIRST: true;
+  CHOICES: OLDEST_FIRST ? 1 : ENTRIES;
 
   UNSENT: 0;
   CAPTURED: 1;
@@ -16,6 +18,7 @@ const
 
 type
   core_t: 0..CORES-1;
+  source_t: 0..CORES;
   txn_t: 0..TXNS-1;
   queue_t: 0..QUEUES-1;
   return_t: 0..QUEUES;
@@ -23,6 +26,7 @@ type
   count_t: 0..REQUESTS;
   entry_t: 0..ENTRIES-1;
   op_t: enum {READ, WRITE, FENCE};
+  memory_t: enum {NORMAL, DEVICE, SERIALIZED};
   dir_t: enum {RD, WR};
   phase_t: UNSENT..COMPLETE;
   row_t: array [entry_t] of boolean;
@@ -40,7 +44,6 @@ type
     valid: boolean;
     tag: req_t;
     issued: boolean;
-    wait_issue: row_t;
     wait_done: row_t;
   end;
 
@@ -48,7 +51,6 @@ type
     valid: boolean;
     tag: req_t;
     entry: entry_t;
-    wait_issue: row_t;
     wait_done: row_t;
   end;
 
@@ -135,14 +137,21 @@ begin
   return true;
 end;
 
--- ordering rules 1 to 4, checked at the pick, which is the AW or AR handshake here
+-- ordering rules, checked at the pick, which is the AW or AR handshake here
+function in_stream_order(b: req_t): boolean;
+begin
+  for a: req_t do
+    if a < b & rule1_pair(a, b) & request[a].phase < ISSUED then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function may_issue(b: req_t): boolean;
 begin
   for a: req_t do
     if a < b then
-      if rule1_pair(a, b) & request[a].phase < ISSUED then
-        return false;
-      end;
       if same_stream(a, b) & is_access(a) & is_access(b) & !rule1_pair(a, b)
          & request[a].phase < COMPLETE then
         return false;
@@ -161,10 +170,22 @@ begin
   return true;
 end;
 
-function ready(e: entry_t): boolean;
+function released(e: entry_t): boolean;
 begin
   return entry[e].valid & !entry[e].issued
-       & forall x: entry_t do !entry[e].wait_issue[x] & !entry[e].wait_done[x] endforall;
+       & forall x: entry_t do !entry[e].wait_done[x] endforall;
+end;
+
+function ready(e: entry_t; read_ok: boolean; write_ok: boolean): boolean;
+begin
+  if !released(e) then
+    return false;
+  end;
+  switch request[entry[e].tag].op
+    case READ: return read_ok;
+    case WRITE: return write_ok;
+  end;
+  return true;
 end;
 
 function entries_free(): 0..ENTRIES;
@@ -235,7 +256,6 @@ begin
   stage.valid := false;
   undefine stage.tag;
   undefine stage.entry;
-  undefine stage.wait_issue;
   undefine stage.wait_done;
 end;
 
@@ -252,7 +272,6 @@ begin
     entry[e].valid := false;
     undefine entry[e].tag;
     undefine entry[e].issued;
-    undefine entry[e].wait_issue;
     undefine entry[e].wait_done;
     undefine older[e];
   end;
@@ -266,46 +285,55 @@ begin
   end;
 end;
 
--- one clock cycle; the ruleset chooses the flit on the request link and the R and B
--- handshakes of the cycle (QUEUES means none)
-ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
-        serialize: boolean; r_queue: return_t; b_queue: return_t do
+-- one clock cycle; the ruleset chooses the flit on the request link (CORES means none), the
+-- room on the AR and AW channels, the R and B handshakes (QUEUES means none) and, without the
+-- oldest-first select, the ready entry taken
+-- room is withheld only from a channel that a released entry could use, to avoid firing the
+-- same cycle twice
+ruleset core: source_t; txn: txn_t; op: op_t; memory: memory_t; read_ok: boolean;
+        write_ok: boolean; r_queue: return_t; b_queue: return_t; choice: 0..CHOICES-1 do
   rule "cycle"
-    (send -> (sent < REQUESTS & entries_free() > (receive.valid ? 1 : 0)
-              & (op = FENCE -> (device & !serialize))
-              & (serialize -> device)))
-    & (!send -> (core = 0 & txn = 0 & op = READ & device & !serialize))
+    (core = CORES -> (txn = 0 & op = READ))
+    & ((core = CORES | op = FENCE) -> memory = NORMAL)
     & (r_queue < QUEUES -> fabric[r_queue][RD].count > 0)
     & (b_queue < QUEUES -> fabric[b_queue][WR].count > 0)
+    & (core < CORES -> (sent < REQUESTS & entries_free() > (receive.valid ? 1 : 0)))
+    & (!read_ok -> exists x: entry_t do released(x) & request[entry[x].tag].op = READ endexists)
+    & (!write_ok -> exists x: entry_t do released(x) & request[entry[x].tag].op = WRITE endexists)
+    & (!OLDEST_FIRST -> (ready(choice, read_ok, write_ok)
+                         | (choice = 0 & !exists x: entry_t do ready(x, read_ok, write_ok) endexists)))
   ==>
   var pick: entry_t;
   var picked: boolean;
-  var issue_clear: row_t;
   var done_clear: row_t;
   var tag: req_t;
   var e: entry_t;
   var n: req_t;
-  var a: req_t;
   var found: boolean;
   var next: stage_t;
   begin
     for x: entry_t do
-      issue_clear[x] := false;
       done_clear[x] := false;
     end;
 
     -- oldest-ready select
     picked := false;
-    for x: entry_t do
-      if ready(x) & forall y: entry_t do (y != x & ready(y)) -> older[x][y] endforall then
-        assert !picked "two oldest ready entries";
-        pick := x;
-        picked := true;
+    if OLDEST_FIRST then
+      for x: entry_t do
+        if ready(x, read_ok, write_ok)
+           & forall y: entry_t do (y != x & ready(y, read_ok, write_ok)) -> older[x][y] endforall then
+          assert !picked "two oldest ready entries";
+          pick := x;
+          picked := true;
+        end;
       end;
+    elsif ready(choice, read_ok, write_ok) then
+      pick := choice;
+      picked := true;
     end;
     if picked then
       n := entry[pick].tag;
-      issue_clear[pick] := true;
+      assert in_stream_order(n) "Device request issued ahead of an older one of its stream";
       if request[n].op = FENCE then
         assert older_core_complete(n, n) "fence completes before an older request of its core";
         done_clear[pick] := true;
@@ -351,20 +379,14 @@ ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
       end;
       assert found "request with no free window entry";
       for x: entry_t do
-        next.wait_issue[x] := false;
         next.wait_done[x] := false;
         if entry[x].valid then
-          a := entry[x].tag;
-          next.wait_issue[x] := rule1_pair(a, n) & !entry[x].issued;
-          next.wait_done[x] := waits_for_done(a, n);
+          next.wait_done[x] := waits_for_done(entry[x].tag, n);
         end;
         if STAGE2_BYPASS & allocate.valid & allocate.entry = x then
-          a := allocate.tag;
-          next.wait_issue[x] := rule1_pair(a, n);
-          next.wait_done[x] := waits_for_done(a, n);
+          next.wait_done[x] := waits_for_done(allocate.tag, n);
         end;
         if CLEAR_BYPASS then
-          next.wait_issue[x] := next.wait_issue[x] & !issue_clear[x];
           next.wait_done[x] := next.wait_done[x] & !done_clear[x];
         end;
       end;
@@ -374,7 +396,6 @@ ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
     for x: entry_t do
       if entry[x].valid then
         for y: entry_t do
-          entry[x].wait_issue[y] := entry[x].wait_issue[y] & !issue_clear[y];
           entry[x].wait_done[y] := entry[x].wait_done[y] & !done_clear[y];
         end;
       end;
@@ -392,7 +413,6 @@ ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
         entry[x].valid := false;
         undefine entry[x].tag;
         undefine entry[x].issued;
-        undefine entry[x].wait_issue;
         undefine entry[x].wait_done;
         undefine older[x];
         for y: entry_t do
@@ -410,10 +430,8 @@ ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
       entry[e].issued := false;
       for y: entry_t do
         if CLEAR_BYPASS then
-          entry[e].wait_issue[y] := allocate.wait_issue[y] & !issue_clear[y];
           entry[e].wait_done[y] := allocate.wait_done[y] & !done_clear[y];
         else
-          entry[e].wait_issue[y] := allocate.wait_issue[y];
           entry[e].wait_done[y] := allocate.wait_done[y];
         end;
         if y != e & entry[y].valid then
@@ -426,13 +444,13 @@ ruleset send: boolean; core: core_t; txn: txn_t; op: op_t; device: boolean;
     -- pipeline advance and capture
     allocate := next;
     clear_stage(receive);
-    if send then
+    if core < CORES then
       request[sent].core := core;
       request[sent].txn := txn;
       request[sent].op := op;
       if op != FENCE then
-        request[sent].device := device;
-        request[sent].serialize := serialize;
+        request[sent].device := memory != NORMAL;
+        request[sent].serialize := memory = SERIALIZED;
       end;
       request[sent].phase := CAPTURED;
       receive.valid := true;
@@ -446,9 +464,7 @@ end;
 
 invariant "dependencies point to valid, older, pending entries"
   forall x: entry_t do forall y: entry_t do
-    entry[x].valid ->
-      ((entry[x].wait_issue[y] | entry[x].wait_done[y]) -> (entry[y].valid & older[y][x]))
-      & (entry[x].wait_issue[y] -> !entry[y].issued)
+    (entry[x].valid & entry[x].wait_done[y]) -> (entry[y].valid & older[y][x])
   endforall endforall;
 
 invariant "window entries held from capture to completion"
@@ -461,5 +477,5 @@ invariant "window entries held from capture to completion"
 invariant "no window deadlock"
   (!receive.valid & !allocate.valid
    & forall q: queue_t do fabric[q][RD].count = 0 & fabric[q][WR].count = 0 endforall
-   & !exists e: entry_t do ready(e) endexists)
+   & !exists e: entry_t do released(e) endexists)
   -> forall e: entry_t do !entry[e].valid endforall;

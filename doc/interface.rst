@@ -353,27 +353,28 @@ Resets
 own clock, and act as synchronous resets. ``rst_n`` must be held low for at
 least 2 ``clk`` cycles and ``aon_rst_n`` for at least 3 ``clk_aon`` cycles.
 
-=============================  =================================================================
-event                          effect
-=============================  =================================================================
-``rst_n`` low                  The configuration registers take their reset values. The
-                               switched region is reset and isolated: every request in flight
-                               and every response owed is dropped, and all outputs of the
-                               switched region are 0. The mesh stop, the fabric's AXI
-                               interconnect and AHB manager share this reset and drop their
-                               side of the traffic too. The power controller keeps its state.
-``rst_n`` rises                The switched region stays in reset for 16 more cycles, then
-                               isolation is released and request credits are returned. The
-                               AHB slave serves a transfer whose address phase is in the first
-                               cycle after the rise.
-``aon_rst_n`` low, VDD_SW good The power controller resets to the on state. ``pwr_ack`` is 0.
-(``pwr_good`` high)            Traffic in the switched region goes on unchanged, and the
-                               configuration registers keep their values.
-``aon_rst_n`` low,             The power controller resets to the off state: the switched
-``pwr_good`` low               region is isolated and held in reset and ``pwr_ack`` is 1.
-``aon_rst_n`` rises            The controller acts on ``pwr_req`` and ``pwr_good`` from the
-                               first ``clk_aon`` cycle after the rise.
-=============================  =================================================================
+==========================  ==================================================================
+event                       effect
+==========================  ==================================================================
+``rst_n`` low               The configuration registers take their reset values. The
+                            switched region is reset and isolated: every request in flight
+                            and every response owed is dropped, and all outputs of the
+                            switched region are 0. The mesh stop, the fabric's AXI
+                            interconnect and AHB manager share this reset and drop their
+                            side of the traffic too. The power controller keeps its state.
+``rst_n`` rises             The switched region stays in reset for at least 16 cycles, then
+                            isolation is released and request credits are returned. The
+                            AHB slave serves a transfer whose address phase is in the first
+                            cycle after the rise.
+``aon_rst_n`` low with      The power controller resets to the on state, or to the drain of a
+``pwr_good`` high           power-down if ``pwr_req`` is high. ``pwr_ack`` is 0. Traffic in
+                            the switched region goes on unchanged, and the configuration
+                            registers keep their values.
+``aon_rst_n`` low with      The power controller resets to the off state: the switched
+``pwr_good`` low            region is isolated and held in reset and ``pwr_ack`` is 1.
+``aon_rst_n`` rises         The controller acts on ``pwr_req`` and ``pwr_good`` from the
+                            first ``clk_aon`` cycle after the rise.
+==========================  ==================================================================
 
 While the switched region is in reset or isolated, no request credit is
 returned, ``axi_rready`` and ``axi_bready`` are 0 and every valid output of the

@@ -8,3 +8,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source $here/ports.sdc
 source $here/crossings.sdc
+
+# scan_en is timed on clk here, and its paths into the clk_aon chain would compare edges of two
+# unrelated clocks. In shift both clocks come from the tester at 10 ns, and mode shift times them.
+set_false_path -from [get_ports scan_en] -to [get_clocks clk_aon]

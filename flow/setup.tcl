@@ -181,3 +181,353 @@ proc check_design {{legal 1}} {
   }
   return $failed
 }
+
+# always-on region boxes in database units, by group name
+proc always_on_boxes {} {
+  set boxes {}
+  foreach strip {aon_south aon_west aon_east} {
+    set box [lindex [[[ord::get_db_block] findRegion $strip] getBoundaries] 0]
+    lappend boxes $strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc always_on {inst} {
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [string match aon_* [$group getName]]}]
+}
+
+proc names_of_cells {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Supply of the cells that repairs added, decided anew after each repair, since a later one
+# may hang an earlier buffer on other loads. An added cell goes on VDD_AON when it drives an
+# always-on cell or an output port, through other added cells or not, and nothing switched
+# feeds it; every other added cell is switched. Switched cells get the u_core/ prefix and
+# always-on cells lose it, so that the name tells the supply as it does for the netlist's own.
+proc new_cell_inputs_switched {inst} {
+  upvar 1 fed fed
+  set name [$inst getName]
+  if {[dict exists $fed $name]} {
+    return [dict get $fed $name]
+  }
+  dict set fed $name 0
+  set result 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[dict exists $::new_cells [$source getName]]} {
+      set switched [new_cell_inputs_switched $source]
+    } else {
+      set switched [expr {![always_on $source]}]
+    }
+    if {$switched} {
+      set result 1
+      break
+    }
+  }
+  dict set fed $name $result
+  return $result
+}
+
+proc new_cell_reaches_always_on {inst} {
+  upvar 1 reach reach
+  set name [$inst getName]
+  if {[dict exists $reach $name]} {
+    return [dict get $reach $name]
+  }
+  dict set reach $name 0
+  set result 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set result 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {$result || ![$load isInputSignal]} {
+        continue
+      }
+      set sink [$load getInst]
+      if {[dict exists $::new_cells [$sink getName]]} {
+        set result [new_cell_reaches_always_on $sink]
+      } else {
+        set result [always_on $sink]
+      }
+    }
+  }
+  dict set reach $name $result
+  return $result
+}
+
+proc assign_new_cells {netlist_names} {
+  set block [ord::get_db_block]
+  set ::new_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $netlist_names [$inst getName]]} {
+      dict set ::new_cells [$inst getName] $inst
+    }
+  }
+  set fed [dict create]
+  set reach [dict create]
+  set boxes [always_on_boxes]
+  set vdd_aon [$block findNet VDD_AON]
+  set vdd_sw [$block findNet VDD_SW]
+  set vss [$block findNet VSS]
+  set counts [dict create aon_south 0 aon_west 0 aon_east 0 switched 0 moved 0]
+
+  # decided on the connections alone, before any cell changes group
+  set always_on_cells {}
+  set switched_cells {}
+  dict for {name inst} $::new_cells {
+    if {[new_cell_reaches_always_on $inst] && ![new_cell_inputs_switched $inst]} {
+      lappend always_on_cells $inst
+    } else {
+      lappend switched_cells $inst
+    }
+  }
+
+  # always-on cells go to the nearest strip and into its box
+  foreach inst $always_on_cells {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {[$box xMin] + $width / 2}]
+    set y [expr {[$box yMin] + $height / 2}]
+    set best ""
+    set best_distance 0
+    foreach {strip area} $boxes {
+      lassign $area lx ly ux uy
+      set dx [expr {max($lx - $x, 0, $x - $ux)}]
+      set dy [expr {max($ly - $y, 0, $y - $uy)}]
+      if {$best eq "" || $dx + $dy < $best_distance} {
+        set best $strip
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    lassign [dict get $boxes $best] lx ly ux uy
+    set new_x [expr {min(max([$box xMin], $lx), $ux - $width)}]
+    set new_y [expr {min(max([$box yMin], $ly), $uy - $height)}]
+    if {$new_x != [$box xMin] || $new_y != [$box yMin]} {
+      $inst setLocation $new_x $new_y
+      dict incr counts moved
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    [$block findGroup $best] addInst $inst
+    if {[in_core $inst]} {
+      rename_cell $inst [string range [$inst getName] 7 end]
+    }
+    connect_supply $inst $vdd_aon $vss
+    dict incr counts $best
+  }
+
+  # switched cells leave the always-on boxes upward or inward
+  foreach inst $switched_cells {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach {strip area} $boxes {
+      lassign $area lx ly ux uy
+      if {[$box xMax] <= $lx || [$box xMin] >= $ux || [$box yMax] <= $ly || [$box yMin] >= $uy} {
+        continue
+      }
+      switch $strip {
+        aon_south {$inst setLocation [$box xMin] $uy}
+        aon_west {$inst setLocation $ux [$box yMin]}
+        aon_east {$inst setLocation [expr {$lx - $width}] [$box yMin]}
+      }
+      set box [$inst getBBox]
+      dict incr counts moved
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    if {![in_core $inst]} {
+      rename_cell $inst u_core/[$inst getName]
+    }
+    connect_supply $inst $vdd_sw $vss
+    dict incr counts switched
+  }
+
+  puts "added cells: [dict size $::new_cells]; always-on: [llength $always_on_cells]\
+    (south [dict get $counts aon_south], west [dict get $counts aon_west], east [dict get $counts aon_east]);\
+    switched: [dict get $counts switched]; moved toward their region: [dict get $counts moved]"
+  return $counts
+}
+
+proc rename_cell {inst name} {
+  set block [ord::get_db_block]
+  set candidate $name
+  for {set index 1} {[$block findInst $candidate] ne "NULL"} {incr index} {
+    set candidate ${name}_$index
+  }
+  $inst rename $candidate
+}
+
+proc connect_supply {inst power ground} {
+  foreach {pin net} [list VDD $power VSS $ground] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      $iterm connect $net
+      $iterm setSpecial
+    }
+  }
+}
+
+# every cell stands in the region of its supply: always-on cells inside their strip, on
+# VDD_AON and outside u_core, and switched cells outside every strip, on VDD_SW and inside
+# u_core (taps and end caps by their rows)
+proc check_regions {} {
+  set block [ord::get_db_block]
+  set boxes [always_on_boxes]
+  set always_on_count 0
+  set switched_count 0
+  set misplaced 0
+  set wrong_supply 0
+  set wrong_name 0
+  foreach inst [$block getInsts] {
+    set vdd [$inst findITerm VDD]
+    if {$vdd eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set aon [always_on $inst]
+    set physical [expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}}]
+    if {!$physical && !([$inst isBlock]) && $aon == [in_core $inst]} {
+      incr wrong_name
+      if {$wrong_name <= 10} {
+        puts "Error: [$inst getName] is [expr {$aon ? "always-on" : "switched"}] by its group but not by its name"
+      }
+    }
+    set net [$vdd getNet]
+    set want [expr {$aon ? "VDD_AON" : "VDD_SW"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      incr wrong_supply
+      if {$wrong_supply <= 10} {
+        puts "Error: [$inst getName] is not on $want"
+      }
+    }
+    if {$aon} {
+      lassign [dict get $boxes [[$inst getGroup] getName]] lx ly ux uy
+      set inside [expr {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMin] >= $ly && [$box yMax] <= $uy}]
+      incr always_on_count
+    } else {
+      set inside 1
+      foreach {strip area} $boxes {
+        lassign $area lx ly ux uy
+        if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+          set inside 0
+        }
+      }
+      incr switched_count
+    }
+    if {!$inside} {
+      incr misplaced
+      if {$misplaced <= 10} {
+        puts "Error: [$inst getName] stands outside the region of its supply"
+      }
+    }
+  }
+  puts "region check: $always_on_count always-on cells, $switched_count switched cells;\
+    $misplaced outside their region, $wrong_supply on the wrong supply, $wrong_name named for the other supply"
+
+  # use of each strip, which is narrow
+  foreach {strip area} $boxes {
+    lassign $area lx ly ux uy
+    set used 0.0
+    set insts [[$block findGroup $strip] getInsts]
+    foreach inst $insts {
+      set master [$inst getMaster]
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    puts [format "strip %s: %d cells, %.1f%% of its area" $strip [llength $insts] \
+      [expr {100 * $used / (double($ux - $lx) * ($uy - $ly))}]]
+  }
+  return [expr {$misplaced + $wrong_supply + $wrong_name > 0}]
+}
+
+# Nets that run from one always-on strip into another get a buffer in each far strip for the
+# loads there, placed among them. Repair then buffers each strip on its own, and its buffers
+# stay in the strip, since the placer's spot for a buffer that serves two strips lies over
+# switched rows.
+proc split_always_on_nets {master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![always_on [$driver getInst]]} {
+      continue
+    }
+    set home [[[$driver getInst] getGroup] getName]
+    set strips [dict create]
+    set eligible 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![always_on $inst] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set eligible 0
+        break
+      }
+      dict lappend strips [[$inst getGroup] getName] $iterm
+    }
+    if {!$eligible || [dict size $strips] < 2} {
+      continue
+    }
+    incr split
+    dict for {strip iterms} $strips {
+      if {$strip eq $home} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+      }
+      set x [expr {$x / [llength $iterms] / double($dbu)}]
+      set y [expr {$y / [llength $iterms] / double($dbu)}]
+      set pins [lmap iterm $iterms {
+        format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]
+      set name ${strip}_split
+
+      # insert_buffer refuses loads under dont_touch, such as the clamps, so it is lifted meanwhile
+      set kept [lmap iterm $iterms {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+      foreach inst $kept {
+        $inst setDoNotTouch 0
+      }
+      insert_buffer -buffer_cell $master -net [$net getName] -load_pins [get_pins $pins] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      foreach inst $kept {
+        $inst setDoNotTouch 1
+      }
+      incr added
+    }
+  }
+  puts "always-on nets across strips: $split, given $added strip buffers"
+}

@@ -13,6 +13,7 @@ TOP_SIGNAL_LAYER = 7
 WEST_EAST_LAYERS = {"M4", "M6"}
 SOUTH_LAYERS = {"M5", "M7"}
 CLOCK_THROUGH = re.compile(r"^(ICG|BUF|INV|HB|CKINV)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -74,6 +75,8 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.regions = {}
+        self.groups = {}
+        self.supplies = {}
         self.blockages = []
         section = None
         record = []
@@ -91,7 +94,7 @@ class Def:
                     elif words[0] == "ROW":
                         x, y, sites, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                         self.rows.append((x / self.units, y / self.units, (x + sites * step) / self.units))
-                    elif words[0] in ("COMPONENTS", "PINS", "NETS", "REGIONS", "BLOCKAGES"):
+                    elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS", "BLOCKAGES"):
                         section = words[0]
                     continue
                 if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -138,6 +141,21 @@ class Def:
                     layers.add(words[index + 1])
                 index += 1
             self.nets[name] = (connections, layers)
+        elif section == "SPECIALNETS":
+            net = clean(words[1])
+            index = 2
+            while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+                component, pin = clean(words[index + 1]), words[index + 2]
+                if component not in ("PIN", "*"):
+                    self.supplies[(component, pin)] = net
+                index += 4
+        elif section == "GROUPS":
+            members = []
+            for word in words[2:]:
+                if word in ("+", ";"):
+                    break
+                members.append(clean(word))
+            self.groups[words[1]] = members
         elif section == "REGIONS":
             numbers = [int(word) for word in words if re.match(r"^-?\d+$", word)]
             self.regions[words[1]] = [value / self.units for value in numbers[:4]]
@@ -263,6 +281,48 @@ def check_clamps(check, design, lef):
                      f"always-on strip")
 
 
+def check_supply_regions(check, design, lef):
+    # every cell stands in the region of its supply: always-on cells in the group and box of a
+    # strip and on VDD_AON, switched cells outside every strip and on VDD_SW, and the u_core/
+    # prefix on exactly the switched cells that carry logic
+    group_of = {}
+    for group, members in design.groups.items():
+        for member in members:
+            group_of[member] = group
+    strips = {name: box for name, box in design.regions.items() if name.startswith("aon_")}
+    check.expect(len(strips) == 3, f"{len(strips)} always-on strips, expected 3")
+    counts = {"always-on": 0, "switched": 0}
+    misplaced = []
+    for name, (master, place) in design.components.items():
+        kind = lef.kind.get(master, "")
+        if place is None or not (kind.startswith("CORE") or kind.startswith("BLOCK")):
+            continue
+        group = group_of.get(name)
+        always_on = group is not None and group.startswith("aon_")
+        lx, ly, ux, uy = box_of(design, lef, name)
+        if always_on:
+            slx, sly, sux, suy = strips.get(group, (0, 0, 0, 0))
+            inside = slx - 0.001 <= lx and ux <= sux + 0.001 and sly - 0.001 <= ly and uy <= suy + 0.001
+        else:
+            inside = not any(lx < sux and slx < ux and ly < suy and sly < uy
+                             for slx, sly, sux, suy in strips.values())
+        counts["always-on" if always_on else "switched"] += 1
+        if not inside:
+            misplaced.append(name)
+        supply = design.supplies.get((name, "VDD"))
+        wanted = "VDD_AON" if always_on else "VDD_SW"
+        check.expect(supply == wanted, f"cell {name} is on {supply}, expected {wanted}")
+        if kind == "CORE":
+            check.expect(name.startswith("u_core/") != always_on,
+                         f"cell {name} is {'always-on' if always_on else 'switched'} but named otherwise")
+    for name in misplaced[:10]:
+        check.failures.append(f"cell {name} stands outside the region of its supply")
+    if len(misplaced) > 10:
+        check.failures.append(f"{len(misplaced) - 10} more cells stand outside the region of their supply")
+    print(f"supply regions: {counts['always-on']} always-on cells, {counts['switched']} switched cells, "
+          f"{len(misplaced)} outside their region")
+
+
 def check_macros(check, design, lef, floorplan):
     macros = {name: value for name, value in design.components.items()
               if lef.kind.get(value[0], "").startswith("BLOCK")}
@@ -341,6 +401,22 @@ def check_chains(check, design, lef):
                 drivers[net] = (component, pin)
             else:
                 loads.setdefault(net, []).append((component, pin))
+    # loads of a net through the buffers and inverters that repair puts on it, with the
+    # inverters passed on the way, and the nets passed
+    def fanout(net, inversions=0, depth=0):
+        found = []
+        nets = {net}
+        for component, pin in loads.get(net, []):
+            master = design.components[component][0]
+            output = pin_nets.get((component, "Y"))
+            if REPEATER.match(master) and pin == "A" and output is not None and depth < 32:
+                more, passed = fanout(output, inversions + master.startswith("INV"), depth + 1)
+                found += more
+                nets |= passed
+            else:
+                found.append((component, pin, inversions))
+        return found, nets
+
     flops = {name for name, (master, _) in design.components.items() if master.startswith("SDF")}
     check.expect(flops, "no scan flops in the design")
     seen = {}
@@ -349,12 +425,14 @@ def check_chains(check, design, lef):
         net = design.pins.get(f"scan_in[{index}]", {}).get("net")
         chain = []
         while net is not None:
-            following = [component for component, pin in loads.get(net, []) if pin == "SI"]
+            following = [(component, inversions) for component, pin, inversions in fanout(net)[0] if pin == "SI"]
             if not following:
                 break
             if not check.expect(len(following) == 1, f"chain {index}: net {net} feeds {len(following)} scan inputs"):
                 break
-            flop = following[0]
+            flop, inversions = following[0]
+            if not check.expect(inversions % 2 == 0, f"chain {index}: an odd number of inverters ahead of {flop}"):
+                break
             if not check.expect(flop not in seen, f"chain {index}: {flop} is already on chain {seen.get(flop)}"):
                 break
             seen[flop] = index
@@ -364,10 +442,11 @@ def check_chains(check, design, lef):
         if not check.expect(chain, f"chain {index} is empty or not stitched"):
             continue
 
-        # the last output reaches scan_out, at most through one clamp or buffer
+        # the last output reaches scan_out through one clamp or buffer besides repeaters
         out_net = design.pins.get(f"scan_out[{index}]", {}).get("net")
-        reached = net == out_net or any(pin_nets.get((component, "Y")) == out_net
-                                        for component, _ in loads.get(net, []))
+        found, passed = fanout(net)
+        reached = out_net in passed or any(out_net in fanout(pin_nets[(component, "Y")])[1]
+                                           for component, _, _ in found if (component, "Y") in pin_nets)
         check.expect(reached, f"chain {index} does not end at scan_out[{index}]")
         check.expect("first_stage" not in chain[-1], f"chain {index} ends on the first stage {chain[-1]}")
 
@@ -383,7 +462,7 @@ def check_chains(check, design, lef):
         for position, name in enumerate(chain):
             if "first_stage" in name:
                 second = name.replace("first_stage", "second_stage")
-                feeds = {component for component, pin in loads.get(pin_nets.get((name, "QN")), [])
+                feeds = {component for component, pin, _ in fanout(pin_nets.get((name, "QN")))[0]
                          if pin in ("D", "SI")}
                 check.expect(position + 1 < len(chain) and chain[position + 1] == second,
                              f"chain {index}: {name} is not followed by its second stage")
@@ -429,6 +508,7 @@ def main():
     check_outline(check, placed, lef, "placed", False)
     check_pins(check, placed)
     check_clamps(check, placed, lef)
+    check_supply_regions(check, placed, lef)
     check_macros(check, placed, lef, floorplan)
     if not args.no_chains:
         check_chains(check, placed, lef)

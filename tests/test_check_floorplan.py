@@ -38,6 +38,24 @@ def narrowed_strip(text, name):
     return changed
 
 
+def switched_cell_in_strip(text, strip):
+    # the first switched cell goes to the lower left corner of an always-on strip
+    region = re.search(r"- " + strip + r" \( (-?\d+) (-?\d+) \)", text)
+    pattern = re.compile(r"(- u_core/\S+ (?!fake)\S+ \+ PLACED \( )-?\d+ -?\d+( \) )")
+    changed, count = pattern.subn(lambda m: m.group(1) + region.group(1) + " " + region.group(2) + m.group(2),
+                                  text, count=1)
+    assert count == 1, "no placed switched cell found"
+    return changed
+
+
+def always_on_cell_unpowered(text):
+    # the first cell on VDD_AON loses its supply pin
+    pattern = re.compile(r"(- VDD_AON \( PIN VDD_AON \) )\( (\S+) VDD \) ")
+    changed, count = pattern.subn(lambda m: m.group(1), text, count=1)
+    assert count == 1, "no cell on VDD_AON found"
+    return changed
+
+
 def main():
     placed, floorplan, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
     with open(placed) as handle:
@@ -50,6 +68,9 @@ def main():
         ("completion macro not mirrored", turned_macro(text, "cpl"), 1, "expected MY"),
         ("east clamps outside their strip", narrowed_strip(text, "aon_east"), 1,
          "outside the east always-on strip"),
+        ("switched cell in the west strip", switched_cell_in_strip(text, "aon_west"), 1,
+         "stands outside the region of its supply"),
+        ("always-on cell off VDD_AON", always_on_cell_unpowered(text), 1, "expected VDD_AON"),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -60,9 +81,11 @@ def main():
             code, output = run(path, floorplan, lefs)
             good = code == status and (message is None or message in output)
             print(f"{'PASS' if good else 'FAIL'}: {name} (exit {code})")
-            for line in output.splitlines():
-                if line.startswith("FAIL:"):
-                    print("  " + line)
+            failures = [line for line in output.splitlines() if line.startswith("FAIL:")]
+            for line in failures[:3]:
+                print("  " + line)
+            if len(failures) > 3:
+                print(f"  ({len(failures) - 3} more)")
             passed += good
             failed += not good
     print(f"{passed} passed, {failed} failed")

@@ -26,24 +26,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_aon", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_aon",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aon_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aon_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "luffa_omb_tb",
-    "files": [],
+    "files": [
+      "tb/omb_tb_pkg.sv",
+      "tb/omb_tb_mesh.sv",
+      "tb/omb_tb_fabric.sv",
+      "tb/omb_tb_ahb.sv",
+      "tb/omb_tb_scoreboard.sv",
+      "tb/luffa_omb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=smoke",
+      "+test=order",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_aon",
+      "+test=power",
+      "+test=supply_fault",
+      "+test=workload",
+      "+test=ahb",
+      "+test=shared_queue"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/omb_ref.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

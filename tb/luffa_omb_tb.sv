@@ -1,0 +1,1338 @@
+`timescale 1ns/1ps
+
+module luffa_omb_tb;
+  import omb_tb_pkg::*;
+
+  localparam int NEVER = 32'h3fff_ffff;
+
+  real period_ns;
+  real quarter;
+  logic clk;
+  logic sample_clk;
+  logic clk_aon;
+  logic rst_n;
+  logic aon_rst_n;
+  logic pwr_req;
+  logic pwr_good;
+  int unsigned edge_no = 0;
+  string test;
+  int seed;
+  int max_cycles = 12000;
+  stimulus stim;
+
+  // ports
+  logic [9:0] scan_out;
+  logic mesh_req_valid;
+  logic [1:0] mesh_req_opcode;
+  logic [6:0] mesh_req_core;
+  logic [5:0] mesh_req_txn;
+  logic mesh_req_serialize;
+  logic [3:0] mesh_req_cache;
+  logic [2:0] mesh_req_prot;
+  logic [47:0] mesh_req_addr;
+  logic [2:0] mesh_req_size;
+  logic [31:0] mesh_req_be;
+  logic [255:0] mesh_req_data;
+  logic mesh_req_credit;
+  logic mesh_rsp_valid;
+  logic [1:0] mesh_rsp_opcode;
+  logic [6:0] mesh_rsp_core;
+  logic [5:0] mesh_rsp_txn;
+  logic [1:0] mesh_rsp_status;
+  logic [255:0] mesh_rsp_data;
+  logic mesh_rsp_credit;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [4:0] axi_awid;
+  logic [47:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awlock;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [4:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [4:0] axi_arid;
+  logic [47:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arlock;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [4:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic pwr_ack;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  luffa_omb dut (
+    .clk(clk),
+    .clk_aon(clk_aon),
+    .rst_n(rst_n),
+    .aon_rst_n(aon_rst_n),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(10'b0),
+    .scan_out(scan_out),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_opcode(mesh_req_opcode),
+    .mesh_req_core(mesh_req_core),
+    .mesh_req_txn(mesh_req_txn),
+    .mesh_req_serialize(mesh_req_serialize),
+    .mesh_req_cache(mesh_req_cache),
+    .mesh_req_prot(mesh_req_prot),
+    .mesh_req_addr(mesh_req_addr),
+    .mesh_req_size(mesh_req_size),
+    .mesh_req_be(mesh_req_be),
+    .mesh_req_data(mesh_req_data),
+    .mesh_req_credit(mesh_req_credit),
+    .mesh_rsp_valid(mesh_rsp_valid),
+    .mesh_rsp_opcode(mesh_rsp_opcode),
+    .mesh_rsp_core(mesh_rsp_core),
+    .mesh_rsp_txn(mesh_rsp_txn),
+    .mesh_rsp_status(mesh_rsp_status),
+    .mesh_rsp_data(mesh_rsp_data),
+    .mesh_rsp_credit(mesh_rsp_credit),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awlock(axi_awlock),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arlock(axi_arlock),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .pwr_req(pwr_req),
+    .pwr_good(pwr_good),
+    .pwr_ack(pwr_ack)
+  );
+
+  omb_tb_mesh mesh (
+    .clk(clk),
+    .sample_clk(sample_clk),
+    .rst_n(rst_n),
+    .edge_no(edge_no),
+    .pwr_ack(pwr_ack),
+    .req_valid(mesh_req_valid),
+    .req_opcode(mesh_req_opcode),
+    .req_core(mesh_req_core),
+    .req_txn(mesh_req_txn),
+    .req_serialize(mesh_req_serialize),
+    .req_cache(mesh_req_cache),
+    .req_prot(mesh_req_prot),
+    .req_addr(mesh_req_addr),
+    .req_size(mesh_req_size),
+    .req_be(mesh_req_be),
+    .req_data(mesh_req_data),
+    .req_credit(mesh_req_credit),
+    .rsp_valid(mesh_rsp_valid),
+    .rsp_credit(mesh_rsp_credit)
+  );
+
+  omb_tb_fabric fabric (
+    .clk(clk),
+    .sample_clk(sample_clk),
+    .rst_n(rst_n),
+    .edge_no(edge_no),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .awcache(axi_awcache),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .arid(axi_arid),
+    .araddr(axi_araddr),
+    .arsize(axi_arsize),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rid(axi_rid),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast)
+  );
+
+  omb_tb_ahb ahb (
+    .clk(clk),
+    .sample_clk(sample_clk),
+    .rst_n(rst_n),
+    .edge_no(edge_no),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hready(ahb_hready),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
+  omb_tb_scoreboard sb (
+    .sample_clk(sample_clk),
+    .rst_n(rst_n),
+    .edge_no(edge_no),
+    .pwr_req(pwr_req),
+    .pwr_good(pwr_good),
+    .pwr_ack(pwr_ack),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_opcode(mesh_req_opcode),
+    .mesh_req_core(mesh_req_core),
+    .mesh_req_txn(mesh_req_txn),
+    .mesh_req_serialize(mesh_req_serialize),
+    .mesh_req_cache(mesh_req_cache),
+    .mesh_req_prot(mesh_req_prot),
+    .mesh_req_addr(mesh_req_addr),
+    .mesh_req_size(mesh_req_size),
+    .mesh_req_be(mesh_req_be),
+    .mesh_req_data(mesh_req_data),
+    .mesh_req_credit(mesh_req_credit),
+    .mesh_rsp_valid(mesh_rsp_valid),
+    .mesh_rsp_opcode(mesh_rsp_opcode),
+    .mesh_rsp_core(mesh_rsp_core),
+    .mesh_rsp_txn(mesh_rsp_txn),
+    .mesh_rsp_status(mesh_rsp_status),
+    .mesh_rsp_data(mesh_rsp_data),
+    .mesh_rsp_credit(mesh_rsp_credit),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awlock(axi_awlock),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arlock(axi_arlock),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  // models drive on the falling edge and judge a quarter period before the rising edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    quarter = period_ns / 4.0;
+    clk = 0;
+    sample_clk = 0;
+    #(1.0);
+    forever begin
+      clk = 1;
+      #(quarter);
+      sample_clk = 0;
+      #(quarter);
+      clk = 0;
+      #(quarter);
+      sample_clk = 1;
+      #(quarter);
+    end
+  end
+
+  initial begin
+    clk_aon = 0;
+    #(3.217);
+    forever begin
+      clk_aon = 1;
+      #(5.0);
+      clk_aon = 0;
+      #(5.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_no = edge_no + 1;
+    if (int'(edge_no) > max_cycles) begin
+      $display("BENCH FAIL watchdog: %s ran past %0d cycles", test, max_cycles);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // helpers for the test sequences
+
+  localparam int UNTIL_ISSUED = 0;
+  localparam int UNTIL_ANSWERED = 1;
+  localparam int UNTIL_CREDITS = 2;
+  localparam int UNTIL_DRAINED = 3;
+  localparam int UNTIL_ROOM = 4;
+  localparam int UNTIL_ACK_HIGH = 5;
+  localparam int UNTIL_ACK_LOW = 6;
+  localparam int UNTIL_LIVE = 7;
+  localparam int UNTIL_OWED_ABOVE = 8;
+  localparam int UNTIL_OWED_BELOW = 9;
+  localparam int UNTIL_AHB = 10;
+
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_VALUE = 2;
+
+  bit started = 0;
+  logic [31:0] ahb_data;
+  int ahb_id;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL edge %0d: %s", edge_no, message);
+    $fatal(1, "test");
+  endtask
+
+  task automatic tick(int n = 1);
+    repeat (n) @(posedge clk);
+    #(quarter);
+  endtask
+
+  task automatic aon_tick(int n = 1);
+    repeat (n) @(posedge clk_aon);
+    #(1.0);
+  endtask
+
+  function automatic bit drained();
+    return mesh.pending.size() == 0 && sb.idle() && fabric.idle() && mesh.rsp_owed == 0 && mesh.credits == WINDOW;
+  endfunction
+
+  function automatic bit condition(int kind, int arg);
+    case (kind)
+      UNTIL_ISSUED: return arg < sb.captured && sb.records[arg].issued;
+      UNTIL_ANSWERED: return arg < sb.captured && sb.records[arg].answered;
+      UNTIL_CREDITS: return mesh.credits == WINDOW;
+      UNTIL_DRAINED: return drained();
+      UNTIL_ROOM: return mesh.pending.size() <= arg;
+      UNTIL_ACK_HIGH: return pwr_ack === 1'b1;
+      UNTIL_ACK_LOW: return pwr_ack === 1'b0;
+      UNTIL_LIVE: return sb.live.size() >= arg;
+      UNTIL_OWED_ABOVE: return mesh.rsp_owed >= arg;
+      UNTIL_OWED_BELOW: return mesh.rsp_owed <= arg;
+      UNTIL_AHB: return ahb.finished(arg);
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic string state();
+    return $sformatf("%0d flits to send, %0d requests unanswered (oldest %s), %0d response credits out, %0d request credits held",
+                     mesh.pending.size(), sb.live.size(), sb.live.size() != 0 ? sb.describe(sb.live[0]) : "none",
+                     mesh.rsp_owed, mesh.credits);
+  endfunction
+
+  // one process polls every wait, so that the waits stay small where the tests call them
+  bit waiting = 0;
+  int wait_kind;
+  int wait_arg;
+  int wait_timeout;
+  string wait_what;
+
+  always begin
+    int n;
+    wait (waiting);
+    n = 0;
+    while (!condition(wait_kind, wait_arg)) begin
+      tick(1);
+      n++;
+      if (n > wait_timeout)
+        fail($sformatf("%s: not reached within %0d cycles; %s", wait_what, wait_timeout, state()));
+    end
+    waiting = 0;
+  end
+
+  task automatic wait_for(int kind, int arg, int timeout, string what);
+    wait_kind = kind;
+    wait_arg = arg;
+    wait_timeout = timeout;
+    wait_what = what;
+    waiting = 1;
+    wait (!waiting);
+  endtask
+
+  // one AHB transfer through the bus model, with its response checked
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] data, int check, logic [31:0] expected, string what,
+                     logic [2:0] size = 3'd2);
+    ahb_id = ahb.push(write, addr, data, size, 0);
+    wait_for(UNTIL_AHB, ahb_id, 100, what);
+    ahb_data = ahb.read_data[ahb_id];
+    if (ahb.error_seen[ahb_id] != (check == AHB_ERROR))
+      fail($sformatf("%s: AHB transfer (write %0d) to %h answered with hresp %0d", what, write, addr,
+                     ahb.error_seen[ahb_id]));
+    if (check == AHB_VALUE && ahb_data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, ahb_data, expected));
+  endtask
+
+  // capture order number of the flit
+  function automatic int send(request_t r, int gap = 0, int at_edge = 0);
+    flit_t f;
+    int seq;
+    seq = mesh.captured + mesh.pending.size();
+    f.request = r;
+    f.gap = gap;
+    f.at_edge = at_edge;
+    mesh.pending.push_back(f);
+    return seq;
+  endfunction
+
+  function automatic void default_fabric();
+    fabric.aw_ready_pct = 100;
+    fabric.w_ready_pct = 100;
+    fabric.ar_ready_pct = 100;
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 10;
+    fabric.write_latency_min = 3;
+    fabric.write_latency_max = 10;
+    fabric.error_pct = 0;
+    fabric.bubble_pct = 0;
+    for (int i = 0; i < QUEUES; i++) begin
+      fabric.r_release[i] = 0;
+      fabric.b_release[i] = 0;
+    end
+    mesh.rsp_delay_min = 1;
+    mesh.rsp_delay_max = 3;
+    mesh.rsp_withhold = 0;
+    mesh.hold = 0;
+  endfunction
+
+  function automatic void random_fabric();
+    fabric.aw_ready_pct = stim.range(40, 100);
+    fabric.w_ready_pct = stim.range(40, 100);
+    fabric.ar_ready_pct = stim.range(40, 100);
+    fabric.read_latency_min = stim.range(1, 10);
+    fabric.read_latency_max = fabric.read_latency_min + stim.range(0, 35);
+    fabric.write_latency_min = stim.range(1, 10);
+    fabric.write_latency_max = fabric.write_latency_min + stim.range(0, 35);
+    fabric.bubble_pct = stim.range(0, 20);
+    mesh.rsp_delay_min = stim.range(0, 4);
+    mesh.rsp_delay_max = mesh.rsp_delay_min + stim.range(0, 20);
+  endfunction
+
+  // everything answered, every credit back, and the bridge holds no credit back
+  task automatic drain(int timeout);
+    wait_for(UNTIL_DRAINED, 0, timeout, "drain");
+    if (sb.captured != mesh.captured)
+      fail("bench error: capture counts differ");
+    tick(30);
+    if (mesh.credits != WINDOW || sb.req_credits_held != WINDOW)
+      fail($sformatf("request credits %0d after the drain, expected W", mesh.credits));
+  endtask
+
+  task automatic random_phase(int count, int fence_pct, int serialize_pct);
+    for (int i = 0; i < count; i++) begin
+      int gap;
+      gap = stim.range(1, 4);
+      if (stim.chance(70))
+        gap = 0;
+      if (stim.chance(1))
+        gap = stim.range(30, 60);
+      void'(send(stim.random_request(fence_pct, serialize_pct), gap));
+      if (i % 150 == 149)
+        random_fabric();
+      wait_for(UNTIL_ROOM, 8, 4000, "random traffic");
+    end
+  endtask
+
+  task automatic expect_waiting(int seq, string what);
+    if (seq < sb.captured && sb.records[seq].offered)
+      fail($sformatf("%s: %s was offered too early", what, sb.describe(seq)));
+  endtask
+
+  // AHB traffic beside the request traffic, checked by the register model
+  bit background_ahb = 0;
+  always begin
+    int id;
+    wait (background_ahb);
+    tick(stim.range(5, 60));
+    if (background_ahb) begin
+      case (stim.range(0, 5))
+        0: id = ahb.push(1, 12'h014, 32'(stim.rnd()), 3'd2, 0);
+        1: id = ahb.push(0, 12'h014, '0, 3'd2, 0);
+        2: id = ahb.push(0, 12'h00c, '0, 3'd2, 0);
+        3: id = ahb.push(0, 12'h010, '0, 3'd2, 0);
+        4: id = ahb.push(0, 12'h000, '0, 3'd2, 0);
+        default: id = ahb.push(0, 12'h008, '0, 3'd2, 0);
+      endcase
+      while (!ahb.finished(id))
+        tick(1);
+    end
+  end
+
+  task automatic quiet_ahb();
+    background_ahb = 0;
+    tick(100);
+  endtask
+
+  task automatic finish_test();
+    $display("%s: %0d requests, %0d responses, %0d cycles", test, sb.captured, sb.responses, edge_no);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // start-up with both resets
+  initial begin
+    rst_n = 0;
+    aon_rst_n = 0;
+    pwr_req = 0;
+    pwr_good = 1;
+    if (!$value$plusargs("test=%s", test))
+      test = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 12000;
+    stim = new(64'(seed) * 64'h9e37_79b9_7f4a_7c15 + 64'h1);
+
+    aon_tick(4);
+    aon_rst_n = 1;
+    tick(6);
+    rst_n = 1;
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after reset");
+    default_fabric();
+    started = 1;
+    if (test != "smoke" && test != "order" && test != "random" && test != "errors" && test != "reset_core" &&
+        test != "reset_aon" && test != "power" && test != "workload" && test != "ahb" && test != "shared_queue" &&
+        test != "supply_fault")
+      fail($sformatf("unknown test %s", test));
+  end
+
+  // smoke test
+  initial begin
+    int w1, r1, w2, r2;
+    logic [255:0] mask;
+    request_t r;
+    wait (started);
+    if (test == "smoke") begin
+      w1 = send(stim.write_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
+      r1 = send(stim.read_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
+      w2 = send(stim.write_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
+      r2 = send(stim.read_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
+      void'(send(stim.fence_request(7'd2, 6'd5)));
+      void'(send(stim.read_request(7'd2, 6'd6, 48'h2000_0010, 3'd2, 0), 2));
+      r = stim.fence_request(7'd3, 6'd0);
+      r.opcode = OP_RESERVED;
+      void'(send(r));
+      r = stim.write_request(7'd3, 6'd1, 48'h3000_0001, 3'd0, 1);
+      r.serialize = 1;
+      void'(send(r));
+      void'(send(stim.read_request(7'd3, 6'd2, 48'h3000_0002, 3'd1, 0), 5));
+      for (int i = 0; i < 12; i++)
+        void'(send(stim.read_request(7'(10 + i), 6'(i), 48'h4000_0000 + 48'(i * 64), 3'(i % 6), (i % 2) == 1), i % 3));
+      drain(2000);
+
+      // a read after a write of its stream returns the written bytes
+      mask = lane_mask(sb.records[w1].request.be);
+      if ((sb.records[r1].rdata & mask) !== (sb.records[w1].request.data & mask))
+        fail("smoke: 32-byte read does not return the data written before it");
+      mask = lane_mask(sb.records[w2].request.be);
+      if ((sb.records[r2].rdata & mask) !== (sb.records[w2].request.data & mask))
+        fail("smoke: 8-byte read does not return the data written before it");
+
+      tick(40);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "smoke: STATUS when idle");
+      finish_test();
+    end
+  end
+
+  // ordering rules and the races found in review
+  initial begin
+    logic [6:0] core;
+    logic [5:0] txn;
+    logic [4:0] q;
+    int a, b, c, d, f, s, start;
+    int seqs[4];
+    request_t r;
+    wait (started);
+    if (test == "order") begin
+
+      // rule 1, Device writes and reads of one stream do not wait for B or R
+      q = queue_of(7'd4, 6'd1);
+      fabric.b_release[q] = NEVER;
+      for (int i = 0; i < 4; i++)
+        seqs[i] = send(stim.write_request(7'd4, 6'd1, 48'h0001_0000 + 48'(i * 32'h40), 3'd5, 1));
+      wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device writes of one stream with B held");
+      q = queue_of(7'd4, 6'd2);
+      fabric.r_release[q] = NEVER;
+      for (int i = 0; i < 4; i++)
+        seqs[i] = send(stim.read_request(7'd4, 6'd2, 48'h0001_1000 + 48'(i * 32'h40), 3'd4, 1));
+      wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device reads of one stream with R held");
+      default_fabric();
+      drain(500);
+
+      // rule 2 and R2, Normal writes of one stream to different addresses wait for the B
+      q = queue_of(7'd5, 6'd2);
+      fabric.b_release[q] = NEVER;
+      a = send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd5, 0));
+      b = send(stim.write_request(7'd5, 6'd2, 48'h0002_1000, 3'd5, 0));
+      void'(send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd2, 0)));
+      wait_for(UNTIL_ISSUED, a, 60, "rule 2: first Normal write");
+      tick(40);
+      expect_waiting(b, "rule 2: Normal write behind a Normal write of its stream");
+      fabric.b_release[q] = 0;
+      drain(500);
+
+      // rule 2, a Device read after a Device write and a Normal write after a read
+      q = queue_of(7'd5, 6'd3);
+      fabric.b_release[q] = NEVER;
+      fabric.r_release[q] = NEVER;
+      a = send(stim.write_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
+      b = send(stim.read_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
+      wait_for(UNTIL_ISSUED, a, 60, "rule 2: Device write");
+      tick(40);
+      expect_waiting(b, "rule 2: Device read behind a Device write of its stream");
+      fabric.b_release[q] = 0;
+      wait_for(UNTIL_ISSUED, b, 60, "rule 2: Device read");
+      c = send(stim.write_request(7'd5, 6'd3, 48'h0002_3000, 3'd5, 0));
+      tick(40);
+      expect_waiting(c, "rule 2: Normal write behind a Device read of its stream");
+      fabric.r_release[q] = 0;
+      drain(500);
+
+      // rule 3, a fence holds younger requests of its own core only
+      fabric.r_release[queue_of(7'd6, 6'd1)] = NEVER;
+      fabric.b_release[queue_of(7'd6, 6'd2)] = NEVER;
+      void'(send(stim.read_request(7'd6, 6'd1, 48'h0003_0000, 3'd3, 0)));
+      b = send(stim.write_request(7'd6, 6'd2, 48'h0003_1000, 3'd3, 1));
+      f = send(stim.fence_request(7'd6, 6'd3));
+      c = send(stim.read_request(7'd6, 6'd4, 48'h0003_2000, 3'd5, 0));
+      d = send(stim.read_request(7'd7, 6'd1, 48'h0003_3000, 3'd5, 0));
+      wait_for(UNTIL_ISSUED, b, 60, "rule 3: write older than a fence");
+      wait_for(UNTIL_ISSUED, d, 60, "rule 5: read of another core beside a fence");
+      tick(30);
+      expect_waiting(c, "rule 3: read behind a fence");
+      fabric.r_release[queue_of(7'd6, 6'd1)] = 0;
+      tick(30);
+      expect_waiting(c, "rule 3: read behind a fence");
+      if (sb.records[f].answered)
+        fail("rule 3: fence answered before its older write completed");
+      fabric.b_release[queue_of(7'd6, 6'd2)] = 0;
+      drain(500);
+
+      // rule 4, serialized write
+      fabric.r_release[queue_of(7'd8, 6'd1)] = NEVER;
+      a = send(stim.read_request(7'd8, 6'd1, 48'h0004_0000, 3'd5, 0));
+      r = stim.write_request(7'd8, 6'd2, 48'h0004_1000, 3'd5, 0);
+      r.serialize = 1;
+      s = send(r);
+      b = send(stim.read_request(7'd8, 6'd3, 48'h0004_2000, 3'd5, 1));
+      wait_for(UNTIL_ISSUED, a, 60, "rule 4: read older than a serialized write");
+      tick(30);
+      expect_waiting(s, "rule 4: serialized write behind an older read of its core");
+      fabric.b_release[queue_of(7'd8, 6'd2)] = NEVER;
+      fabric.r_release[queue_of(7'd8, 6'd1)] = 0;
+      wait_for(UNTIL_ISSUED, s, 60, "rule 4: serialized write");
+      tick(30);
+      expect_waiting(b, "rule 4: read behind a serialized write of its core");
+      fabric.b_release[queue_of(7'd8, 6'd2)] = 0;
+      drain(500);
+
+      // R1, write, fence and read of one core captured on consecutive cycles
+      fabric.b_release[queue_of(7'd9, 6'd1)] = NEVER;
+      a = send(stim.write_request(7'd9, 6'd1, 48'h0005_0000, 3'd5, 0));
+      f = send(stim.fence_request(7'd9, 6'd2));
+      b = send(stim.read_request(7'd9, 6'd3, 48'h0005_1000, 3'd5, 1));
+      wait_for(UNTIL_ISSUED, a, 60, "R1: write before a fence");
+      if (sb.records[f].capture_edge != sb.records[a].capture_edge + 1 ||
+          sb.records[b].capture_edge != sb.records[f].capture_edge + 1)
+        fail("R1: write, fence and read not captured on consecutive cycles");
+      tick(40);
+      if (sb.records[f].answered)
+        fail("R1: fence answered before the write's B");
+      expect_waiting(b, "R1: read behind a fence");
+      fabric.b_release[queue_of(7'd9, 6'd1)] = 0;
+      drain(500);
+
+      // R1, read after a write of one stream on consecutive cycles
+      fabric.b_release[queue_of(7'd10, 6'd1)] = NEVER;
+      a = send(stim.write_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
+      b = send(stim.read_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
+      wait_for(UNTIL_ISSUED, a, 60, "R1: write before a read of its stream");
+      if (sb.records[b].capture_edge != sb.records[a].capture_edge + 1)
+        fail("R1: write and read not captured on consecutive cycles");
+      tick(40);
+      expect_waiting(b, "R1: read behind a write of its stream");
+      fabric.b_release[queue_of(7'd10, 6'd1)] = 0;
+      drain(500);
+
+      // R1, the older request completes around the cycle in which a dependent one is captured
+      // (read of its stream, Normal write, fence, serialized read)
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = -3; offset <= 4; offset++) begin
+          core = 7'(11 + kind);
+          q = queue_of(core, 6'd1);
+          fabric.r_release[q] = NEVER;
+          fabric.b_release[q] = NEVER;
+          if (kind == 1)
+            r = stim.write_request(core, 6'd1, 48'h0007_0000, 3'd5, 0);
+          else
+            r = stim.read_request(core, 6'd1, 48'h0007_0000, 3'd5, kind == 3);
+          r.serialize = kind == 3;
+          a = send(r);
+          wait_for(UNTIL_ISSUED, a, 60, "R1: older request");
+          tick(12);
+          start = int'(edge_no) + 8;
+          if (kind == 2)
+            b = send(stim.fence_request(core, 6'd2), 0, start);
+          else
+            b = send(stim.read_request(core, kind == 0 ? 6'd1 : 6'd3, 48'h0007_1000, 3'd5, 0), 0, start);
+          if (kind == 2)
+            void'(send(stim.write_request(core, 6'd4, 48'h0007_2000, 3'd5, 0)));
+          fabric.r_release[q] = start + offset;
+          fabric.b_release[q] = start + offset;
+          wait_for(UNTIL_ANSWERED, b, 200, "R1: request captured while its older one completes");
+          if (sb.records[b].capture_edge != start || sb.records[a].done_edge != start + offset)
+            fail($sformatf("R1: race not formed (capture at %0d, completion at %0d, wanted %0d and %0d)",
+                           sb.records[b].capture_edge, sb.records[a].done_edge, start, start + offset));
+          drain(300);
+        end
+      end
+
+      // R11, two streams share a queue and the older one waits, so the younger one's read
+      // issues first and its R must not go to the older
+      core = 7'd20;
+      q = queue_of(core, 6'd5);
+      txn = 6'd0;
+      for (int t = 0; t < 64; t++)
+        if (queue_of(7'd21, 6'(t)) == q)
+          txn = 6'(t);
+      if (queue_of(7'd21, txn) != q)
+        fail("bench error: no stream of core 21 in the queue");
+      fabric.b_release[q] = NEVER;
+      a = send(stim.write_request(core, 6'd5, 48'h0008_0000, 3'd5, 0));
+      b = send(stim.read_request(core, 6'd5, 48'h0008_1000, 3'd5, 0));
+      c = send(stim.read_request(7'd21, txn, 48'h0008_2000, 3'd5, 0));
+      wait_for(UNTIL_ISSUED, c, 60, "R11: read of the younger stream");
+      if (sb.records[b].offered)
+        fail("R11: read of the older stream issued before its write's B");
+      tick(40);
+      if (!sb.records[c].done)
+        fail("R11: read of the younger stream not completed");
+      if (sb.records[c].answered)
+        fail("R11: younger request answered before the older request of its queue");
+      fabric.b_release[q] = 0;
+      drain(500);
+
+      // R11 again, the older stream behind a serialized write of its core
+      fabric.b_release[q] = NEVER;
+      r = stim.write_request(core, 6'd7, 48'h0008_3000, 3'd5, 0);
+      r.serialize = 1;
+      void'(send(r));
+      void'(send(stim.read_request(core, 6'd5, 48'h0008_4000, 3'd2, 1)));
+      void'(send(stim.read_request(7'd21, txn, 48'h0008_5000, 3'd2, 1)));
+      d = send(stim.read_request(7'd21, txn, 48'h0008_6000, 3'd2, 1));
+      wait_for(UNTIL_ISSUED, d, 60, "R11: reads of the younger stream");
+      fabric.b_release[q] = 0;
+      drain(500);
+      finish_test();
+    end
+  end
+
+  // random traffic
+  initial begin
+    wait (started);
+    if (test == "random") begin
+      random_fabric();
+      fabric.error_pct = 3;
+      background_ahb = 1;
+      random_phase(300, 10, 5);
+
+      // response credits changed under traffic
+      quiet_ahb();
+      ahb_access(1, 12'h008, 32'd3, AHB_OKAY, '0, "RSP_CREDITS");
+      random_phase(150, 10, 5);
+      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+      random_phase(20, 10, 5);
+      tick(60);
+      ahb_access(1, 12'h008, 32'd40, AHB_OKAY, '0, "RSP_CREDITS");
+      if (seed % 2 == 0)
+        ahb_access(1, 12'h004, 32'd0, AHB_OKAY, '0, "CTRL");
+      random_phase(300, 12, 8);
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+
+      // idle gaps let the core clock stop
+      for (int i = 0; i < 4; i++) begin
+        drain(4000);
+        tick(stim.range(20, 60));
+        random_phase(stim.range(20, 60), 10, 5);
+      end
+      ahb_access(1, 12'h004, 32'd1, AHB_OKAY, '0, "CTRL");
+      background_ahb = 1;
+      random_phase(300, 8, 3);
+      quiet_ahb();
+      drain(4000);
+      finish_test();
+    end
+  end
+
+  // SLVERR and DECERR on R and B
+  initial begin
+    int id;
+    wait (started);
+    if (test == "errors") begin
+      fabric.error_pct = 40;
+      fabric.read_latency_max = 20;
+      fabric.write_latency_max = 20;
+      random_phase(250, 8, 6);
+      drain(3000);
+      tick(20);
+      if (sb.err_count == 0)
+        fail("errors: no error responses were produced");
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after errors");
+
+      // a write of any value clears, and a read in the next cycle sees the cleared count
+      void'(ahb.push(1, 12'h010, 32'hdead_beef, 3'd2, 0));
+      id = ahb.push(0, 12'h010, '0, 3'd2, 0);
+      wait_for(UNTIL_AHB, id, 100, "ERR_COUNT clear");
+      if (ahb.read_data[id] !== 32'h0 || ahb.done_edge[id] != ahb.done_edge[id - 1] + 1)
+        fail($sformatf("ERR_COUNT reads %h in the cycle after a clear", ahb.read_data[id]));
+      fabric.error_pct = 20;
+      random_phase(150, 8, 6);
+      drain(3000);
+      tick(20);
+      if (sb.err_count == 0)
+        fail("errors: no error responses after the clear");
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after the clear");
+
+      // rst_n clears it
+      rst_n = 0;
+      tick(4);
+      rst_n = 1;
+      tick(4);
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after rst_n");
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+      fabric.error_pct = 50;
+      random_phase(40, 0, 0);
+      drain(2000);
+      tick(20);
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after rst_n and more errors");
+      finish_test();
+    end
+  end
+
+  // rst_n alone in mid-traffic
+  initial begin
+    int id_write, id_read, rise;
+    wait (started);
+    if (test == "reset_core") begin
+      random_fabric();
+      ahb_access(1, 12'h014, 32'hcafe_f00d, AHB_OKAY, '0, "SCRATCH");
+      ahb_access(1, 12'h004, 32'h0, AHB_OKAY, '0, "CTRL");
+      ahb_access(1, 12'h008, 32'd7, AHB_OKAY, '0, "RSP_CREDITS");
+      random_phase(200, 10, 5);
+      mesh.hold = 1;
+      wait_for(UNTIL_LIVE, 20, 400, "requests in flight before rst_n");
+      mesh.hold = 0;
+      void'(send(stim.random_request(10, 5)));
+      rst_n = 0;
+      tick(8);
+      rise = int'(edge_no) + 1;
+      rst_n = 1;
+      id_write = ahb.push(1, 12'h014, 32'h1234_5678, 3'd2, rise);
+      id_read = ahb.push(0, 12'h014, '0, 3'd2, 0);
+      wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
+      if (ahb.done_edge[id_write] != rise + 1 || ahb.done_edge[id_read] != rise + 2)
+        fail("reset_core: AHB transfers in the first cycles after rst_n not served at once");
+      if (ahb.read_data[id_read] !== 32'h1234_5678)
+        fail($sformatf("reset_core: SCRATCH reads %h after a write in the first cycle after rst_n", ahb.read_data[id_read]));
+      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after rst_n");
+      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after rst_n");
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+      random_fabric();
+      random_phase(200, 10, 5);
+
+      // a second reset with a read in the first cycle after it
+      mesh.hold = 1;
+      wait_for(UNTIL_LIVE, 10, 400, "requests in flight before rst_n");
+      rst_n = 0;
+      mesh.hold = 0;
+      tick(5);
+      rise = int'(edge_no) + 1;
+      rst_n = 1;
+      id_read = ahb.push(0, 12'h014, '0, 3'd2, rise);
+      wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
+      if (ahb.done_edge[id_read] != rise + 1)
+        fail("reset_core: AHB read in the first cycle after rst_n not served at once");
+      if (ahb.read_data[id_read] !== 32'h0)
+        fail($sformatf("reset_core: SCRATCH reads %h in the first cycle after rst_n", ahb.read_data[id_read]));
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+      random_phase(200, 10, 5);
+      drain(4000);
+      finish_test();
+    end
+  end
+
+  // aon_rst_n alone
+  initial begin
+    wait (started);
+    if (test == "reset_aon") begin
+      random_fabric();
+      ahb_access(1, 12'h014, 32'h5a5a_0001, AHB_OKAY, '0, "SCRATCH");
+      ahb_access(1, 12'h008, 32'd9, AHB_OKAY, '0, "RSP_CREDITS");
+      random_phase(150, 10, 5);
+      for (int i = 0; i < 3; i++) begin
+        aon_tick(1);
+        aon_rst_n = 0;
+        fork
+          random_phase(60, 10, 5);
+          begin
+            aon_tick(4);
+            aon_rst_n = 1;
+          end
+        join
+        if (pwr_ack !== 1'b0)
+          fail("reset_aon: pwr_ack rose after aon_rst_n with pwr_good high");
+      end
+      random_phase(100, 10, 5);
+      drain(4000);
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h5a5a_0001, "SCRATCH after aon_rst_n");
+      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd9, "RSP_CREDITS after aon_rst_n");
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+
+      // pwr_req rises in the first clk_aon cycle after aon_rst_n rises
+      mesh.hold = 1;
+      aon_tick(1);
+      aon_rst_n = 0;
+      aon_tick(3);
+      aon_rst_n = 1;
+      pwr_req = 1;
+      wait_for(UNTIL_ACK_HIGH, 0, 400, "power-down requested as aon_rst_n rose");
+      tick(10);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
+      pwr_req = 0;
+      wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
+      mesh.hold = 0;
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+      random_phase(150, 10, 5);
+      drain(4000);
+      finish_test();
+    end
+  end
+
+  // power sequence
+  initial begin
+    int credits_before, errors, answered;
+    int seqs[24];
+    wait (started);
+    if (test == "power") begin
+      random_fabric();
+      fabric.error_pct = 10;
+      ahb_access(1, 12'h014, 32'h0bad_cafe, AHB_OKAY, '0, "SCRATCH");
+      random_phase(200, 10, 5);
+
+      // drain with requests in flight and response credits withheld
+      wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
+      mesh.rsp_withhold = 1;
+      wait_for(UNTIL_OWED_ABOVE, 8, 400, "responses before power-down");
+      mesh.hold = 1;
+      tick(1);
+      pwr_req = 1;
+      tick(2);
+      mesh.hold = 0;
+      void'(send(stim.random_request(0, 0)));
+      void'(send(stim.random_request(0, 0)));
+      tick(3);
+      mesh.hold = 1;
+      tick(150);
+      if (pwr_ack !== 1'b0)
+        fail("power: pwr_ack rose with response credits still out");
+      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
+      if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0 || ahb_data[3] !== 1'b0)
+        fail($sformatf("power: STATUS %h while draining", ahb_data));
+      credits_before = sb.req_credits_total;
+      mesh.rsp_delay_min = 4;
+      mesh.rsp_delay_max = 12;
+      mesh.rsp_withhold = 0;
+      wait_for(UNTIL_ACK_HIGH, 0, 3000, "power-down");
+      if (sb.req_credits_total != credits_before)
+        fail("power: request credits returned while draining");
+      errors = sb.err_count;
+      fabric.error_pct = 0;
+
+      // registers answer while powered down
+      tick(10);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0bad_cafe, "SCRATCH powered down");
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT powered down");
+      pwr_good = 0;
+      tick(100);
+      pwr_good = 1;
+      tick(30);
+      pwr_req = 0;
+      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up");
+      mesh.hold = 0;
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT after a power cycle");
+      fabric.error_pct = 0;
+
+      // the response credit count restarts, so exactly RSP_CREDITS responses go out without a credit
+      mesh.rsp_withhold = 1;
+      for (int i = 0; i < 24; i++)
+        seqs[i] = send(stim.read_request(7'(40 + i), 6'd1, 48'h0010_0000 + 48'(i * 64), 3'd5, 0));
+      tick(200);
+      answered = 0;
+      for (int i = 0; i < 24; i++)
+        if (sb.records[seqs[i]].answered)
+          answered++;
+      if (answered != 16)
+        fail($sformatf("power: %0d responses sent without credits after power-up, expected 16", answered));
+      mesh.rsp_withhold = 0;
+      random_fabric();
+      random_phase(150, 10, 5);
+      drain(4000);
+
+      // second cycle: pwr_req drops while the supply is still off
+      mesh.hold = 1;
+      pwr_req = 1;
+      wait_for(UNTIL_ACK_HIGH, 0, 600, "second power-down");
+      pwr_good = 0;
+      tick(50);
+      pwr_req = 0;
+      tick(150);
+      if (pwr_ack !== 1'b1)
+        fail("power: power-up began without pwr_good");
+
+      // aon_rst_n with the supply off resets into the off state
+      aon_tick(1);
+      aon_rst_n = 0;
+      aon_tick(4);
+      if (pwr_ack !== 1'b1)
+        fail("power: pwr_ack not 1 in aon_rst_n with pwr_good low");
+      aon_rst_n = 1;
+      tick(60);
+      if (pwr_ack !== 1'b1)
+        fail("power: pwr_ack not 1 after aon_rst_n with pwr_good low");
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
+      pwr_good = 1;
+      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after the supply returns");
+      mesh.hold = 0;
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+      random_phase(150, 10, 5);
+      drain(4000);
+      finish_test();
+    end
+  end
+
+  // supply faults
+  initial begin
+    wait (started);
+    if (test == "supply_fault") begin
+      random_fabric();
+      ahb_access(1, 12'h014, 32'h600d_f00d, AHB_OKAY, '0, "SCRATCH");
+      random_phase(150, 10, 5);
+      drain(4000);
+      for (int i = 0; i < 2; i++) begin
+        pwr_good = 0;
+        wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault");
+        tick(40);
+        ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after a supply fault");
+        ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h600d_f00d, "SCRATCH after a supply fault");
+        pwr_good = 1;
+        wait_for(UNTIL_ACK_LOW, 0, 600, "recovery from a supply fault");
+        wait_for(UNTIL_CREDITS, 0, 200, "request credits after a supply fault");
+        random_phase(100, 10, 5);
+        drain(4000);
+      end
+
+      // aon_rst_n while the supply fails resets into the off state
+      aon_tick(1);
+      aon_rst_n = 0;
+      aon_tick(1);
+      pwr_good = 0;
+      aon_tick(8);
+      if (pwr_ack !== 1'b1)
+        fail("supply_fault: pwr_ack not 1 in aon_rst_n with pwr_good low");
+      aon_rst_n = 1;
+      tick(60);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
+      pwr_good = 1;
+      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after aon_rst_n with pwr_good low");
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+      random_phase(100, 10, 5);
+      drain(4000);
+      finish_test();
+    end
+  end
+
+  // sustained workload
+  initial begin
+    int seq, count, window, issue0, return0;
+    real issue_rate, return_rate;
+    wait (started);
+    if (test == "workload") begin
+      fabric.read_latency_min = 16;
+      fabric.read_latency_max = 16;
+      fabric.write_latency_min = 16;
+      fabric.write_latency_max = 16;
+      mesh.rsp_delay_min = 1;
+      mesh.rsp_delay_max = 1;
+
+      // some lone requests arrive after the core clock has stopped
+      for (int i = 0; i < 16; i++) begin
+        if (i % 2 == 0)
+          seq = send(stim.read_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 0));
+        else
+          seq = send(stim.write_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 1));
+        wait_for(UNTIL_ANSWERED, seq, 200, "lone request");
+        tick(i % 3 == 0 ? 40 : 3);
+      end
+      drain(500);
+      $display("FIGURE capture_to_valid_cycles %0d", sb.max_capture_to_valid);
+      if (sb.max_capture_to_valid > 7)
+        fail($sformatf("capture to AXI valid took %0d cycles, more than 7", sb.max_capture_to_valid));
+
+      // 64 streams, each with one read in flight
+      count = 3200;
+      for (int i = 0; i < count; i++)
+        void'(send(stim.read_request(7'(64 + (i % 64)), 6'((i * 7) % 64), 48'h1000_0000 + 48'(i * 32), 3'd5, 0)));
+      wait_for(UNTIL_ROOM, count - 600, 2000, "workload ramp");
+      window = 1500;
+      issue0 = sb.ar_handshakes + sb.aw_handshakes;
+      return0 = sb.read_responses;
+      tick(window);
+      issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
+      return_rate = real'(sb.read_responses - return0) / real'(window);
+      $display("FIGURE issue_per_cycle %0.4f", issue_rate);
+      $display("FIGURE return_per_cycle %0.4f", return_rate);
+      drain(3000);
+      finish_test();
+    end
+  end
+
+  // register map
+  initial begin
+    int ids[8];
+    int responses_before;
+    logic [11:0] addr;
+    wait (started);
+    if (test == "ahb") begin
+      tick(20);
+      ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd1, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID");
+      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after reset");
+      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after reset");
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle");
+      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after reset");
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0, "SCRATCH after reset");
+
+      // read-write fields, and bits that are not there
+      ahb_access(1, 12'h004, 32'hffff_fffe, AHB_OKAY, '0, "CTRL");
+      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h0, "CTRL");
+      ahb_access(1, 12'h004, 32'hffff_ffff, AHB_OKAY, '0, "CTRL");
+      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL");
+      ahb_access(1, 12'h008, 32'hffff_ff2a, AHB_OKAY, '0, "RSP_CREDITS");
+      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS");
+      ahb_access(1, 12'h014, 32'ha5c3_0ff1, AHB_OKAY, '0, "SCRATCH");
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH");
+
+      // read-only registers ignore writes with OKAY
+      ahb_access(1, 12'h000, 32'h0, AHB_OKAY, '0, "OMB_ID write");
+      ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd1, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID after a write");
+      ahb_access(1, 12'h00c, 32'hffff_ffff, AHB_OKAY, '0, "STATUS write");
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS after a write");
+
+      // ERROR for an unmapped address or a size other than 32 bits, with no effect
+      for (int i = 0; i < 4; i++) begin
+        addr = i == 0 ? 12'h018 : (i == 1 ? 12'h020 : (i == 2 ? 12'h7fc : 12'hffc));
+        ahb_access(0, addr, '0, AHB_ERROR, '0, "unmapped read");
+        ahb_access(1, addr, 32'h1, AHB_ERROR, '0, "unmapped write");
+      end
+      ahb_access(1, 12'h014, 32'h1111_2222, AHB_ERROR, '0, "halfword write", 3'd1);
+      ahb_access(1, 12'h014, 32'h3333_4444, AHB_ERROR, '0, "byte write", 3'd0);
+      ahb_access(0, 12'h014, '0, AHB_ERROR, '0, "doubleword read", 3'd3);
+      ahb_access(1, 12'h008, 32'h7, AHB_ERROR, '0, "halfword write of RSP_CREDITS", 3'd1);
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH after refused writes");
+      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS after a refused write");
+
+      // a read in the cycle after a write returns the written value
+      for (int i = 0; i < 4; i++) begin
+        ids[0] = ahb.push(1, 12'h014, 32'h0f0f_0000 + 32'(i), 3'd2, 0);
+        ids[1] = ahb.push(0, 12'h014, '0, 3'd2, 0);
+        ids[2] = ahb.push(1, 12'h008, 32'(20 + i), 3'd2, 0);
+        ids[3] = ahb.push(0, 12'h008, '0, 3'd2, 0);
+        ids[4] = ahb.push(0, 12'h000, '0, 3'd2, 0);
+        ids[5] = ahb.push(0, 12'h018, '0, 3'd2, 0);
+        ids[6] = ahb.push(0, 12'h004, '0, 3'd2, 0);
+        wait_for(UNTIL_AHB, ids[6], 100, "AHB burst");
+        if (ahb.read_data[ids[1]] !== 32'h0f0f_0000 + 32'(i) || ahb.read_data[ids[3]] !== 32'(20 + i))
+          fail("AHB read in the cycle after a write does not return the written value");
+        for (int k = 1; k < 5; k++)
+          if (ahb.done_edge[ids[k]] != ahb.done_edge[ids[k - 1]] + 1)
+            fail("AHB back-to-back transfers took wait states");
+        if (!ahb.error_seen[ids[5]] || ahb.error_seen[ids[6]])
+          fail("AHB ERROR response in a burst of transfers");
+      end
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+
+      // STATUS counts entries in use
+      fabric.r_release[queue_of(7'd30, 6'd1)] = NEVER;
+      for (int i = 0; i < 3; i++)
+        ids[i] = send(stim.read_request(7'd30, 6'd1, 48'h0030_0000 + 48'(i * 64), 3'd5, 1));
+      wait_for(UNTIL_ISSUED, ids[2], 60, "reads for STATUS");
+      tick(10);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_0300, "STATUS with three reads in flight");
+      fabric.r_release[queue_of(7'd30, 6'd1)] = 0;
+      drain(500);
+      tick(20);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle again");
+
+      // RSP_CREDITS changed at run time takes effect at once
+      mesh.rsp_withhold = 1;
+      responses_before = sb.responses;
+      ahb_access(1, 12'h008, 32'd2, AHB_OKAY, '0, "RSP_CREDITS");
+      for (int i = 0; i < 8; i++)
+        void'(send(stim.read_request(7'(31 + i), 6'd2, 48'h0031_0000 + 48'(i * 64), 3'd5, 0)));
+      tick(60);
+      if (mesh.rsp_owed != 2)
+        fail($sformatf("RSP_CREDITS 2: %0d responses sent", mesh.rsp_owed));
+      ahb_access(1, 12'h008, 32'd5, AHB_OKAY, '0, "RSP_CREDITS");
+      tick(30);
+      if (mesh.rsp_owed != 5)
+        fail($sformatf("RSP_CREDITS 5: %0d responses sent", mesh.rsp_owed));
+      ahb_access(1, 12'h008, 32'd1, AHB_OKAY, '0, "RSP_CREDITS");
+      mesh.rsp_withhold = 0;
+      wait_for(UNTIL_OWED_BELOW, 2, 100, "response credits returned");
+      mesh.rsp_withhold = 1;
+      tick(30);
+      if (mesh.rsp_owed != 2)
+        fail($sformatf("RSP_CREDITS 1 with 2 unanswered: %0d responses outstanding", mesh.rsp_owed));
+      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+      mesh.rsp_withhold = 0;
+      tick(30);
+      if (mesh.rsp_owed != 0 || sb.responses - responses_before != 5)
+        fail("RSP_CREDITS 0 did not stop the response link");
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+      drain(500);
+      finish_test();
+    end
+  end
+
+  // 32 write streams and 32 read streams share the 32 queues in pairs
+  initial begin
+    int count, window, issue0, q;
+    real issue_rate;
+    logic [5:0] txn;
+    wait (started);
+    if (test == "shared_queue") begin
+      fabric.read_latency_min = 30;
+      fabric.read_latency_max = 30;
+      fabric.write_latency_min = 30;
+      fabric.write_latency_max = 30;
+      mesh.rsp_delay_min = 2;
+      mesh.rsp_delay_max = 2;
+      count = 2560;
+      for (int i = 0; i < count; i++) begin
+        q = (i / 2) % 32;
+        if (i % 2 == 0) begin
+          void'(send(stim.write_request(7'd0, 6'(q), 48'h2000_0000 + 48'(i * 32), 3'd5, 0)));
+        end else begin
+          txn = 6'(q ^ 2);
+          if (queue_of(7'd1, txn) != 5'(q))
+            fail("bench error: read stream not in the queue of its write stream");
+          void'(send(stim.read_request(7'd1, txn, 48'h3000_0000 + 48'(i * 32), 3'd5, 0)));
+        end
+      end
+      wait_for(UNTIL_ROOM, count - 600, 2000, "shared queue ramp");
+      window = 1500;
+      issue0 = sb.ar_handshakes + sb.aw_handshakes;
+      tick(window);
+      issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
+      $display("shared queues: %0.4f requests issued per cycle", issue_rate);
+      if (issue_rate < 0.97)
+        fail($sformatf("shared queues: issue rate %0.4f per cycle, expected near 1", issue_rate));
+      drain(3000);
+      finish_test();
+    end
+  end
+
+endmodule

@@ -371,7 +371,8 @@ event                       effect
                             the switched region goes on unchanged, and the configuration
                             registers keep their values.
 ``aon_rst_n`` low with      The power controller resets to the off state: the switched
-``pwr_good`` low            region is isolated and held in reset and ``pwr_ack`` is 1.
+``pwr_good`` low            region is isolated and held in reset, and ``pwr_ack`` is 1 once
+                            both are in place, within 8 ``clk_aon`` cycles.
 ``aon_rst_n`` rises         The controller acts on ``pwr_req`` and ``pwr_good`` from the
                             first ``clk_aon`` cycle after the rise.
 ==========================  ==================================================================
@@ -409,9 +410,10 @@ Power-up:
    as void from the rise of ``pwr_ack``.
 
 A drop of ``pwr_good`` while ``pwr_req`` is low is a supply fault. The bridge
-then isolates and resets the switched region at once and raises ``pwr_ack``,
-and recovers by the power-up steps once ``pwr_good`` returns and ``pwr_req`` is
-low.
+then isolates the switched region and holds it in reset without a drain, and
+raises ``pwr_ack`` once both are in place, within 8 ``clk_aon`` cycles of the
+drop. Requests in flight are lost. It recovers by the
+power-up steps once ``pwr_good`` returns and ``pwr_req`` is low.
 
 The core clock stops at its root whenever the switched region is idle and
 ``GATE_EN`` is 1. Idle means no request captured or in flight, no response owed

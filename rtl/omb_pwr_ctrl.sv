@@ -34,19 +34,19 @@ module omb_pwr_ctrl (
         hold_req <= 1'b0;
         pwr_ack <= 1'b0;
       end else begin
-        state <= OFF;
+        // an off state already confirmed by the clk side keeps pwr_ack high through the reset
+        state <= (iso_on && hold_on) ? OFF : HOLD;
         drain_req <= 1'b1;
         iso_req <= 1'b1;
         hold_req <= 1'b1;
-        pwr_ack <= 1'b1;
+        pwr_ack <= iso_on && hold_on;
       end
-    end else if (!pwr_good && state != OFF) begin
-      // supply fault
-      state <= OFF;
+    end else if (!pwr_good && state != OFF && state != HOLD) begin
+      // supply fault: isolate and hold together, and acknowledge once the clk side has both
+      state <= HOLD;
       drain_req <= 1'b1;
       iso_req <= 1'b1;
       hold_req <= 1'b1;
-      pwr_ack <= 1'b1;
     end else begin
       case (state)
         RUN: begin
@@ -74,15 +74,14 @@ module omb_pwr_ctrl (
         end
 
         HOLD: begin
-          if (hold_on) begin
+          if (iso_on && hold_on) begin
             state <= OFF;
             pwr_ack <= 1'b1;
           end
         end
 
-        // wait for the clk side to confirm the off state, which a supply fault enters unconfirmed
         OFF: begin
-          if (!pwr_req && pwr_good && iso_on && hold_on) begin
+          if (!pwr_req && pwr_good) begin
             state <= RELEASE;
             iso_req <= 1'b0;
             hold_req <= 1'b0;

@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn scan gpl stitch dpl place picture ci-flow early check-floorplan \
-  test-check-floorplan equiv-synth equiv-place clean-flow
+  test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
 all: picture
 
@@ -97,3 +97,18 @@ equiv-place: dpl
 
 clean-flow:
 	rm -rf $(OUT)/stamps $(OUT)/logs $(OUT)/reports $(OUT)/[2-7]_*.odb $(OUT)/[2-7]_*.def
+
+# protocol models, outside CI (Murphi models through rumur)
+model:
+	$(MAKE) -C model model mutants BUILD=$(abspath $(OUT))/models
+
+# testbench, coverage and mutants on the RTL, through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_omb_ref.py
+
+# what CI runs on every landing
+ci: function test-model dpl equiv-place check-floorplan test-check-floorplan early

@@ -22,7 +22,8 @@ reason.
 
 The ports, registers, ordering rules at the ports, resets and power sequence
 are specified in *Luffa-OMB interface*. The sections below give the internal
-design. All widths and counts are for W = 48.
+design. Counts are for the default window depth, W = 58 (see `Window
+sizing`_).
 
 Design
 ------
@@ -146,9 +147,9 @@ picks every cycle.
 Return path and response drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``axi_rready`` and ``axi_bready`` are registers that rise in the first cycle
-after the core leaves reset, so R and B never wait. Edges below count from the
-R or B handshake.
+``axi_rready`` and ``axi_bready`` come from one register that rises in the
+first cycle after the core leaves reset, so R and B never wait. Edges below
+count from the R or B handshake.
 
 ====  ========================================================================
 edge  registered at this edge
@@ -227,8 +228,9 @@ and cores, never queues, so sharing a queue adds no wait.
 Rule 1 needs no matrix (finding R12 in *Luffa-OMB design review*). The younger
 request of a Device pair of one stream holds a completion bit on every entry
 that its elder waits for, or on the elder itself when the elder is serialized,
-and it needs the same channel. It is therefore never ready while its elder
-waits, and the oldest-first select picks the elder first. Each AXI channel is
+and it needs the same channel. While the elder waits, the younger is therefore
+ready only when the elder is ready too, and the oldest-first select then picks
+the elder. Each AXI channel is
 first in, first out from the pick register to the port, so the order of picks
 in one direction is the order of handshakes.
 
@@ -247,21 +249,21 @@ takes the entry whose head flag is set and whose queue and direction match its
 ID and direction. Every entry makes this comparison itself, so that no head
 pointer has to be selected by queue on the R and B paths. The next pointer of
 the taken entry then passes the head flag on. One R and one B can be taken in
-the same cycle as an append. Because the channels are first in, first out, list order is the order
-of AR or AW handshakes, which is the order in which the AXI ordering model
-returns the responses of one ID.
+the same cycle as an append. Because the channels are first in, first out, list
+order is the order of AR or AW handshakes, which is the order in which the AXI
+ordering model returns the responses of one ID.
 
 Absence of deadlock
 ~~~~~~~~~~~~~~~~~~~
 
 Every matrix bit points from an entry to an older one, so the waits form no
 cycle. The completion bits of the oldest entry not yet picked point only to
-entries that have been picked. Those complete, because R and B never wait. The oldest unpicked entry is therefore picked once its
-channel has room, and the channels empty as the fabric accepts each valid. The
-head of each response list is the oldest request of its queue, which waits for
-nothing younger, and the response link drains as the mesh stop returns
-credits. Allocation never waits, because a credit is sent only against a free
-entry and a free slot.
+entries that have been picked. Those complete, because R and B never wait. The
+oldest unpicked entry is therefore picked once its channel has room, and the
+channels empty as the fabric accepts each valid. The head of each response list
+is the oldest request of its queue, which waits for nothing younger, and the
+response link drains as the mesh stop returns credits. Allocation never waits,
+because a credit is sent only against a free entry and a free slot.
 
 Memories
 --------
@@ -307,8 +309,8 @@ exactly two for each of the 128 slots.
 
 A store is read at most once per cycle. The writer takes the lower bank of its
 pair, 2(s mod 2), unless the read of that cycle is on that bank, and then takes
-the upper one. One bit per slot and store (128 flip-flops each)
-records the bank, and the reader takes its bank from that bit. The choice is
+the upper one. One bit per slot and store (128 flip-flops each) records the
+bank, and the reader takes its bank from that bit. The choice is
 made in the cycle of the SRAM write and compares with the read address of that
 cycle, which comes from a register (the pick register for the write-data store
 and the drain's first stage for the completion store). This keeps the choice
@@ -334,34 +336,35 @@ Window sizing
 The window depth W sets most of the area and the number of requests in flight,
 not the issue rate. It may lie between 32 and 64. The completion matrix holds
 W(W-1) bits and the age matrix W(W-1)/2, 1.5 W(W-1) flip-flops in all, which
-is 3,384 at W = 48. The plan also had an issue matrix of W(W-1) bits, 2.5
-W(W-1) or 5,640 flip-flops in all, which finding R12 removed. The table gives
-the planned budget and the flip-flops that the RTL holds at W = 48, counted
-from its widths.
+is 4,959 at W = 58. The plan also had an issue matrix of W(W-1) bits, 2.5
+W(W-1) or 5,640 flip-flops in all at the planned W = 48, which finding R12
+removed. The table gives the planned budget and the flip-flops that the RTL
+holds, counted from its widths.
 
-======================================  ===========  ===========  ===============
-part                                    flip-flops,  flip-flops,  cells, planned
-                                        planned      RTL
-======================================  ===========  ===========  ===============
-window matrices, entries, issued lists  7,100        5,849        30,000
-ingress, classifier, allocation         900          1,008        3,000
-response lists, slot tags, drain        3,500        4,042        8,500
-issue and AXI output                    900          1,688        2,000
-retire and response output              900          675          2,500
-always-on region                        500          127          2,500
-clock gate, idle detection, spare                    4            1,500
-total                                   13,800       13,393       50,000
-======================================  ===========  ===========  ===============
+======================================  ===========  ===========  ===========  ===============
+part                                    flip-flops,  flip-flops,  flip-flops,  cells, planned
+                                        planned      RTL, W = 48  RTL, W = 58  (W = 48)
+======================================  ===========  ===========  ===========  ===============
+window matrices, entries, issued lists  7,100        5,849        7,834        30,000
+ingress, classifier, allocation         900          1,008        1,008        3,000
+response lists, slot tags, drain        3,500        4,042        4,042        8,500
+issue and AXI output                    900          1,688        1,688        2,000
+retire and response output              900          675          675          2,500
+always-on region                        500          128          128          2,500
+clock gate, idle detection, spare                    4            4            1,500
+total                                   13,800       13,394       15,379       50,000
+======================================  ===========  ===========  ===========  ===============
 
 Against the plan, the RTL saves the issue matrix and spends more on the
 payload of the three-entry skid queues (1,242) and on the per-slot response
 state (3,200).
 
 W is set after the first synthesis to the value in range whose cell count is
-nearest 50,000. The sizing run in ``runs/`` gives 41,934 standard cells at
-W = 48 and puts W = 58 nearest, at 50,572 cells and 15,378 flip-flops. The
-RTL still defaults to W = 48, and the choice is checked again at RTL freeze.
-Figures in this specification are for W = 48 unless W = 58 is named.
+nearest 50,000. The sizing run in ``runs/`` found 41,934 standard cells at
+W = 48, after the issue matrix had gone, and W = 58 nearest, at 50,572 cells.
+W = 58 is the default of the RTL and of *Luffa-OMB interface*, and the choice
+is checked again at RTL freeze. The current netlist at W = 58 holds 51,140
+standard cells, of which 15,379 are flip-flops and 635 clock gates.
 
 An entry is held from allocation until its R or B, so the window limits the
 requests in flight. At full rate each request credit goes round a loop of
@@ -378,11 +381,13 @@ L      AR handshake to R handshake
 3      R handshake to the credit register (entry freed, pool, register)
 =====  ====================================================================
 
-Full rate therefore holds while L is at most W - 11 cycles, which is 37 cycles
-(43.5 ns) at W = 48 and 47 cycles (55.3 ns) at W = 58. A response credit goes round a loop of D + 4 cycles, where
-D runs from the edge at which the mesh stop takes a response to the edge at
-which the bridge samples its credit, so the response link keeps full rate
-while D is at most ``RSP_CREDITS`` - 4.
+Full rate therefore holds while L is at most W - 11 cycles, which is 47 cycles
+(55.3 ns) at W = 58.
+
+A response credit goes round a loop of D + 4 cycles, where D runs from the
+edge at which the mesh stop takes a response to the edge at which the bridge
+samples its credit. The response link therefore keeps full rate while D is at
+most ``RSP_CREDITS`` - 4.
 
 Clocks, resets and modes
 ------------------------
@@ -413,20 +418,25 @@ bits, counters, pointers, list flags and state machines). Datapath registers,
 tables and SRAM contents are read only under a valid bit that is reset.
 Synchronizers have no reset, so that they track their input through a reset.
 
-The switched region is reset by ``core_rst_n``, which is ``rst_n`` ANDed with
-the inverse of the sequencer's hold register. The port view of each reset is
+The switched region is reset by ``core_rst_n``, a register in the sequencer
+loaded with ``rst_n`` ANDed with the inverse of the hold register. The
+register lets the port reset reach the wide reset tree of the core from a
+flip-flop. The port view of each reset is
 given in *Luffa-OMB interface, Resets*. Internally each works as follows.
 
 =======================  ====================================================
 reset                    internal effect
 =======================  ====================================================
 ``rst_n`` alone          The configuration registers take their reset values.
-                         The sequencer sets its hold and isolation registers,
-                         so the switched region is in reset and its outputs
-                         are clamped from the same edge. After ``rst_n``
-                         rises the release count holds the core in reset for
-                         16 more cycles, and isolation drops one cycle after
-                         the hold. The power controller keeps its state.
+                         The sequencer sets its hold and isolation registers
+                         and clears ``core_rst_n`` at the first edge with
+                         ``rst_n`` low, so the outputs of the switched region
+                         are clamped from that edge and its registers are
+                         reset at the next. After ``rst_n`` rises the
+                         release count keeps the hold register set for 16
+                         more cycles, and ``core_rst_n`` rises and isolation
+                         drops together one cycle after it. The power
+                         controller keeps its state.
 ``aon_rst_n`` alone      The power controller takes its state from the
                          synchronized ``pwr_good`` and ``pwr_req``. With the
                          supply good it resets to RUN (or to DRAIN if
@@ -477,9 +487,10 @@ mode        use                                  constraints
                                                  enable is 0
 ==========  ===================================  ========================================
 
-Placement and the clock tree use the functional constraints with ``scan_en``
-left free, so that the tree is built and timed to every scan flip-flop and
-clock gate.
+Layout uses the functional constraints with ``scan_en`` left free, so that the
+scan enable net is buffered and timed to every scan flip-flop and clock gate.
+Its paths into the ``clk_aon`` chain are false paths there, because they
+would compare edges of unrelated clocks. Mode ``shift`` times them.
 
 Timing budgets
 --------------
@@ -491,9 +502,8 @@ wire. The exceptions are these:
 - ``mesh_req_valid`` drives the load enable of the receive register.
 - The AXI ready inputs drive the load enables, queue pointers and occupancy
   sum of their channel.
-- ``rst_n`` reaches the reset of every control register of both regions
-  through a buffer tree, in the switched region through the AND with the hold
-  register.
+- ``rst_n`` reaches the reset of every always-on control register on ``clk``
+  and the ``core_rst_n`` register through a buffer tree.
 - The AHB address-phase inputs pass the address decode, and
   ``mesh_rsp_credit`` the adder of the response credit counter.
 
@@ -527,8 +537,8 @@ setup of address, data, enables     50 ps    55 ps        1,096 ps from the laun
 
 The read paths end in the AXI output registers (write data, header) and the
 response link register (completion data) after a 4-to-1 bank multiplexer. The
-longest write path runs from the pick register through the bank-select table,
-the bank choice and the address multiplexer to the SRAM.
+write path with the most logic runs from the pick register through the
+bank-select table, the bank choice and the address multiplexer to the SRAM.
 
 Power
 -----
@@ -590,11 +600,12 @@ fault enters OFF before the sequencer has acted.
 
 The sequencer sets its hold and isolation registers while ``rst_n`` is low or
 while the controller requests them. Once the hold request drops, a four-bit
-count holds the core in reset for 16 more cycles. Isolation drops in the
-cycle after the hold register, so that no clamp opens on a register that is
-still in reset. While the drain is requested the core returns no request
-credit, and it reports drained when no flit is on the link or in the receive
-register, every unit is empty and every response credit has returned.
+count keeps the hold register set for 16 more cycles. Isolation drops only
+after the hold register, at the edge at which ``core_rst_n`` rises, so that
+no clamp opens on a core that is still held. While the drain is requested the
+core returns no request credit, and it reports drained when no flit is on the
+link or in the receive register, every unit is empty and every response
+credit has returned.
 
 Idle detection and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,21 +646,19 @@ The core area is the standard-cell area plus the macro area, divided by the
 starting utilization of 53%. The core is 1.5 times as tall (south to north) as
 it is wide (west to east). Both sides are snapped to 2.16 um, a whole number of
 sites, rows and M4 tracks, and the die adds 2.16 um on each side. The
-floorplan step computes the outline from each netlist. With the cell areas of
-the sizing run it comes to the following.
+floorplan step computes the outline from each netlist. For the current
+netlist at W = 58 it gives the following.
 
-==============================  ==================  ==================
-quantity                        W = 48              W = 58
-==============================  ==================  ==================
-standard-cell area              6,852 um2           8,038 um2
-macro area                      13,011 um2          13,011 um2
-core (west-east x south-north)  157.68 x 237.60 um  162.00 x 241.92 um
-die                             162.00 x 241.92 um  166.32 x 246.24 um
-utilization                     53.0%               53.7%
-==============================  ==================  ==================
-
-The first placed run, on the first complete RTL at W = 48 with 8,208 um2 of
-standard cells, had a core of 164.16 by 246.24 um.
+==============================  ==================
+quantity                        W = 58
+==============================  ==================
+standard cells                  51,140
+standard-cell area              8,066 um2
+macro area                      13,011 um2
+core (west-east x south-north)  162.00 x 241.92 um
+die                             166.32 x 246.24 um
+utilization                     53.8%
+==============================  ==================
 
 ::
 
@@ -685,8 +694,8 @@ Macros
 ~~~~~~
 
 The eight ``fakeram7_64x256`` macros stand in two columns of four hanging from
-the north edge, 4.32 um apart. The columns are 200.2 um tall and leave about
-40 um of switched rows below them. The pins of these macros lie on one
+the north edge, 4.32 um apart. The columns are 200.2 um tall and reach down to
+about 40 um from the south edge of the die. The pins of these macros lie on one
 vertical edge. The write-data column (R0)
 faces west toward ingress, and the completion column (MY) faces east toward
 the AXI receive logic, with a strip of 20 um between it and the east edge of
@@ -722,7 +731,7 @@ The always-on region has three parts, each an exclusive region of its own:
 
 - a south strip of 37 rows (9.99 um) across the core, which holds the AHB
   slave, the power controller and sequencer, the synchronizers and the status
-  clamps (520 cells in the first placed run),
+  clamps (523 cells at W = 58),
 - a west strip, 2.16 um (40 sites) wide, which runs 46 um up the west edge
   beside the response link and request credit pins and holds their clamps
   (275 cells),
@@ -734,6 +743,12 @@ strip ends one row and 20 sites short of them, so no rail is shared. A clamp
 goes to the strip of the edge whose port it drives, and every other cell
 outside ``omb_core`` goes to the south strip. An always-on net thus never
 crosses switched rows, where repair would buffer it on VDD_SW.
+
+Before repair, an always-on net whose loads lie in more than one
+strip, such as the isolation enable, gets a buffer of its own in each strip
+but the driver's. A cell that repair adds goes on VDD_AON when it drives an
+always-on cell or an output port and nothing switched feeds it, and on VDD_SW
+otherwise.
 
 Power grid
 ~~~~~~~~~~
@@ -759,8 +774,8 @@ which joins the two grounds.
 
 Bump pins are 16 um squares on M9 at 50 um pitch, centred on their straps. The
 VDD_AON pins sit on the south strip, and the VDD_SW and VSS pins over the
-switched rows above it. The first placed run had 4 VDD_AON, 15 VDD_SW and 12
-VSS pins.
+switched rows above it. At W = 58 there are 3 VDD_AON, 12 VDD_SW and 12 VSS
+pins.
 
 The static IR drop limit is 3% of each supply at 1.25 times the power of the
 sustained workload. Static drop is proportional to current, so the limit is
@@ -773,10 +788,10 @@ Test
 Every flip-flop is on a scan chain, and no chain crosses a supply or a clock.
 
 =====  ==================================  ===========  ===================
-chain  registers                           clock        flip-flops, W = 48
+chain  registers                           clock        flip-flops
 =====  ==================================  ===========  ===================
-0-7    switched region                     ``clk``      1,658 or 1,659
-8      always-on region                    ``clk``      110
+0-7    switched region                     ``clk``      1,906 or 1,907
+8      always-on region                    ``clk``      111
 9      always-on region                    ``clk_aon``  17
 =====  ==================================  ===========  ===================
 
@@ -834,6 +849,67 @@ reset            no control output unknown after reset (four-state)   not yet wr
 Protocol models
 ---------------
 
-Two Murphi models in ``model/`` check the ordering protocol, one of the
-messages and one of the window pipeline cycle by cycle. ``make model`` runs
-them.
+Two Murphi models in ``model/`` check the ordering protocol, and ``make
+model`` runs them with Rumur on four threads, each with a limit of five
+minutes.
+
+The message model has two cores with two streams each, three of the streams in
+one queue and the fourth in a queue of its own. It holds three requests, three
+window entries, three slots, three request credits and one response credit.
+Any ready request may issue, so the rules are checked whatever the select
+policy. The fabric answers in order within one ID and direction and in any
+order across IDs. A message that a state does not expect is an error: a
+capture without a credit, entry or slot, a credit beyond its limit, an R or B
+on an ID with nothing issued, and a response or credit that is not owed.
+
+The pipeline model steps the window cycle by cycle. It has the receive
+register, the row register, the completion and age matrices of three entries,
+the oldest-ready select with channel room chosen in every cycle, and the
+retirement of R and B through lists in pick order for each queue and
+direction. It carries the two allocation bypasses and no other stall or
+bypass. Its traffic is four requests from two streams of two cores that share
+one queue.
+
+Both models check that credits, entries and slots are never over-used or
+leaked, that every R and B reaches the request it answers, rules 1 to 4 and
+the response order within each queue, and the absence of deadlock. Rule 1 is
+checked on the record of requests, not on the tables.
+
+=================  ===========  ===========  ====================
+model              states       rules fired  time, four threads
+=================  ===========  ===========  ====================
+message            7,468,260    18,207,989   60 to 71 s
+window pipeline    3,194,901    10,057,471   117 to 141 s
+=================  ===========  ===========  ====================
+
+Each design choice is a constant in its model, and ``make -C model mutants``
+sets each one to its broken value and passes only if the model then fails
+with the expected message.
+
+==========================================  ===========================================================
+broken choice                               counterexample
+==========================================  ===========================================================
+R and B matched by capture age              Stream (1, 2) writes and then reads, stream (0, 0) reads;
+                                            both share queue 0. The read of (0, 0) issues first and
+                                            its R is handed to the read of (1, 2).
+no compare against the request ahead        A Normal write and a Normal read of one stream captured on
+                                            consecutive edges: the read issues before the write's B.
+no clears on rows in flight                 Two Normal reads of one stream, the first completing while
+                                            the second is in allocation: a stale bit never clears and
+                                            the window deadlocks.
+credits from free entries alone             A fence frees its entry at its pick while its slot is held,
+                                            and the mesh stop then holds more credits than free slots.
+select of any ready entry                   Two Device reads of one stream both ready in one cycle
+                                            after their channel had no room: the younger issues first.
+==========================================  ===========================================================
+
+The counterexamples are cases of the testbench run ``+test=order``.
+
+The message model leaves out cycle timing, so the allocation races are seen
+only in the pipeline model. The pipeline model has no response link or
+credits, and treats the pick as the AR or AW handshake, which admits more
+fabric latencies and no fewer. Neither model has AXI ready backpressure, the W
+channel, error responses, power-down, resets, the data stores or run-time
+changes of ``RSP_CREDITS``. These are left to the testbench. A fourth request
+in the message model, which would reuse a credit with a full window, ran past
+30 minutes and was cut.

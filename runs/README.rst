@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the SS corner in mode
+``func`` with 5% derates and 25 ps of setup uncertainty; before the clock tree
+the clocks are ideal. Hold, overflow and DRC are given once the flow reaches
+the stage that measures them.
+
+=====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
+run    commit        stage reached          WNS (ps)  TNS (ns)    hold    overflow  DRC    area                          record
+=====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
+S1     972f311       synthesis, W 32 to 64  n/a       n/a         n/a     n/a       n/a    33,034 to 72,123 cells        sizing.rst
+P1     a534c54       detailed placement     -828.8    -1,864.5    n/a     n/a       n/a    8,066 um2 cells, 53.8% core   trial.rst
+P2     87f85c9       detailed placement     +74.0     0           n/a     n/a       n/a    9,533 um2 cells, 58.2% core   trial.rst
+=====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
+
+The commit is the one whose committed files rebuild the run. P1 is the flow
+of commit a534c54, which had no repair step.

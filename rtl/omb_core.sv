@@ -460,6 +460,13 @@ module omb_core #(
     .read_data  (wdata_bank_data[3])
   );
 
+  // a single-port bank that is read and written in one cycle would lose the read
+  always_ff @(posedge gclk) begin
+    if (rst_n)
+      assert ((wdata_write_hit & wdata_read_hit) == 4'b0000)
+        else $error("write-data bank read and written in one cycle");
+  end
+
   // completion store
   logic [3:0]   completion_write_hit;
   logic [3:0]   completion_read_hit;
@@ -508,5 +515,11 @@ module omb_core #(
     .write_data (completion_write_data),
     .read_data  (completion_bank_data[3])
   );
+
+  always_ff @(posedge gclk) begin
+    if (rst_n)
+      assert ((completion_write_hit & completion_read_hit) == 4'b0000)
+        else $error("completion bank read and written in one cycle");
+  end
 
 endmodule

@@ -342,9 +342,10 @@ The bridge accepts one flit, issues one AXI transaction, takes one R and one B
 and sends one response in every cycle. With no contention (channels ready,
 no ordering wait and no older request of the same channel waiting),
 ``axi_awvalid`` or ``axi_arvalid`` of a request rises at most 7 cycles after
-its capture (5 in this design). Full rate is sustained while the fabric's
-latency from AR handshake to R handshake is under about W - 10 cycles and
-response credits return within ``RSP_CREDITS`` - 4 cycles.
+its capture. In this design it rises after the fifth edge that follows the
+capture edge, so the fabric samples it at the sixth. Full rate is sustained
+while the fabric's latency from AR handshake to R handshake is under about
+W - 10 cycles and response credits return within ``RSP_CREDITS`` - 4 cycles.
 
 Resets
 ------

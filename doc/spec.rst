@@ -632,9 +632,31 @@ bank.
 UPF
 ~~~
 
-The power intent is planned as IEEE 1801 UPF in three layers (constraint,
-configuration and implementation), so that the integrator can refine it by
-adding files. It is not yet written.
+The power intent is written in IEEE 1801-2015 UPF in three layers, which
+``upf/luffa_omb.upf`` loads in order. The constraint layer defines PD_AON (the
+top with ``u_aon``) and PD_SW (``u_core`` with the ten SRAMs), the isolation
+requirement on every PD_SW output with a clamp value of 0, and the power states
+of the supplies, the domains and the block (ON and SW_OFF). PD_SW has no power
+switch on the die, because the package removes VDD_SW. The configuration layer
+binds the strategy to the 728 clamps of the RTL (``u_aon/u_clamp_*``, AND2
+cells) on ``u_aon/u_seq/iso_en``, active high, and requires that enable in
+SW_OFF. It also states that no signal is level shifted, because both supplies
+have the same voltage, and that nothing is retained. The implementation layer
+adds the supply ports and nets VDD_AON, VDD_SW and VSS and binds each domain's
+primary supply set to them. An integrator refines the intent by loading
+further files after these, for example chip supply nets connected to the
+block's ports, voltages per operating point or added power states, using
+``-update`` and never editing the block's files.
+
+The files name the RTL's hierarchy. Synthesis flattens the children of
+``omb_aon``, so in the netlist the isolation enable is the output pin of
+``u_aon/u_seq.u_iso_gate.g_bit[0].u_and`` and the clamps are
+``u_aon/u_clamp_*.g_bit[N].u_and``, and the placed netlist is written flat.
+A hand-off netlist that keeps ``u_core`` and the clamp hierarchy, so that the
+UPF binds to it unchanged, is not yet written. OpenROAD reads only a subset of
+1801 (domains, isolation requirements and level-shifter exceptions), so the
+layout flow does not read these files, and no full 1801 checker was run on
+them.
 
 Floorplan
 ---------

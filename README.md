@@ -20,9 +20,9 @@ timing views are estimates.
 | target | limit | result | source |
 |---|---|---|---|
 | clock `clk` | 850 MHz (1.176 ns) | placed worst slack +74 ps, TNS 0, ideal clocks (estimate) | runs/trial.rst |
-| capture to AW or AR valid | at most 7 cycles | 5 cycles | bench `+test=workload` |
-| requests issued per cycle | at least 1.0 | BENCH_ISSUE | bench `+test=workload` |
-| 32-byte returns per cycle | at least 1.0 | BENCH_RETURN | bench `+test=workload` |
+| capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | bench `+test=workload` |
+| requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
+| 32-byte returns per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | cells | about 50,000 planned, 100,000 bound | 51,140 after synthesis at W = 58 | runs/sizing.rst |
 | SLVT share | at most 32% of cells | 2.3% after synthesis, 5.2% after placement | runs/trial.rst |
 | outline | about 1.5:1, 53% starting utilization | core 162.0 x 241.9 um, 53.8% | runs/trial.rst |

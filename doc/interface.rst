@@ -352,7 +352,10 @@ Resets
 
 ``rst_n`` and ``aon_rst_n`` are each asserted and released on an edge of their
 own clock, and act as synchronous resets. ``rst_n`` must be held low for at
-least 2 ``clk`` cycles and ``aon_rst_n`` for at least 3 ``clk_aon`` cycles.
+least 2 ``clk`` cycles and ``aon_rst_n`` for at least 3 ``clk_aon`` cycles. At
+power-on ``rst_n`` must stay low until ``aon_rst_n`` has been low for 3
+``clk_aon`` cycles, so that the power controller has taken its reset state
+before the switched region is released. Later, each reset may come alone.
 
 ==========================  ==================================================================
 event                       effect

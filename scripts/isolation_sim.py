@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_netlist  # noqa: E402
+
+CLAMP = re.compile(r"(u_clamp_\w+\.g_bit\[\d+\]\.u_and|^scan_out_clamp_\d+)$")
+
+
+# nets that a switched cell drives and an always-on cell or an output port reads
+def boundary(netlist):
+    nets = []
+    unclamped = []
+    for net, (name, _pin) in netlist.driver.items():
+        if name == "port" or not gate_netlist.switched(name):
+            continue
+        readers = [load for load, _ in netlist.loads.get(net, [])
+                   if load == "port" or not gate_netlist.switched(load)]
+        if readers:
+            nets.append(net)
+            unclamped.extend((net, load) for load in readers if load == "port" or not CLAMP.search(load))
+    return sorted(nets), unclamped
+
+
+def always_on_state(netlist):
+    outputs = []
+    for name, instance in netlist.instances.items():
+        if gate_netlist.switched(name) or not netlist.library.is_sequential(instance.cell):
+            continue
+        for pin, nets in instance.pins.items():
+            if netlist.library.is_output(instance.cell, pin) and nets and nets[0]:
+                outputs.append((name, nets[0]))
+    return sorted(outputs)
+
+
+def write_probes(path, forced, state):
+    references = [gate_netlist.reference(net) for net in forced]
+    with open(path, "w") as handle:
+        handle.write(f"localparam int FORCED_NETS = {len(forced)};\n")
+        handle.write(f"localparam int AON_FLOPS = {len(state)};\n\n")
+        handle.write("task automatic force_switched_outputs();\n")
+        handle.writelines(f"  force {reference} = 1'bx;\n" for reference in references)
+        handle.write("endtask\n\n")
+        handle.write("task automatic release_switched_outputs();\n")
+        handle.writelines(f"  release {reference};\n" for reference in references)
+        handle.write("endtask\n\n")
+        handle.write("wire [AON_FLOPS-1:0] aon_state = {\n  ")
+        handle.write(",\n  ".join(gate_netlist.reference(net) for _, net in reversed(state)))
+        handle.write("\n};\n")
+        handle.write("localparam string AON_NAMES [AON_FLOPS] = '{\n  ")
+        handle.write(",\n  ".join('"' + name.replace("\\", "") + '"' for name, _ in state))
+        handle.write("\n};\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
+    parser.add_argument("--testbench", default="tests/isolation_tb.sv")
+    parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--break", dest="damage", nargs="?", const="u_aon/u_clamp_req_credit.g_bit[0].u_and",
+                        metavar="CLAMP", help="damage a copy of the netlist: bypass the clamp CLAMP")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    library = gate_netlist.CellLibrary(args.models)
+    netlist = gate_netlist.Netlist(args.netlist, library)
+
+    # damaged copy
+    if args.damage:
+        if args.damage not in netlist.instances:
+            gate_netlist.fail(f"isolation: FAIL, no clamp {args.damage} in the netlist")
+        text = gate_netlist.reconnect(netlist, [(args.damage, "B", "1'b1")])
+        damaged = os.path.join(args.work, "damaged.v")
+        with open(damaged, "w") as handle:
+            handle.write(text)
+        print(f"damaged copy: clamp {args.damage} bypassed, its pin B tied high")
+        netlist = gate_netlist.Netlist(damaged, library)
+
+    forced, unclamped = boundary(netlist)
+    state = always_on_state(netlist)
+    if not forced or not state:
+        gate_netlist.fail("isolation: FAIL, no switched outputs or no always-on registers found")
+    for net, load in unclamped[:10]:
+        print(f"  switched net {net.strip()} reaches {load} without a clamp")
+    write_probes(os.path.join(args.work, "isolation_probes.svh"), forced, state)
+
+    copy = os.path.join(args.work, "netlist_rvt.v")
+    gate_netlist.write_rvt_copy(netlist.text, copy)
+    file_list = os.path.join(args.work, "files.f")
+    gate_netlist.write_file_list(file_list, args.models + [copy, args.testbench],
+                                 [args.work, os.path.dirname(os.path.abspath(args.testbench))])
+    log = os.path.join(args.work, "simulation.log")
+    code, lines = gate_netlist.simulate(args.simulator, file_list, "isolation_tb", log)
+
+    figures = [line for line in lines if line.startswith("isolation result")]
+    failed = code != 0 or not figures or "PASS" not in figures[-1]
+    if failed:
+        print(f"  simulation failed (exit {code}), log {log}")
+        gate_netlist.show_failures(lines)
+    summary = figures[-1].split(":", 1)[1].strip() if figures else "no result, FAIL"
+    print(f"isolation: {len(forced):,} switched outputs forced unknown, {len(unclamped)} reach always-on "
+          f"logic unclamped, {summary}")
+    sys.exit(1 if failed or unclamped else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -404,6 +404,11 @@ Power-down:
    (``CORE_RESET``), and then raises ``pwr_ack``. VDD_SW may be removed from
    then on.
 
+If ``pwr_req`` falls again before ``pwr_ack`` has risen, the drain ends,
+``DRAINING`` clears and request credits are returned again. Once isolation has
+been raised the power-down completes, and ``pwr_ack`` rises before the
+power-up steps begin.
+
 Power-up:
 
 1. The package controller restores VDD_SW and drops ``pwr_req``.

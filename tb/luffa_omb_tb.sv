@@ -362,6 +362,8 @@ module luffa_omb_tb;
   localparam int UNTIL_OWED_ABOVE = 8;
   localparam int UNTIL_OWED_BELOW = 9;
   localparam int UNTIL_AHB = 10;
+  localparam int UNTIL_DONE = 11;
+  localparam int UNTIL_ALL_ANSWERED = 12;
 
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;
@@ -403,6 +405,8 @@ module luffa_omb_tb;
       UNTIL_OWED_ABOVE: return mesh.rsp_owed >= arg;
       UNTIL_OWED_BELOW: return mesh.rsp_owed <= arg;
       UNTIL_AHB: return ahb.finished(arg);
+      UNTIL_DONE: return arg < sb.captured && sb.records[arg].done;
+      UNTIL_ALL_ANSWERED: return mesh.pending.size() == 0 && sb.live.size() == 0;
       default: return 1;
     endcase
   endfunction
@@ -530,6 +534,98 @@ module luffa_omb_tb;
       fail($sformatf("%s: %s was offered too early", what, sb.describe(seq)));
   endtask
 
+  // sizes from OMB_ID
+  int window = WINDOW;
+  int slots = SLOTS;
+
+  task automatic read_sizes();
+    ahb_access(0, 12'h000, '0, AHB_OKAY, '0, "OMB_ID");
+    window = int'(ahb_data[7:0]);
+    slots = int'(ahb_data[15:8]);
+  endtask
+
+  function automatic void hold_returns();
+    for (int i = 0; i < QUEUES; i++) begin
+      fabric.r_release[i] = NEVER;
+      fabric.b_release[i] = NEVER;
+    end
+  endfunction
+
+  // R and B come back queue by queue at scattered times
+  function automatic void release_scrambled(int spread);
+    for (int i = 0; i < QUEUES; i++) begin
+      fabric.r_release[i] = int'(edge_no) + stim.range(0, spread);
+      fabric.b_release[i] = int'(edge_no) + stim.range(0, spread);
+    end
+  endfunction
+
+  // whether the ordering rules let a request issue now, given what has issued and completed
+  function automatic bit may_issue(int b);
+    record_t rb;
+    rb = sb.records[b];
+    foreach (sb.live[i]) begin
+      int a;
+      bit fenced;
+      a = sb.live[i];
+      if (a >= b || sb.records[a].fence || sb.records[a].done || sb.records[a].request.core != rb.request.core)
+        continue;
+      if (sb.records[a].serialize || rb.serialize)
+        return 0;
+      fenced = 0;
+      foreach (sb.live[k])
+        if (sb.live[k] > a && sb.live[k] < b && sb.records[sb.live[k]].fence &&
+            sb.records[sb.live[k]].request.core == rb.request.core)
+          fenced = 1;
+      if (fenced)
+        return 0;
+      if (sb.records[a].request.txn == rb.request.txn &&
+          !(sb.records[a].device && rb.device && sb.records[a].write == rb.write && sb.records[a].issued))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // with every channel ready, a request that no rule holds is on AXI within a few cycles
+  task automatic expect_free_issued(string what);
+    foreach (sb.live[i]) begin
+      int s;
+      s = sb.live[i];
+      if (!sb.records[s].fence && !sb.records[s].offered && may_issue(s))
+        fail($sformatf("%s: %s not issued, though no rule holds it", what, sb.describe(s)));
+    end
+  endtask
+
+  // three Device streams in turn, two of reads and one of writes
+  function automatic request_t chain_request(int stream, int n);
+    logic [47:0] addr;
+    addr = 48'h0009_0000 + 48'(n * 64);
+    case (stream)
+      0: return stim.read_request(7'd40, 6'd1, addr, 3'd5, 1);
+      1: return stim.write_request(7'd40, 6'd2, addr, 3'd5, 1);
+      default: return stim.read_request(7'd41, 6'd1, addr, 3'd4, 1);
+    endcase
+  endfunction
+
+  // background of a full window: four cores with fences, serialized requests and streams of both types
+  function automatic request_t filler_request(int n, ref bit opened[4]);
+    request_t r;
+    int c;
+    logic [47:0] addr;
+    c = stim.range(0, 3);
+    addr = 48'h000a_0000 + 48'(n * 64);
+    if (opened[c] && stim.chance(15)) begin
+      r = stim.fence_request(7'(112 + c), 6'(stim.range(0, 2)));
+    end else begin
+      if (stim.chance(50))
+        r = stim.read_request(7'(112 + c), 6'(stim.range(0, 2)), addr, 3'(stim.range(0, 5)), stim.chance(50));
+      else
+        r = stim.write_request(7'(112 + c), 6'(stim.range(0, 2)), addr, 3'(stim.range(0, 5)), stim.chance(50));
+      r.serialize = stim.chance(8);
+      opened[c] = 1;
+    end
+    return r;
+  endfunction
+
   // AHB traffic beside the request traffic, checked by the register model
   bit background_ahb = 0;
   always begin
@@ -631,8 +727,10 @@ module luffa_omb_tb;
     logic [6:0] core;
     logic [5:0] txn;
     logic [4:0] q;
-    int a, b, c, d, f, s, start;
+    int a, b, c, d, f, s, start, top;
     int seqs[4];
+    int chain[128];
+    bit opened[4];
     request_t r;
     wait (started);
     if (test == "order") begin
@@ -815,6 +913,135 @@ module luffa_omb_tb;
       wait_for(UNTIL_ISSUED, d, 60, "R11: reads of the younger stream");
       fabric.b_release[q] = 0;
       drain(500);
+
+      // credits counted from free entries alone: with RSP_CREDITS 0, reads and fences complete and
+      // free their entries, but the slots stay taken and the credits stop after SLOTS captures
+      read_sizes();
+      if (window < 40 || window > 64 || slots != SLOTS)
+        fail($sformatf("bench error: OMB_ID gives %0d entries and %0d slots", window, slots));
+      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+      start = mesh.captured;
+      a = sb.responses;
+      for (int i = 0; i < slots + 12; i++) begin
+        if (i % 9 == 8)
+          void'(send(stim.fence_request(7'(70 + i % 5), 6'(i % 4))));
+        else
+          void'(send(stim.read_request(7'(70 + i % 5), 6'(i % 4), 48'h000c_0000 + 48'(i * 64), 3'(i % 6), i % 2 == 1)));
+      end
+      wait_for(UNTIL_ROOM, 12, 3000, "slots taken with the response link stopped");
+      tick(150);
+      if (mesh.captured - start != slots || mesh.pending.size() != 12 || mesh.credits != 0 || sb.responses != a)
+        fail($sformatf("slots: %0d captured, %0d credits held and %0d responses with RSP_CREDITS 0, expected %0d, 0 and 0",
+                       mesh.captured - start, mesh.credits, sb.responses - a, slots));
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+      drain(3000);
+
+      // select of any ready entry: two Device reads of one stream wait together for room on AR,
+      // the younger in a lower entry than the elder, and the elder's AR must still come first
+      fabric.ar_ready_pct = 0;
+      for (int i = 0; i < 4; i++)
+        void'(send(stim.read_request(7'd61, 6'(i), 48'h000b_0000 + 48'(i * 64), 3'd5, 0)));
+      fabric.b_release[queue_of(7'd62, 6'd0)] = NEVER;
+      a = send(stim.write_request(7'd62, 6'd0, 48'h000b_1000, 3'd5, 0));
+      b = send(stim.read_request(7'd63, 6'd1, 48'h000b_2000, 3'd5, 1));
+      wait_for(UNTIL_ISSUED, a, 60, "write beside a full AR channel");
+      fabric.b_release[queue_of(7'd62, 6'd0)] = 0;
+      wait_for(UNTIL_ANSWERED, a, 60, "write beside a full AR channel");
+      c = send(stim.read_request(7'd63, 6'd1, 48'h000b_3000, 3'd5, 1));
+      wait_for(UNTIL_LIVE, 6, 60, "second Device read");
+      tick(20);
+      expect_waiting(b, "AR channel full");
+      expect_waiting(c, "AR channel full");
+      fabric.ar_ready_pct = 100;
+      wait_for(UNTIL_ISSUED, c, 60, "Device reads after the AR channel had room");
+      drain(500);
+
+      // window fill 1: three Device streams take the entries in turn with R and B held, so that every
+      // entry holds the elder of pairs whose younger requests compare against it, and every request issues
+      hold_returns();
+      for (int k = 0; k < window; k++)
+        chain[k] = send(chain_request(k % 3, k));
+      wait_for(UNTIL_LIVE, window, 200, "window fill 1");
+      tick(80);
+      if (mesh.credits != 0 || mesh.pending.size() != 0)
+        fail($sformatf("window fill 1: %0d credits held with every entry in use", mesh.credits));
+      expect_free_issued("window fill 1");
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'(window) << 8, "STATUS with the window full");
+
+      // the oldest of two streams complete, and younger requests of all three land in the low
+      // entries beside the top ones
+      fabric.r_release[queue_of(7'd40, 6'd1)] = 0;
+      wait_for(UNTIL_DONE, chain[21], 100, "window fill 1, first reads");
+      fabric.r_release[queue_of(7'd40, 6'd1)] = NEVER;
+      fabric.b_release[queue_of(7'd40, 6'd2)] = 0;
+      wait_for(UNTIL_DONE, chain[22], 100, "window fill 1, first writes");
+      fabric.b_release[queue_of(7'd40, 6'd2)] = NEVER;
+      tick(40);
+      f = mesh.credits;
+      if (f < 16)
+        fail($sformatf("window fill 1: %0d credits after 16 completions", f));
+      for (int k = 0; k < f; k++)
+        chain[window + k] = send(chain_request(k % 3, window + k));
+      wait_for(UNTIL_ROOM, 0, 200, "window fill 1, younger requests");
+      tick(80);
+      expect_free_issued("window fill 1 after the first completions");
+      release_scrambled(200);
+      drain(3000);
+      default_fabric();
+
+      // window fill 2: waits across many entries and onto the top entries, among requests of
+      // four cores with fences and serialized requests; then a scrambled release with new traffic
+      top = window - 1;
+      hold_returns();
+      for (int n = 0; n < 4; n++)
+        opened[n] = 0;
+      for (int k = 0; k < window; k++) begin
+        logic [47:0] addr;
+        addr = 48'h000d_0000 + 48'(k * 64);
+        if (k == top - 26)
+          r = stim.write_request(7'd100, 6'd1, addr, 3'd5, 0);
+        else if (k == top - 7)
+          r = stim.read_request(7'd100, 6'd1, addr, 3'd5, 0);
+        else if (k == top)
+          r = stim.fence_request(7'd100, 6'd2);
+        else if (k == top - 39)
+          r = stim.read_request(7'd101, 6'd1, addr, 3'd3, 0);
+        else if (k == top - 17)
+          r = stim.write_request(7'd101, 6'd1, addr, 3'd3, 1);
+        else if (k == top - 37)
+          r = stim.write_request(7'd102, 6'd1, addr, 3'd2, 1);
+        else if (k == top - 13)
+          r = stim.read_request(7'd102, 6'd1, addr, 3'd2, 1);
+        else if (k == top - 34 || k == top - 32 || k == top - 31)
+          r = stim.read_request(7'd103, 6'd1, addr, 3'd5, 1);
+        else if (k == top - 12 || k == top - 10 || k == top - 9)
+          r = stim.write_request(7'd104, 6'd1, addr, 3'd5, 1);
+        else if (k == top - 5)
+          r = stim.read_request(7'd107, 6'd1, addr, 3'd5, 1);
+        else if (k == top - 4) begin
+          r = stim.read_request(7'd105, 6'd1, addr, 3'd5, 0);
+          r.serialize = 1;
+        end else if (k == top - 2)
+          r = stim.read_request(7'd105, 6'd2, addr, 3'd5, 0);
+        else if (k == top - 3)
+          r = stim.write_request(7'd106, 6'd1, addr, 3'd5, 0);
+        else if (k == top - 1)
+          r = stim.write_request(7'd106, 6'd1, addr + 48'h20, 3'd5, 1);
+        else
+          r = filler_request(k, opened);
+        chain[k] = send(r);
+      end
+      wait_for(UNTIL_LIVE, window, 200, "window fill 2");
+      tick(80);
+      if (mesh.credits != 0 || mesh.pending.size() != 0)
+        fail($sformatf("window fill 2: %0d credits held with every entry in use", mesh.credits));
+      expect_free_issued("window fill 2");
+      expect_waiting(chain[top - 7], "window fill 2, read behind a write of its stream");
+      expect_waiting(chain[top - 2], "window fill 2, read behind a serialized read of its core");
+      expect_waiting(chain[top - 1], "window fill 2, Device write behind a Normal write of its stream");
+      release_scrambled(300);
+      random_phase(120, 10, 8);
+      drain(4000);
       finish_test();
     end
   end
@@ -980,6 +1207,30 @@ module luffa_omb_tb;
       ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd9, "RSP_CREDITS after aon_rst_n");
       ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
 
+      // aon_rst_n during a drain: the drain goes on and ends in pwr_ack
+      mesh.rsp_withhold = 1;
+      random_phase(40, 10, 5);
+      wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
+      mesh.hold = 1;
+      pwr_req = 1;
+      tick(60);
+      aon_tick(1);
+      aon_rst_n = 0;
+      aon_tick(4);
+      aon_rst_n = 1;
+      tick(40);
+      if (pwr_ack !== 1'b0)
+        fail("reset_aon: pwr_ack rose with response credits withheld");
+      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining after aon_rst_n");
+      if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0)
+        fail($sformatf("reset_aon: STATUS %h, expected a drain after aon_rst_n with pwr_req high", ahb_data));
+      mesh.rsp_withhold = 0;
+      wait_for(UNTIL_ACK_HIGH, 0, 2000, "power-down after aon_rst_n in its drain");
+      pwr_req = 0;
+      wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
+      mesh.hold = 0;
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+
       // pwr_req rises in the first clk_aon cycle after aon_rst_n rises
       mesh.hold = 1;
       aon_tick(1);
@@ -1031,6 +1282,14 @@ module luffa_omb_tb;
       if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0 || ahb_data[3] !== 1'b0)
         fail($sformatf("power: STATUS %h while draining", ahb_data));
       credits_before = sb.req_credits_total;
+
+      // every response sent and their credits still out: the drain waits for the credits (R6)
+      ahb_access(1, 12'h008, 32'd200, AHB_OKAY, '0, "RSP_CREDITS");
+      wait_for(UNTIL_ALL_ANSWERED, 0, 600, "responses sent during the drain");
+      tick(400);
+      if (pwr_ack !== 1'b0 || mesh.rsp_owed == 0)
+        fail($sformatf("power: pwr_ack %b with every response sent and %0d response credits out", pwr_ack, mesh.rsp_owed));
+      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
       mesh.rsp_delay_min = 4;
       mesh.rsp_delay_max = 12;
       mesh.rsp_withhold = 0;
@@ -1070,6 +1329,26 @@ module luffa_omb_tb;
       mesh.rsp_withhold = 0;
       random_fabric();
       random_phase(150, 10, 5);
+      drain(4000);
+
+      // a power-down withdrawn before the drain ends: the bridge runs on and returns credits again
+      mesh.rsp_withhold = 1;
+      for (int i = 0; i < 24; i++)
+        void'(send(stim.read_request(7'(40 + i), 6'd2, 48'h0011_0000 + 48'(i * 64), 3'd5, 0)));
+      wait_for(UNTIL_OWED_ABOVE, 16, 400, "responses before a withdrawn power-down");
+      mesh.hold = 1;
+      pwr_req = 1;
+      tick(100);
+      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
+      if (ahb_data[4] !== 1'b1 || pwr_ack !== 1'b0)
+        fail($sformatf("power: STATUS %h and pwr_ack %b in a drain held by response credits", ahb_data, pwr_ack));
+      pwr_req = 0;
+      tick(60);
+      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS after a withdrawn power-down");
+      if (ahb_data[4] !== 1'b0 || pwr_ack !== 1'b0)
+        fail($sformatf("power: STATUS %h and pwr_ack %b after pwr_req fell in the drain", ahb_data, pwr_ack));
+      mesh.hold = 0;
+      mesh.rsp_withhold = 0;
       drain(4000);
 
       // second cycle: pwr_req drops while the supply is still off

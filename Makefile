@@ -5,6 +5,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT
@@ -14,6 +16,15 @@ LIB_FILES = $(foreach vt,$(VTS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# fast corner, for hold from the clock tree on; the SRAMs have one view for both
+FAST_LIB_FILES = $(foreach vt,$(VTS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -30,20 +41,22 @@ FUNC_SDC_FILE = constraints/func.sdc
 RTL = $(sort $(wildcard rtl/*.sv rtl/macros/*.v))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 
-export DESIGN THREADS PLATFORM_DIR LEF_FILES LIB_FILES NETLIST SDC_FILE FUNC_SDC_FILE
+export DESIGN THREADS PLATFORM_DIR LEF_FILES LIB_FILES FAST_LIB_FILES NETLIST SDC_FILE FUNC_SDC_FILE
 export OUT_DIR = $(OUT)
 
 # A stage runs when the content of its inputs or its command changes; its stamp holds the hash.
+# The fifth argument of a stage adds settings that only it reads.
 STAMP = $(PYTHON) flow/stamp.py --quiet '$(LOG_QUIET)'
-SETTINGS = --text "$(LEF_FILES) $(LIB_FILES) $(SDC_FILE) $(FUNC_SDC_FILE)"
+SETTINGS = $(LEF_FILES) $(LIB_FILES) $(SDC_FILE) $(FUNC_SDC_FILE)
 STAGE_INPUTS = flow/setup.tcl flow/stamp.py $(CONSTRAINTS)
 
 define stage
-	@$(STAMP) $(OUT)/stamps/$(1) $(SETTINGS) --log $(OUT)/logs/$(1).log \
+	@$(STAMP) $(OUT)/stamps/$(1) --text "$(SETTINGS)$(if $(5), $(5))" --log $(OUT)/logs/$(1).log \
 	  --inputs $(2) flow/$(1).tcl $(STAGE_INPUTS) --outputs $(3) -- $(or $(4),$(PNR_COMMAND)) flow/$(1).tcl
 endef
 
-.PHONY: all synth floorplan pdn scan gpl stitch dpl place picture ci-flow early check-floorplan \
+.PHONY: all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
+  ci-flow early check-floorplan \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
 all: picture
@@ -77,6 +90,31 @@ picture: dpl
 	  --inputs $(OUT)/7_place.def flow/picture.tcl --outputs $(OUT)/place.png -- \
 	  PICTURE_DEF=$(OUT)/7_place.def PICTURE=$(OUT)/place.png $(PICTURE_COMMAND) flow/picture.tcl
 
+# clock tree, routing and GDS, outside CI
+cts: dpl
+	$(call stage,cts,$(OUT)/7_place.odb,$(OUT)/8_1_cts.odb,,$(FAST_LIB_FILES))
+
+grt: cts
+	$(call stage,route_global,$(OUT)/8_1_cts.odb,$(OUT)/8_2_grt.odb,,$(FAST_LIB_FILES))
+
+route: grt
+	$(call stage,route_detail,$(OUT)/8_2_grt.odb,$(OUT)/8_route.odb $(OUT)/8_route.def $(OUT)/8_route.v,,\
+	  $(FAST_LIB_FILES))
+
+route-picture: route
+	@$(STAMP) $(OUT)/stamps/route_picture --log $(OUT)/logs/route_picture.log \
+	  --inputs $(OUT)/8_route.def flow/picture.tcl --outputs $(OUT)/route.png -- \
+	  PICTURE_DEF=$(OUT)/8_route.def PICTURE=$(OUT)/route.png PICTURE_WIRES=1 $(PICTURE_COMMAND) flow/picture.tcl
+
+# KLayout's Python module streams the GDS
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+gds: route
+	@$(STAMP) $(OUT)/stamps/gds --log $(OUT)/logs/gds.log \
+	  --inputs $(OUT)/8_route.def flow/gds.py $(GDS_CELLS) --outputs $(OUT)/$(DESIGN).gds -- \
+	  $(GDS_PYTHON) flow/gds.py --def $(OUT)/8_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_CELLS) --black-box 'fake*' --out $(OUT)/$(DESIGN).gds
+
 ci-flow: gpl
 
 early: dpl
@@ -96,14 +134,15 @@ equiv-place: dpl
 	$(EQUIV_PLACE_COMMAND)
 
 clean-flow:
-	rm -rf $(OUT)/stamps $(OUT)/logs $(OUT)/reports $(OUT)/[2-7]_*.odb $(OUT)/[2-7]_*.def
+	rm -rf $(OUT)/stamps $(OUT)/logs $(OUT)/reports $(OUT)/[2-8]_*.odb $(OUT)/[2-8]_*.def $(OUT)/8_*.guide \
+	  $(OUT)/$(DESIGN).gds
 
 # protocol models, outside CI (Murphi models through rumur)
 model:
 	$(MAKE) -C model model mutants BUILD=$(abspath $(OUT))/models
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 
@@ -111,4 +150,4 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_omb_ref.py
 
 # what CI runs on every landing
-ci: function test-model dpl equiv-place check-floorplan test-check-floorplan early
+ci: function test-model dpl equiv-place check-floorplan test-check-floorplan own-checks early

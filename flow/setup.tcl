@@ -3,8 +3,20 @@ set_thread_count $::env(THREADS)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# A stage that sets corners before this file times both, the fast one for hold.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner [lindex $corners 0] $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner [lindex $corners 1] $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set out $::env(OUT_DIR)
@@ -392,7 +404,7 @@ proc connect_supply {inst power ground} {
 
 # every cell stands in the region of its supply: always-on cells inside their strip, on
 # VDD_AON and outside u_core, and switched cells outside every strip, on VDD_SW and inside
-# u_core (taps and end caps by their rows)
+# u_core (taps, end caps and fill by their rows)
 proc check_regions {} {
   set block [ord::get_db_block]
   set boxes [always_on_boxes]
@@ -408,7 +420,7 @@ proc check_regions {} {
     }
     set box [$inst getBBox]
     set aon [always_on $inst]
-    set physical [expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}}]
+    set physical [expr {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE}}]
     if {!$physical && !([$inst isBlock]) && $aon == [in_core $inst]} {
       incr wrong_name
       if {$wrong_name <= 10} {
@@ -530,4 +542,21 @@ proc split_always_on_nets {master} {
     }
   }
   puts "always-on nets across strips: $split, given $added strip buffers"
+}
+
+# worst and total negative slack of setup and hold at each corner, to the log and a report
+proc report_corner_slack {report} {
+  set lines {}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $check $corner \
+        [sta::worst_slack -$side -scene $corner] \
+        [sta::total_negative_slack -$side -scene $corner]]
+    }
+  }
+  file mkdir [file dirname $report]
+  set channel [open $report w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
 }

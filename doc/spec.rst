@@ -858,15 +858,39 @@ target           limit                                                script
 ===============  ===================================================  ==========================
 floorplan        53% starting utilization, keep-outs, pin sides,      ``make check-floorplan``
                  macro orientation, chains, routing layers
-Vt mix           SLVT at most 32% of standard cells                   not yet written
-idle power       standard-cell power with VDD_SW on and no traffic    not yet written
+Vt mix           SLVT at most 32% of standard cells                   ``make vt-mix``
+idle power       standard-cell power with VDD_SW on and no traffic    ``make idle-power``
                  at most 15% of the sustained workload's
-isolation        the final netlist through an off and on sequence,    not yet written
+isolation        the final netlist through an off and on sequence,    ``make isolation-sim``
                  with every switched output forced unknown, leaves
                  no block output or always-on flip-flop unknown
-scan shift       a pattern through every chain of the final netlist   not yet written
-reset            no control output unknown after reset (four-state)   not yet written
+scan shift       a pattern through every chain of the final netlist   ``make scan-shift``
+reset            no control output unknown after reset (four-state)   ``make reset-sim``
 ===============  ===================================================  ==========================
+
+Each script takes the netlist of the last stage that the flow has built, which
+is the placed and stitched netlist until routing lands, and each was seen to
+fail on a damaged copy of its input.
+
+The scan shift simulation shifts 0011 and a walking one through all ten chains
+at once with both clocks at 10 ns, and expects each pattern at its scan output
+after exactly the chain's length, with the polarity traced through the
+netlist. It also requires the isolation enable to stay low in scan mode.
+
+The reset simulation starts every register unknown, holds the data inputs
+unknown throughout, applies both resets for their minimum times, and requires
+every valid, ready and credit output, ``pwr_ack``, ``ahb_hreadyout`` and
+``ahb_hresp`` to be known afterwards.
+
+The isolation simulation runs a power-down handshake, forces the 736 outputs
+of the switched region unknown, drops and restores ``pwr_good`` and powers the
+region up again. While isolated every block output and every always-on
+register must be known. The payload outputs whose registers have no reset are
+unknown after any reset until a transfer loads them, so after the power-up the
+check requires every register and control output to be known and every other
+output that was known before the power-down. The simulation forces only the
+outputs of the switched region and keeps its internal state, so the loss of
+that state is not simulated, and the supply-fault path is not run.
 
 Protocol models
 ---------------

@@ -12,7 +12,9 @@ run    commit        stage reached          WNS (ps)  TNS (ns)    hold    overfl
 S1     972f311       synthesis, W 32 to 64  n/a       n/a         n/a     n/a       n/a    33,034 to 72,123 cells        sizing.rst
 P1     a534c54       detailed placement     -828.8    -1,864.5    n/a     n/a       n/a    8,066 um2 cells, 53.8% core   trial.rst
 P2     87f85c9       detailed placement     +74.0     0           n/a     n/a       n/a    9,533 um2 cells, 58.2% core   trial.rst
+R1     2510381       detailed routing       +59.8     0           +4.8    0         637    23,244 um2 cells and macros   route1.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow
-of commit a534c54, which had no repair step.
+of commit a534c54, which had no repair step. Hold is the worst of the SS and FF
+corners. R1 ran on the RTL of commit d8f965c, from a placement at +58.5 ps.

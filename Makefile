@@ -7,6 +7,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT

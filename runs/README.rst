@@ -13,8 +13,12 @@ S1     972f311       synthesis, W 32 to 64  n/a       n/a         n/a     n/a   
 P1     a534c54       detailed placement     -828.8    -1,864.5    n/a     n/a       n/a    8,066 um2 cells, 53.8% core   trial.rst
 P2     87f85c9       detailed placement     +74.0     0           n/a     n/a       n/a    9,533 um2 cells, 58.2% core   trial.rst
 R1     2510381       detailed routing       +59.8     0           +4.8    0         637    23,244 um2 cells and macros   route1.rst
+F1     2510381       sign-off               pass      pass        pass    0         16     23,244 um2 cells and macros   signoff_f1.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow
 of commit a534c54, which had no repair step. Hold is the worst of the SS and FF
 corners. R1 ran on the RTL of commit d8f965c, from a placement at +58.5 ps.
+F1 is the sign-off command's whole run on the layout of R1, where pass means
+that its slack check passed in every mode and corner, and DRC counts the
+deck's markers (the router's 637 stand in row R1).

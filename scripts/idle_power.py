@@ -180,7 +180,11 @@ def main():
                          ("clock", "clock gates"), ("macro", "macros, apart")):
         print(f"  {label:<16}{figures['load'][group][3] * 1e3:>10.3f}{figures['idle'][group][3] * 1e3:>10.3f}")
     print(f"  {'standard cells':<16}{load:>10.3f}{idle:>10.3f}")
-    print("  estimate: ideal clocks with no clock tree, so clock-network power is missing, and macros left out")
+    # the clock group holds the tree's buffers and gates; a placed netlist has only the gates
+    if re.search(r"\bCTS_|clkbuf|cts_", open(args.netlist).read(1 << 26)):
+        print("  estimate: parasitics from placement, macros left out")
+    else:
+        print("  estimate: no clock tree yet, so clock-network power is missing; macros left out")
     passed = share <= args.limit
     print(f"idle power: standard cells {idle:.3f} mW idle against {load:.3f} mW at full load, "
           f"{share:.1f}% (limit {args.limit:g}%), {'PASS' if passed else 'FAIL'}"

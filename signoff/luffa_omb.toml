@@ -4,6 +4,8 @@ patience = 3
 
 [files]
 synth = "build/luffa_omb/1_synth.v"
+def = "build/luffa_omb/8_route.def"
+gds = "build/luffa_omb/luffa_omb.gds"
 
 [[mode]]
 name = "func"
@@ -89,11 +91,40 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# fixed fields of single-beat transactions
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_awlen", "axi_arburst[1]", "axi_awburst[1]", "axi_arlock", "axi_awlock"]
+reason = "every read and write is one INCR beat without lock, so length 0, burst 1 and lock 0 are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "axi_rlast"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and every R beat is the last of its one-beat burst"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched during layout"
+
+# crossings: two-flip-flop synchronizers in the always-on region
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_req", "pwr_good"]
+reason = "the package power controller drives the handshake asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/u_seq.iso_q*", "u_aon/u_seq.hold_q*", "u_aon/u_seq.drained_state*"]
+reason = "isolation, reset hold and drained levels reported from clk to clk_aon"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/u_ctrl.drain_req*", "u_aon/u_ctrl.iso_req*", "u_aon/u_ctrl.hold_req*", "u_aon/u_ctrl.pwr_ack*"]
+reason = "drain, isolation and reset hold requests and the acknowledge, from clk_aon to clk"
 
 [power]
 workload = "test=workload"

@@ -5,8 +5,8 @@ The plan of Luffa-OMB was reviewed against its requirements before design
 work began. Each finding below was shown with a concrete failing case and fixed
 in the plan, and each names the test or run that covers it. Finding R11 was
 found while the window was designed and was reviewed the same way. Bench runs
-are named by their plusargs (``+test=order``). Runs marked *planned* belong to
-the layout of the next release and are not yet in place.
+are named by their plusargs (``+test=order``). The netlist checks run on the
+placed and stitched netlist in CI.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,8 @@ the layout of the next release and are not yet in place.
      - The clamp enable is the isolation register ANDed with the inverse of
        ``scan_mode``, with case analysis in mode ``shift``.
      - Scan shift simulation through every chain of the final netlist
-       (*planned*).
+       (``make scan-shift``), which also requires the clamp enables to stay
+       open in scan mode.
    * - R10
      - The request credit output was placed with the request inputs in the
        north part of the west edge, 190 um from its clamp. The always-on net
@@ -114,8 +115,8 @@ the layout of the next release and are not yet in place.
      - serious
      - Every output of the switched region and every input that controls an
        output channel sits at the south end of its edge.
-     - Floorplan check of pin sides in CI. Isolation simulation of the final
-       netlist (*planned*).
+     - Floorplan check of pin sides and supply regions in CI. Isolation
+       simulation of the final netlist (``make isolation-sim``).
    * - R11
      - Streams A and B share queue 7. A's read waits for an older write of A,
        so B's younger read issues first. The first R of ID 7 answers B's

@@ -27,7 +27,7 @@ timing views are estimates.
 | requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | 32-byte returns per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | cells | about 50,000 planned, 100,000 bound | 51,140 after synthesis at W = 58 | runs/sizing.rst |
-| SLVT share | at most 32% of cells | 2.3% after synthesis, 6.7% after placement | `make vt-mix` |
+| SLVT share | at most 32% of cells | 2.3% after synthesis, 4.8% after placement | `make vt-mix` |
 | outline | about 1.5:1, 53% starting utilization | core 162.0 x 241.9 um, 53.8% | runs/trial.rst |
 | routing | clean, signals M1 to M7, power M8 and M9 | 637 router violations at the header register files' pins; DRC 16 markers at the M9 bump pins | runs/signoff_f1.rst |
 | isolation simulation | no unknown block output or always-on flip-flop | pass on the placed netlist | `make isolation-sim` |

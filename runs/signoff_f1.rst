@@ -4,9 +4,10 @@ Sign-off run F1
 The first whole sign-off run, on the routed database of run R1 (commit
 2510381's flow on the RTL of commit d8f965c), its GDS streamed with
 ``make gds -o route`` because the route stage fails on its router
-violations. The run took 53 minutes to the DRC on 8 cores and was still
-auditing the constraints of the three modes on the routed layout when this
-record was written.
+violations. The run reached the DRC after 53 minutes on 8 cores. It was then
+stopped by its own 90-minute time limit, set by the command that started it,
+while it audited the constraints of the three modes on the routed layout, each
+audit having run for an hour on one thread.
 
 Passed: lock, design, size, placement, equiv, rtl, grid, bench, crossings,
 coverage, parasitics, slack (54 items, every mode and corner), corners,
@@ -59,7 +60,8 @@ always-on strips.
 Not checked
 -----------
 
-The constraint audits (sdc, constrained, exceptions) and the clock, antenna,
-goals and record checks had not reported when this record was written, so no
-verdict line is quoted. The SRAMs have typical views only, so every SRAM path
+The stop left sdc, constrained, exceptions, clocks, antenna, goals and record
+without a verdict from this run, and there is no verdict line. The same
+constraint audits pass in CI's early run on the placed layout with ideal
+clocks. The next whole run needs a longer limit. The SRAMs have typical views only, so every SRAM path
 and the macros' share of power rest on estimates.

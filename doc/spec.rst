@@ -804,6 +804,38 @@ sustained workload. Static drop is proportional to current, so the limit is
 2.4% at the power that sign-off measures. Each SRAM counts as 2.5 mW, 25 mW for
 the ten.
 
+Sign-off run F1 measured 4.91% on VDD_SW and 4.69% on VSS, both at the
+north-west header register file, the corner of the grid farthest from the
+VDD_SW pins, and the kit's deck allows M9 at most 2 um wide, so the 16 um
+squares must become slotted straps. Both are open (see ``runs/``).
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built after detailed placement with wire values of M5 and
+LVT buffers from BUFx4 to BUFx12f, with a skew bound of 40 ps. Its root
+branch to the always-on registers (the AHB registers, the sequencer and the
+``clk`` synchronizers) is built from buffers inside the always-on strips, and
+the core's root clock gate drives the switched tree. The SRAM clock pins are
+taken off the tree before it is built and hung afterwards on buffers of their
+own beside the register leaves, one level higher where the SRAM would
+otherwise be clocked more than 15 ps after the registers' mean. The
+``clk_aon`` tree lies in the south strip.
+
+==========  ========  ===================  ==========
+clock       sinks     insertion at SS      skew at SS
+==========  ========  ===================  ==========
+``clk``     15,364    320 to 342 ps        22.6 ps
+``clk_aon`` 17        61 ps                0.4 ps
+==========  ========  ===================  ==========
+
+The figures are the tree builder's from run R1, without derates. The SRAMs lie
+between 23 ps before and 11 ps after the registers' mean. After the tree the
+constraints are read again with propagated clocks, so that the port budgets
+count from the mean arrival, and timing is repaired at the SS and FF corners.
+Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on
+M2, 0.25 on M3 and 0.2 on M4 to M7.
+
 Test
 ----
 

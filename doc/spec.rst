@@ -822,12 +822,12 @@ own beside the register leaves, one level higher where the SRAM would
 otherwise be clocked more than 15 ps after the registers' mean. The
 ``clk_aon`` tree lies in the south strip.
 
-==========  ========  ===================  ==========
-clock       sinks     insertion at SS      skew at SS
-==========  ========  ===================  ==========
-``clk``     15,364    320 to 342 ps        22.6 ps
-``clk_aon`` 17        61 ps                0.4 ps
-==========  ========  ===================  ==========
+=============  ========  ===================  ==========
+clock          sinks     insertion at SS      skew at SS
+=============  ========  ===================  ==========
+``clk``        15,364    320 to 342 ps        22.6 ps
+``clk_aon``    17        61 ps                0.4 ps
+=============  ========  ===================  ==========
 
 The figures are the tree builder's from run R1, without derates. The SRAMs lie
 between 23 ps before and 11 ps after the registers' mean. After the tree the

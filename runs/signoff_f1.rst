@@ -63,5 +63,8 @@ Not checked
 The stop left sdc, constrained, exceptions, clocks, antenna, goals and record
 without a verdict from this run, and there is no verdict line. The same
 constraint audits pass in CI's early run on the placed layout with ideal
-clocks. The next whole run needs a longer limit. The SRAMs have typical views only, so every SRAM path
+clocks. The next whole run needs a longer limit. A
+follow-up run of clocks, antenna and goals alone on the same layout gave
+antenna N/A (the kit has no antenna rules) and was stopped after 20 minutes of
+clock timing, so clock skew and insertion delay have no sign-off figure yet. The SRAMs have typical views only, so every SRAM path
 and the macros' share of power rest on estimates.

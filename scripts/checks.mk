@@ -2,13 +2,19 @@
 # in force before it is put back at its end.
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-# the netlist of the last stage that the flow builds, and that stage
+# the netlist of the last stage that the flow builds, its database and that stage
 CHECKS_NETLIST ?= $(OUT)/7_place.v
+CHECKS_DATABASE ?= $(CHECKS_NETLIST:.v=.odb)
 CHECKS_STAGE ?= dpl
 CHECKS_WORK ?= $(OUT)/checks
 
 # the specification's largest SLVT share, in percent of the standard cells
 SLVT_MAX_PERCENT = 32
+
+# the specification's clock tree limits at SS and FF, in ps
+CLOCK_SKEW_MAX = 60 40
+CLOCK_INSERTION_MAX = 450 300
+ROOT_CLOCK_GATE = u_core/u_clock_gate.u_cell
 
 # simulation models of the kit's cells (RVT only) and of the macros
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
@@ -22,7 +28,15 @@ RESET_SIM_OPTIONS ?=
 ISOLATION_SIM_OPTIONS ?=
 VT_MIX_DESIGN ?= $(CHECKS_NETLIST)
 
-.PHONY: scan-shift reset-sim isolation-sim vt-mix own-checks
+# The clock report reads the routed database. Routing exits with an error while router
+# violations remain, though it writes the database, so CLOCK_STAGE= takes that database as it
+# is. CLOCK_DAMAGE=aon-buffer moves one always-on buffer of clk into the switched rows first.
+CLOCK_STAGE ?= route
+CLOCK_DATABASE ?= $(OUT)/8_route.odb
+CLOCK_DAMAGE ?=
+CLOCK_REPORT_OPTIONS ?=
+
+.PHONY: scan-shift reset-sim isolation-sim vt-mix own-checks clock-report test-clock-report test-isolation-sim
 
 scan-shift: $(CHECKS_STAGE)
 	$(PYTHON) scripts/scan_shift.py $(CHECKS_NETLIST) --chains $(OUT)/scan_chains.txt $(NETLIST_SIM) \
@@ -32,9 +46,23 @@ reset-sim: $(CHECKS_STAGE)
 	$(PYTHON) scripts/reset_sim.py $(CHECKS_NETLIST) $(NETLIST_SIM) --work $(CHECKS_WORK)/reset \
 	  $(RESET_SIM_OPTIONS)
 
+# a cell counts as switched when its power pin is on VDD_SW in the database
 isolation-sim: $(CHECKS_STAGE)
-	$(PYTHON) scripts/isolation_sim.py $(CHECKS_NETLIST) $(NETLIST_SIM) --work $(CHECKS_WORK)/isolation \
-	  $(ISOLATION_SIM_OPTIONS)
+	@mkdir -p $(CHECKS_WORK)/isolation
+	SUPPLY_DATABASE=$(CHECKS_DATABASE) SUPPLY_LIST=$(CHECKS_WORK)/isolation/supplies.txt \
+	  $(PNR_COMMAND) flow/supplies.tcl
+	$(PYTHON) scripts/isolation_sim.py $(CHECKS_NETLIST) --supplies $(CHECKS_WORK)/isolation/supplies.txt \
+	  $(NETLIST_SIM) --work $(CHECKS_WORK)/isolation $(ISOLATION_SIM_OPTIONS)
+
+clock-report: $(CLOCK_STAGE)
+	@mkdir -p $(CHECKS_WORK)/clock
+	@rm -f $(CHECKS_WORK)/clock/tree.txt
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_ARRIVALS=$(CHECKS_WORK)/clock/tree.txt CLOCK_DAMAGE=$(CLOCK_DAMAGE) \
+	  $(PNR_COMMAND) flow/clock_report.tcl > $(CHECKS_WORK)/clock/clock_report.log 2>&1 || \
+	  { tail -n 20 $(CHECKS_WORK)/clock/clock_report.log; exit 1; }
+	@grep -E '^(damaged|clock report)' $(CHECKS_WORK)/clock/clock_report.log
+	$(PYTHON) scripts/clock_report.py $(CHECKS_WORK)/clock/tree.txt --max-skew $(CLOCK_SKEW_MAX) \
+	  --max-insertion $(CLOCK_INSERTION_MAX) --root-gate $(ROOT_CLOCK_GATE) $(CLOCK_REPORT_OPTIONS)
 
 vt-mix: $(CHECKS_STAGE)
 	$(PYTHON) scripts/vt_mix.py $(VT_MIX_DESIGN) --max-slvt $(SLVT_MAX_PERCENT)
@@ -46,5 +74,25 @@ own-checks: $(CHECKS_STAGE)
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECKS_STAGE= || status=1; \
 	done; \
 	exit $$status
+
+# Each check must fail on a damaged input, with the line that tells why.
+define expect_failure
+	@mkdir -p $(CHECKS_WORK)/tests
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) > $(CHECKS_WORK)/tests/$(1).log 2>&1; \
+	then echo "$(1): passed on a damaged input, see $(CHECKS_WORK)/tests/$(1).log"; exit 1; fi
+	@grep -q -e '$(3)' $(CHECKS_WORK)/tests/$(1).log || \
+	  { echo "$(1): failed without '$(3)', see $(CHECKS_WORK)/tests/$(1).log"; exit 1; }
+	@echo "$(1): failed as it must"; grep -m 2 -e '$(3)' $(CHECKS_WORK)/tests/$(1).log
+endef
+
+test-clock-report: $(CLOCK_STAGE)
+	$(call expect_failure,clock_moved_buffer,clock-report CLOCK_STAGE= CLOCK_DAMAGE=aon-buffer \
+	  CHECKS_WORK=$(CHECKS_WORK)/damaged,is not in the always-on region)
+	$(call expect_failure,clock_tight_limits,clock-report CLOCK_STAGE= CLOCK_SKEW_MAX="5 5" \
+	  CHECKS_WORK=$(CHECKS_WORK)/tight,skew .* ps over 5 ps)
+
+test-isolation-sim: $(CHECKS_STAGE)
+	$(call expect_failure,isolation_moved_buffer,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-supply \
+	  CHECKS_WORK=$(CHECKS_WORK)/damaged,[0-9] unknown signals)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -226,6 +226,23 @@ def switched(name):
     return re.match(r"u_core[/.]", name) is not None
 
 
+# Supply net of each instance, one "name net" per line as the layout database has it. The
+# database escapes brackets in names, which the netlist writes bare.
+def read_supplies(path):
+    if not os.path.isfile(path):
+        fail(f"supply list {path} not found")
+    supplies = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 2:
+                fail(f"{path}:{number}: unparsed line: {line.strip()}")
+            supplies[re.sub(r"\\(.)", r"\1", words[0])] = words[1]
+    if not supplies:
+        fail(f"supply list {path} is empty")
+    return supplies
+
+
 def reference(net):
     return f"dut.{net}"
 

@@ -8,32 +8,66 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
 CLAMP = re.compile(r"(u_clamp_\w+\.g_bit\[\d+\]\.u_and|^scan_out_clamp_\d+)$")
+ISOLATION_ENABLE = "u_aon/u_seq.u_iso_gate.g_bit[0].u_and"
+
+
+# instances on VDD_SW by the supply of their power pin, and those on neither supply
+def switched_by_supply(netlist, supplies):
+    switched = set()
+    unknown = []
+    for name in netlist.instances:
+        supply = supplies.get(name)
+        if supply == "VDD_SW":
+            switched.add(name)
+        elif supply != "VDD_AON":
+            unknown.append((name, supply or "absent from the database"))
+    return switched, sorted(unknown)
+
+
+# cells that carry logic, whose supply and name tell different domains
+def name_rule_disagreements(netlist, switched):
+    cells = []
+    for name, instance in netlist.instances.items():
+        drives = any(nets and nets[0] and netlist.library.is_output(instance.cell, pin)
+                     for pin, nets in instance.pins.items())
+        if drives and gate_netlist.switched(name) != (name in switched):
+            cells.append(name)
+    return sorted(cells)
 
 
 # nets that a switched cell drives and an always-on cell or an output port reads
-def boundary(netlist):
+def boundary(netlist, switched):
     nets = []
     unclamped = []
     for net, (name, _pin) in netlist.driver.items():
-        if name == "port" or not gate_netlist.switched(name):
+        if name not in switched:
             continue
-        readers = [load for load, _ in netlist.loads.get(net, [])
-                   if load == "port" or not gate_netlist.switched(load)]
+        readers = [load for load, _ in netlist.loads.get(net, []) if load not in switched]
         if readers:
             nets.append(net)
             unclamped.extend((net, load) for load in readers if load == "port" or not CLAMP.search(load))
     return sorted(nets), unclamped
 
 
-def always_on_state(netlist):
+def always_on_state(netlist, switched):
     outputs = []
     for name, instance in netlist.instances.items():
-        if gate_netlist.switched(name) or not netlist.library.is_sequential(instance.cell):
+        if name in switched or not netlist.library.is_sequential(instance.cell):
             continue
         for pin, nets in instance.pins.items():
             if netlist.library.is_output(instance.cell, pin) and nets and nets[0]:
                 outputs.append((name, nets[0]))
     return sorted(outputs)
+
+
+def first_enable_buffer(netlist, switched):
+    net = netlist.net(ISOLATION_ENABLE, "Y") if ISOLATION_ENABLE in netlist.instances else None
+    for load, _pin in sorted(netlist.loads.get(net, [])):
+        if load == "port" or load in switched:
+            continue
+        if netlist.instances[load].cell.startswith(("BUF", "INV", "HB")):
+            return load
+    return None
 
 
 def write_probes(path, forced, state):
@@ -58,19 +92,24 @@ def write_probes(path, forced, state):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--supplies", required=True, help="supply net of each instance, from the layout database")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--testbench", default="tests/isolation_tb.sv")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--break", dest="damage", nargs="?", const="u_aon/u_clamp_req_credit.g_bit[0].u_and",
                         metavar="CLAMP", help="damage a copy of the netlist: bypass the clamp CLAMP")
+    parser.add_argument("--break-supply", dest="damage_supply", nargs="?", const="",
+                        metavar="CELL", help="damage a copy of the supply list: put CELL on VDD_SW, by default "
+                        "the first buffer on the isolation enable")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     library = gate_netlist.CellLibrary(args.models)
     netlist = gate_netlist.Netlist(args.netlist, library)
+    supplies = gate_netlist.read_supplies(args.supplies)
 
-    # damaged copy
+    # damaged copies
     if args.damage:
         if args.damage not in netlist.instances:
             gate_netlist.fail(f"isolation: FAIL, no clamp {args.damage} in the netlist")
@@ -80,9 +119,31 @@ def main():
             handle.write(text)
         print(f"damaged copy: clamp {args.damage} bypassed, its pin B tied high")
         netlist = gate_netlist.Netlist(damaged, library)
+    if args.damage_supply is not None:
+        switched, _ = switched_by_supply(netlist, supplies)
+        cell = args.damage_supply or first_enable_buffer(netlist, switched)
+        if not cell or supplies.get(cell) != "VDD_AON":
+            gate_netlist.fail(f"isolation: FAIL, no always-on cell {cell or 'on the isolation enable'} to move")
+        supplies[cell] = "VDD_SW"
+        with open(os.path.join(args.work, "supplies_damaged.txt"), "w") as handle:
+            handle.writelines(f"{name} {supply}\n" for name, supply in supplies.items())
+        print(f"damaged supply list: {cell} ({netlist.instances[cell].cell}) moved to VDD_SW")
 
-    forced, unclamped = boundary(netlist)
-    state = always_on_state(netlist)
+    # domains by supply, with the name rule as a cross-check
+    switched, unknown = switched_by_supply(netlist, supplies)
+    for name, supply in unknown[:10]:
+        print(f"  {name} has no known supply ({supply})")
+    if unknown:
+        gate_netlist.fail(f"isolation: FAIL, {len(unknown)} netlist cells on neither VDD_SW nor VDD_AON")
+    disagreements = name_rule_disagreements(netlist, switched)
+    for name in disagreements[:10]:
+        print(f"  {name} ({netlist.instances[name].cell}) is on {supplies[name]}, the name rule says "
+              f"{'VDD_SW' if gate_netlist.switched(name) else 'VDD_AON'}")
+    if len(disagreements) > 10:
+        print(f"  ... {len(disagreements) - 10} more")
+
+    forced, unclamped = boundary(netlist, switched)
+    state = always_on_state(netlist, switched)
     if not forced or not state:
         gate_netlist.fail("isolation: FAIL, no switched outputs or no always-on registers found")
     for net, load in unclamped[:10]:
@@ -103,6 +164,8 @@ def main():
         print(f"  simulation failed (exit {code}), log {log}")
         gate_netlist.show_failures(lines)
     summary = figures[-1].split(":", 1)[1].strip() if figures else "no result, FAIL"
+    print(f"isolation: {len(switched):,} cells on VDD_SW, {len(netlist.instances) - len(switched):,} on VDD_AON, "
+          f"{len(disagreements)} of them named for the other supply")
     print(f"isolation: {len(forced):,} switched outputs forced unknown, {len(unclamped)} reach always-on "
           f"logic unclamped, {summary}")
     sys.exit(1 if failed or unclamped else 0)

@@ -8,6 +8,13 @@ EQUIV_SYNTH_COMMAND = $(PYTHON) tools/eqcheck.py --netlist $(NETLIST) --stages $
 EQUIV_PLACE_COMMAND = $(PYTHON) tools/eqcheck.py --scan --netlist $(OUT)/7_place.v \
   --libraries $(OUT)/1_synth/libraries.txt --stages $(OUT)/1_synth/stages --work $(OUT)/eqcheck_place
 
+# equivalence of the hierarchical hand-off netlist and the flat routed one, register by register
+# eqcheck refuses a path through a link, so it runs in the build folder's real path.
+EQUIV_VIEWS_COMMAND = mkdir -p $(OUT)/eqcheck_views && cd "$$(realpath $(OUT))" && \
+  eqcheck views/$(DESIGN).v views/$(DESIGN)_hier.v --top $(DESIGN) --paired --clock clk --clock clk_aon \
+  $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) --wall 1800 \
+  --report eqcheck_views/report.json --log eqcheck_views/eqcheck.log
+
 # place and route; the floorplan, which reads the netlist and constraints first, runs under
 # --no-guess, so that a constraint that matches nothing or anything dropped or guessed stops it
 PNR = laypnr

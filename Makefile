@@ -57,6 +57,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
+  views views-layout views-timing views-netlist check-abstract test-check-abstract \
   ci-flow early check-floorplan \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
@@ -115,6 +116,66 @@ gds: route
 	  --inputs $(OUT)/8_route.def flow/gds.py $(GDS_CELLS) --outputs $(OUT)/$(DESIGN).gds -- \
 	  $(GDS_PYTHON) flow/gds.py --def $(OUT)/8_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(LEF_FILES) --gds $(GDS_CELLS) --black-box 'fake*' --out $(OUT)/$(DESIGN).gds
+
+# hand-off views from the routed database, outside CI
+VIEWS = $(OUT)/views
+ABSTRACT = $(VIEWS)/$(DESIGN).lef
+MODES = func sw_off shift
+VIEW_CORNERS = ss ff
+VIEW_CONSTRAINTS = $(OUT)/views_constraints
+
+views: gds views-layout views-timing views-netlist
+	@cp -p $(OUT)/$(DESIGN).gds $(VIEWS)/
+	@mkdir -p $(VIEWS)/upf
+	@cp -p upf/*.upf $(VIEWS)/upf/
+	@ls -l $(VIEWS) $(VIEWS)/upf
+
+views-layout: route
+	$(call stage,views,$(OUT)/8_route.odb,$(ABSTRACT) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v \
+	  $(VIEWS)/supplies.txt $(MODES:%=$(VIEWS)/$(DESIGN)_%.sdc))
+	@$(ABSTRACT_CHECK) $(ABSTRACT)
+
+# The timing models read a run-time copy of the functional constraints without input drivers,
+# so that no arc carries the clock port's driving cell.
+views-timing: views-layout
+	@mkdir -p $(VIEW_CONSTRAINTS)
+	@cp $(CONSTRAINTS) $(VIEW_CONSTRAINTS)/
+	@grep -v '^ *set_driving_cell' constraints/ports.sdc > $(VIEW_CONSTRAINTS)/ports.sdc
+	@! grep -n set_driving_cell $(VIEW_CONSTRAINTS)/*.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  $(STAMP) $(OUT)/stamps/views_$$corner --text "$(SETTINGS) $(FAST_LIB_FILES)" --log $(OUT)/logs/views_$$corner.log \
+	    --inputs $(OUT)/8_route.odb $(VIEWS)/$(DESIGN).spef flow/views_timing.tcl $(VIEW_CONSTRAINTS)/*.sdc \
+	    --outputs $(VIEWS)/$(DESIGN)_$$corner.lib -- \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc $(PNR_COMMAND) flow/views_timing.tcl || exit 1; \
+	done
+
+views-netlist: views-layout
+	@$(STAMP) $(OUT)/stamps/views_hier --text "$(LEF_FILES)" --log $(OUT)/logs/views_hier.log \
+	  --inputs $(VIEWS)/$(DESIGN).v $(VIEWS)/supplies.txt $(VIEWS)/$(DESIGN).spef scripts/hier_netlist.py \
+	  --outputs $(VIEWS)/$(DESIGN)_hier.v $(VIEWS)/$(DESIGN)_hier.spef -- \
+	  $(PYTHON) scripts/hier_netlist.py --netlist $(VIEWS)/$(DESIGN).v --supplies $(VIEWS)/supplies.txt \
+	  --lef $(LEF_FILES) --out $(VIEWS)/$(DESIGN)_hier.v \
+	  --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef
+	$(EQUIV_VIEWS_COMMAND)
+
+# the abstract needs both rails and ground with ports on M9, and signal pins
+ABSTRACT_CHECK = awk -v supplies='VDD_SW:POWER VDD_AON:POWER VSS:GROUND' \
+  '$$1 == "PIN" {pin = $$2} $$1 == "OBS" {pin = ""} \
+  pin != "" && $$1 == "USE" {use[pin] = $$2} pin != "" && $$1 == "LAYER" {layers[pin] = layers[pin] " " $$2} \
+  END {count = split(supplies, wanted, " "); \
+  for (i = 1; i <= count; i++) {split(wanted[i], part, ":"); \
+  if (use[part[1]] != part[2] || layers[part[1]] !~ / M9/) {print FILENAME ": no " part[2] " pin " part[1] " on M9"; failed = 1}} \
+  for (name in use) signals += use[name] == "SIGNAL"; \
+  if (!signals) {print FILENAME ": no signal pin"; failed = 1} \
+  if (!failed) print FILENAME ": " signals " signal pins, supply pins " supplies; \
+  exit failed}'
+
+check-abstract:
+	@$(ABSTRACT_CHECK) $(ABSTRACT)
+
+test-check-abstract:
+	@$(ABSTRACT_CHECK) tests/cases/abstract_one_supply.lef | tee /dev/stderr | grep -q 'no POWER pin VDD_AON' \
+	  && echo "abstract check: the missing VDD_AON pin was found"
 
 ci-flow: gpl
 

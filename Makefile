@@ -57,7 +57,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
-  views views-layout views-timing views-netlist check-abstract test-check-abstract \
+  views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
@@ -149,14 +149,42 @@ views-timing: views-layout
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc $(PNR_COMMAND) flow/views_timing.tcl || exit 1; \
 	done
 
+# The hierarchical netlist puts every switched cell into u_core, with the ports of the
+# synthesized omb_core first, and keeps the always-on instances that the power intent names.
+# Always-on cells that the layout added at the top, such as clock, scan and hold buffers, stay
+# there, in PD_AON, since their nets run between u_core, u_aon and the ports.
+HIER_GROUPS = u_aon=omb_aon u_aon/u_seq=omb_pwr_seq 'u_aon/u_clamp_*=omb_iso_clamp_*'
+HIER_PORTS = 'omb_pwr_seq:iso_en=u_iso_gate.g_bit[0].u_and/Y' \
+  'omb_iso_clamp_*:in[*]=g_bit[*].u_and/A' 'omb_iso_clamp_*:out[*]=g_bit[*].u_and/Y'
+
 views-netlist: views-layout
-	@$(STAMP) $(OUT)/stamps/views_hier --text "$(LEF_FILES)" --log $(OUT)/logs/views_hier.log \
-	  --inputs $(VIEWS)/$(DESIGN).v $(VIEWS)/supplies.txt $(VIEWS)/$(DESIGN).spef scripts/hier_netlist.py \
-	  --outputs $(VIEWS)/$(DESIGN)_hier.v $(VIEWS)/$(DESIGN)_hier.spef -- \
+	@$(STAMP) $(OUT)/stamps/views_hier --text "$(LEF_FILES) $(HIER_GROUPS) $(HIER_PORTS)" \
+	  --log $(OUT)/logs/views_hier.log \
+	  --inputs $(VIEWS)/$(DESIGN).v $(VIEWS)/supplies.txt $(VIEWS)/$(DESIGN).spef $(NETLIST) \
+	  scripts/hier_netlist.py --outputs $(VIEWS)/$(DESIGN)_hier.v $(VIEWS)/$(DESIGN)_hier.spef -- \
 	  $(PYTHON) scripts/hier_netlist.py --netlist $(VIEWS)/$(DESIGN).v --supplies $(VIEWS)/supplies.txt \
-	  --lef $(LEF_FILES) --out $(VIEWS)/$(DESIGN)_hier.v \
-	  --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef
+	  --lef $(LEF_FILES) --rtl-ports $(NETLIST) --group $(HIER_GROUPS) --port $(HIER_PORTS) \
+	  --out $(VIEWS)/$(DESIGN)_hier.v --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef
 	$(EQUIV_VIEWS_COMMAND)
+	@$(MAKE) --no-print-directory check-upf UPF_CHECK_STAGE=
+
+# every name of the power intent in the hierarchical netlist, each clamp on its source
+UPF_FILES = upf/$(DESIGN).upf
+UPF_CHECK_STAGE ?= views-netlist
+UPF_CHECK_WORK ?= $(OUT)/upf_check
+
+check-upf: $(UPF_CHECK_STAGE)
+	@mkdir -p $(UPF_CHECK_WORK)
+	@UPF_NETLIST=$(VIEWS)/$(DESIGN)_hier.v UPF_FILES="$(UPF_FILES)" $(PNR_COMMAND) flow/upf_check.tcl \
+	  > $(UPF_CHECK_WORK)/upf_check.log 2>&1 || { grep -E '^(Error|Warning)' $(UPF_CHECK_WORK)/upf_check.log \
+	  || tail -n 20 $(UPF_CHECK_WORK)/upf_check.log; exit 1; }
+	@grep -E '^(power intent|Warning|upf check)' $(UPF_CHECK_WORK)/upf_check.log
+
+test-check-upf: $(UPF_CHECK_STAGE)
+	$(call expect_failure,upf_renamed_clamp,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/renamed \
+	  UPF_FILES="$(UPF_FILES) tests/cases/upf_renamed_clamp.upf",names clamp u_aon/u_clamp_resp/g_bit)
+	$(call expect_failure,upf_swapped_source,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/swapped \
+	  UPF_FILES="$(UPF_FILES) tests/cases/upf_swapped_source.upf",does not take u_core/mesh_rsp_data)
 
 # the abstract needs both rails and ground with ports on M9, and signal pins
 ABSTRACT_CHECK = awk -v supplies='VDD_SW:POWER VDD_AON:POWER VSS:GROUND' \

@@ -33,7 +33,10 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+  $(REGFILE_LEF)
+
+# the register file's view with its pin column cleared
+REGFILE_LEF = $(OUT)/lef/fakeregfile_128x64.lef
 
 NETLIST = $(OUT)/1_synth.v
 # the functional constraints with scan_en left free, so that its tree is built and timed
@@ -49,7 +52,7 @@ export OUT_DIR = $(OUT)
 # The fifth argument of a stage adds settings that only it reads.
 STAMP = $(PYTHON) flow/stamp.py --quiet '$(LOG_QUIET)'
 SETTINGS = $(LEF_FILES) $(LIB_FILES) $(SDC_FILE) $(FUNC_SDC_FILE)
-STAGE_INPUTS = flow/setup.tcl flow/stamp.py $(CONSTRAINTS)
+STAGE_INPUTS = flow/setup.tcl flow/stamp.py $(CONSTRAINTS) $(REGFILE_LEF)
 
 define stage
 	@$(STAMP) $(OUT)/stamps/$(1) --text "$(SETTINGS)$(if $(5), $(5))" --log $(OUT)/logs/$(1).log \
@@ -67,7 +70,15 @@ synth:
 	@$(STAMP) $(OUT)/stamps/synth --text "$(THREADS)" --log $(OUT)/logs/synth.log \
 	  --inputs $(RTL) $(CONSTRAINTS) tools/synth.tcl --outputs $(NETLIST) -- $(SYNTH_COMMAND)
 
-floorplan: synth
+# The kit's register file puts its M4 supply stripes 24 nm from its M4 pins, so no via onto a
+# pin is legal. The flow and sign-off take a copy whose stripes and M4 obstruction start 0.24 um
+# in from the pin edge, room for the via's M4 at its minimum area and 72 nm to wide metal.
+$(REGFILE_LEF): flow/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/macro_lef.py --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --macro fakeregfile_128x64 \
+	  --keep-out 0.24 --out $@
+
+floorplan: synth $(REGFILE_LEF)
 	$(call stage,floorplan,$(NETLIST),$(OUT)/2_floorplan.odb $(OUT)/2_floorplan.def,$(PNR_STRICT_COMMAND))
 
 pdn: floorplan

@@ -89,6 +89,7 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/luffa_omb/lef/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # fixed fields of single-beat transactions

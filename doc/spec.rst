@@ -784,20 +784,27 @@ M1, M2   horizontal  rails on rows   rails on rows
 M5       vertical    0.12 / 5.4      0.12 / 5.4
 M6       horizontal  0.288 / 5.4     0.288 / 2.7
 M7       vertical    0.544 / 10.8    0.544 / 10.8
-M8       horizontal  1.6 / 25        1.6 / 8
-M9       vertical    1.6 / 50 each   1.6 / 50 each
+M8       horizontal  1.6 / 5.2       1.6 / 8
+M9       vertical    5 x 2.0 / 50    5 x 2.0 / 50
 =======  ==========  ==============  ==============
 
-Figures are width and pitch in um. The west and east strips have their own
-rails, M6 straps at 5.4 um and one M5 and one M7 strap each, which run on into
-the south strip's grid. The SRAMs connect to the switched grid from M4
-through M5 and M6. The VSS straps on M9 of both grids lie on the same lines,
-which joins the two grounds.
+Figures are width and pitch in um, and each pitch holds one strap of every
+net of the grid. On M9 each net has columns of five straps at 50 um pitch,
+described below. The west and east strips have their own rails, M6 straps at
+5.4 um and one M5 and one M7 strap each, which run on into the south strip's
+grid. Their VSS straps also meet the switched grid's M8 above them. The SRAMs
+connect to the switched grid from M4 through M5 and M6. The VSS columns on M9
+run through the south strip, which joins the two grounds.
 
-Bump pins are 16 um squares on M9 at 50 um pitch, centred on their straps. The
-VDD_AON pins sit on the south strip, and the VDD_SW and VSS pins over the
-switched rows above it. At W = 58 there are 3 VDD_AON, 12 VDD_SW and 12 VSS
-pins.
+Each rail's bumps are 16 um wide and stand at 50 um pitch. The VDD_SW and VSS
+bumps lie in alternate columns 25 um apart, centred on the die, and in five
+rows 50 um apart, centred on the switched rows. The VDD_AON bumps sit on the
+south strip below the VDD_SW columns. The deck allows M9 at most 2 um wide,
+so each bump lands on five M9 straps 2 um wide with 1.5 um slots, joined by a
+bar along its top and bottom edges. These straps are the bump's pin shapes.
+They run on as the bump's column over the height of its rail's region, except
+that the VDD_SW columns stop 1 um short of the VDD_AON landings below them.
+At W = 58 there are 4 VDD_AON, 20 VDD_SW and 15 VSS bumps.
 
 The static IR drop limit is 3% of each supply at 1.25 times the power of the
 sustained workload. Static drop is proportional to current, so the limit is
@@ -805,9 +812,14 @@ sustained workload. Static drop is proportional to current, so the limit is
 the ten.
 
 Sign-off run F1 measured 4.91% on VDD_SW and 4.69% on VSS, both at the
-north-west header register file, the corner of the grid farthest from the
-VDD_SW pins, and the kit's deck allows M9 at most 2 um wide, so the 16 um
-squares must become slotted straps. Both are open (see ``runs/``).
+north-west header register file. That grid had one 1.6 um M9 strap for each
+bump column, its last VDD_SW row lay 56 um below the north edge, and its
+first VSS column 47 um east of the west edge. On the grid above, sign-off's
+ir check measures 1.23% on VDD_SW, 1.28% on VSS and 0.72% on VDD_AON. The
+largest drops on VDD_SW and VSS are still at the header register files.
+Sign-off charges each with about 7 mW, its Liberty power and the 2.5 mW on
+top, and each is fed through twelve vias from M5 to M6. The largest drop on
+VDD_AON is at the top of the west strip.
 
 Clock tree
 ~~~~~~~~~~

@@ -15,7 +15,6 @@ proc box_of {name} {
 
 lassign [box_of aon_south] core_lx core_ly core_ux aon_top
 lassign [box_of aon_east] east_lx
-set die_height [um [[$block getDieArea] yMax]]
 set die_width [um [[$block getDieArea] xMax]]
 
 # supplies
@@ -35,20 +34,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset 22.5 -nets VDD_SW
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset 47.5 -nets VSS
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # always-on grids
 # The west and east strips get one pair of M5 and M7 straps each, and the south grid has a
-# pair at the same places, so that the straps of the strips run on into it. The south grid's
-# M9 VSS straps line up with those of the switched grid, which joins the two grounds.
+# pair at the same places, so that the straps of the strips run on into it. Their VSS straps
+# also meet the switched grid's M8 above them, and the VSS columns on M9 run through the
+# south strip, which joins the two grounds.
 set strip_m5 0.5
 set strip_m7 0.3
 set east_offset [expr {$east_lx - $core_lx}]
@@ -70,14 +67,11 @@ foreach offset [list 0 $east_offset] {
 }
 add_pdn_stripe -grid aon_south -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid aon_south -layer M8 -width 1.6 -spacing 2.0 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid aon_south -layer M9 -width 1.6 -pitch 50.0 -offset 10.0 -nets VDD_AON
-add_pdn_stripe -grid aon_south -layer M9 -width 1.6 -pitch 50.0 -offset 47.5 -nets VSS
 add_pdn_connect -grid aon_south -layers {M1 M2}
 add_pdn_connect -grid aon_south -layers {M2 M5}
 add_pdn_connect -grid aon_south -layers {M5 M6}
 add_pdn_connect -grid aon_south -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid aon_south -layers {M7 M8}
-add_pdn_connect -grid aon_south -layers {M8 M9} -cut_pitch 0.114
 
 foreach strip {aon_west aon_east} {
   define_pdn_grid -name $strip -voltage_domains $strip
@@ -92,6 +86,7 @@ foreach strip {aon_west aon_east} {
   add_pdn_connect -grid $strip -layers {M2 M5}
   add_pdn_connect -grid $strip -layers {M5 M6}
   add_pdn_connect -grid $strip -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $strip -layers {M7 M8}
 }
 
 # SRAM grids
@@ -117,7 +112,7 @@ foreach name {VDD_SW VDD_AON VSS} {
         continue
       }
       set layer [[$sbox getTechLayer] getName]
-      if {$layer ni {M5 M7 M9}} {
+      if {$layer ni {M5 M7}} {
         continue
       }
       lappend ends [list $layer [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
@@ -143,40 +138,173 @@ foreach name {VDD_SW VDD_AON VSS} {
 puts "strap joints: $joints"
 
 # bumps
-# 16 um pads on M9 at 50 um pitch for each supply, centred on their straps. VDD_AON pads sit
-# on the south strip and the others over the switched rows above it.
+# Each rail's bumps stand at 50 um pitch. The VDD_SW and VSS columns alternate 25 um apart
+# and are centred on the die, and their rows are centred on the switched rows, so that no
+# corner lies far from either rail's bumps. VDD_AON bumps sit on the south strip below the
+# VDD_SW columns.
 set bump 16.0
+set bump_pitch 50.0
+set core_uy [um [[$block getCoreArea] yMax]]
+set column_count [expr {int(($die_width - $bump) / ($bump_pitch / 2)) + 1}]
+set row_count [expr {int(($core_uy - $aon_top - $bump) / $bump_pitch) + 1}]
+set row_center [expr {round(($aon_top + $core_uy) / 2 * 100) / 100.0}]
+set columns {}
+for {set i 0} {$i < $column_count} {incr i} {
+  set net [expr {$i % 2 ? "VSS" : "VDD_SW"}]
+  lappend columns $net [expr {$die_width / 2 + ($i - ($column_count - 1) / 2.0) * $bump_pitch / 2}]
+}
 set bumps {}
-for {set x 10.0} {$x + $bump / 2 <= $die_width} {set x [expr {$x + 50}]} {
-  lappend bumps VDD_AON [expr {$core_lx + $x}] [expr {$core_ly + $bump / 2}]
-}
-for {set y 40.0} {$y + $bump / 2 <= $die_height} {set y [expr {$y + 50}]} {
-  for {set x 22.5} {$x + $bump / 2 <= $die_width} {set x [expr {$x + 50}]} {
-    lappend bumps VDD_SW [expr {$core_lx + $x}] $y
+foreach {net x} $columns {
+  if {$net eq "VDD_SW"} {
+    lappend bumps VDD_AON $x [expr {$core_ly + $bump / 2}]
   }
-}
-for {set y 65.0} {$y + $bump / 2 <= $die_height} {set y [expr {$y + 50}]} {
-  for {set x 47.5} {$x + $bump / 2 <= $die_width} {set x [expr {$x + 50}]} {
-    lappend bumps VSS [expr {$core_lx + $x}] $y
+  for {set j 0} {$j < $row_count} {incr j} {
+    lappend bumps $net $x [expr {$row_center + ($j - ($row_count - 1) / 2.0) * $bump_pitch}]
   }
 }
 
-set m9 [[ord::get_db_tech] findLayer M9]
-foreach {name x y} $bumps {
-  set net [$block findNet $name]
-  set bterm [$block findBTerm $name]
+# M9 straps and landings
+# M9 is too thin for one strap a bump, and the deck allows it at most 2 um wide. Each bump
+# lands on five straps 2 um wide with 1.5 um slots between them, joined by a bar along its
+# top and bottom edges, and the straps run on as its column over the height of the rail's
+# region. VDD_SW columns stop 1 um short of the VDD_AON landings below them. Straps beyond
+# the core, where no M8 runs, are drawn only within the landings.
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+set tech [ord::get_db_tech]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set strap 2.0
+set slot 1.5
+set m9_spacing 1.0
+set strap_offsets {}
+for {set s 0} {$s < 5} {incr s} {
+  lappend strap_offsets [expr {($strap - $bump) / 2 + $s * ($strap + $slot)}]
+}
+set landing_top [expr {$core_ly + $bump}]
+if {$row_center - (($row_count - 1) / 2.0 * $bump_pitch) - $bump / 2 < $landing_top + $m9_spacing} {
+  puts "Error: the lowest VDD_SW bumps reach the VDD_AON landings"
+  exit 1
+}
+
+set straps {}
+foreach {net x} $columns {
+  set bottom [expr {$net eq "VSS" ? $core_ly : $landing_top + $m9_spacing}]
+  foreach offset $strap_offsets {
+    set left [expr {$x + $offset - $strap / 2}]
+    set right [expr {$left + $strap}]
+    if {$left >= $core_lx && $right <= $core_ux} {
+      lappend straps [list $net [dbu $left] [dbu $bottom] [dbu $right] [dbu $core_uy]]
+    }
+  }
+}
+
+set bars {}
+foreach {net x y} $bumps {
+  set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $name]
-    $bterm setSigType [$net getSigType]
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType [[$block findNet $net] getSigType]
     $bterm setIoType INOUT
     $bterm setSpecial
   }
   set pin [odb::dbBPin_create $bterm]
-  set half [expr {$bump / 2}]
-  odb::dbBox_create $pin $m9 [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}]
+  set bottom [dbu [expr {$y - $bump / 2}]]
+  set top [dbu [expr {$y + $bump / 2}]]
+  foreach offset $strap_offsets {
+    set left [dbu [expr {$x + $offset - $strap / 2}]]
+    set right [expr {$left + [dbu $strap]}]
+    odb::dbBox_create $pin $m9 $left $bottom $right $top
+    set covered 0
+    foreach other $straps {
+      lassign $other other_net x0 y0 x1 y1
+      if {$other_net eq $net && $x0 == $left && $y0 <= $bottom && $y1 >= $top} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend straps [list $net $left $bottom $right $top]
+    }
+  }
   $pin setPlacementStatus FIRM
+  set left [dbu [expr {$x - $bump / 2}]]
+  set right [dbu [expr {$x + $bump / 2}]]
+  lappend bars [list $net $left $bottom $right [expr {$bottom + [dbu $strap]}]]
+  lappend bars [list $net $left [expr {$top - [dbu $strap]}] $right $top]
 }
+
+foreach name {VDD_SW VDD_AON VSS} {
+  set m9_wire($name) [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+foreach shape [concat $straps $bars] {
+  lassign $shape net x0 y0 x1 y1
+  odb::dbSBox_create $m9_wire($net) $m9 $x0 $y0 $x1 $y1 STRIPE
+}
+
+# M8 to M9 vias
+# A via array at 0.114 um cut pitch fills each crossing of an M9 strap with an M8 strap of
+# its net.
+set cut 40
+set cut_pitch 114
+set enclosure 20
+proc m8_m9_via {width height} {
+  set name via8_9_${width}_${height}
+  set via [$::block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set columns [expr {($width - 2 * $::enclosure - $::cut) / $::cut_pitch + 1}]
+  set rows [expr {($height - 2 * $::enclosure - $::cut) / $::cut_pitch + 1}]
+  set span_x [expr {($columns - 1) * $::cut_pitch + $::cut}]
+  set span_y [expr {($rows - 1) * $::cut_pitch + $::cut}]
+  set params [odb::dbViaParams]
+  $params setBottomLayer $::m8
+  $params setCutLayer [$::tech findLayer V8]
+  $params setTopLayer $::m9
+  $params setXCutSize $::cut
+  $params setYCutSize $::cut
+  $params setXCutSpacing [expr {$::cut_pitch - $::cut}]
+  $params setYCutSpacing [expr {$::cut_pitch - $::cut}]
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  $params setXBottomEnclosure 0
+  $params setYBottomEnclosure [expr {($height - $span_y) / 2}]
+  $params setXTopEnclosure [expr {($width - $span_x) / 2}]
+  $params setYTopEnclosure $::enclosure
+  set via [odb::dbVia_create $::block $name]
+  $via setViaGenerateRule [$::tech findViaGenerateRule M9_M8]
+  $via setViaParams $params
+  return $via
+}
+
+set vias 0
+foreach name {VDD_SW VDD_AON VSS} {
+  set m8_boxes {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+        lappend m8_boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  foreach shape $straps {
+    lassign $shape net x0 y0 x1 y1
+    if {$net ne $name} {
+      continue
+    }
+    foreach box $m8_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 >= $y0 && $by1 <= $y1} {
+        set via [m8_m9_via [expr {$x1 - $x0}] [expr {$by1 - $by0}]]
+        odb::dbSBox_create $m9_wire($name) $via [expr {($x0 + $x1) / 2}] [expr {($by0 + $by1) / 2}] STRIPE
+        incr vias
+      }
+    }
+  }
+}
+puts "M8 to M9 vias: $vias"
 foreach name {VDD_SW VDD_AON VSS} {
   puts "bumps $name: [llength [[$block findBTerm $name] getBPins]]"
 }

@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan of Luffa-OMB was reviewed against its requirements before design
-work began. Each finding below was shown with a concrete failing case and fixed
-in the plan, and each names the test or run that covers it. Finding R11 was
-found while the window was designed and was reviewed the same way. Bench runs
+The plan of Luffa-OMB was reviewed against its requirements before design work
+began. Each finding below was shown with a concrete failing case and fixed in
+the plan, and each names the test or run that covers it. Finding R11 was found
+while the window was designed and was reviewed the same way. Findings R13 to
+R18 come from a second review of the plan against the requirements. Three of
+them were already handled by the design, and their rows say where. Bench runs
 are named by their plusargs (``+test=order``). The netlist checks run on the
 placed and stitched netlist in CI.
 
@@ -86,6 +88,7 @@ placed and stitched netlist in CI.
      - serious
      - The power controller's reset state follows ``pwr_good``. With the
        supply good it resets into the on state and the core keeps running.
+       R15 replaced this: ``aon_rst_n`` alone now changes nothing.
      - ``+test=reset_aon``, with a ``pwr_req`` change in the first cycle after
        the reset. ``+test=power`` for the reset with ``pwr_good`` low.
    * - R8
@@ -139,3 +142,79 @@ placed and stitched netlist in CI.
      - Window pipeline model without the issue matrix, with a select that may
        take any ready entry as a check that the model fails. ``+test=order``
        and ``+test=random`` check rule 1 at the AW and AR handshakes.
+   * - R13
+     - Two streams share queue 7. The read of the first waits for its own
+       write, so the read of the second issues first and its R comes back
+       first. Matching R to the issued entry of the queue with the oldest
+       capture gives that R to the wrong read.
+     - serious
+     - Already fixed by R11. R and B are matched in AR and AW handshake order
+       through the issued lists of each queue and direction.
+     - As R11: window pipeline model with age matching as a check that the
+       model fails, and the ``+test=order`` case with two streams in one
+       queue.
+   * - R14
+     - A mesh stop that buffers 8 responses is connected with
+       ``RSP_CREDITS`` at its reset value of 16. The bridge sends 16
+       responses before the first credit returns and overflows the buffer.
+     - serious
+     - Already handled. The count of unanswered responses starts at 0 and is
+       compared with the live register, so a lowered value governs every
+       later pick and the drain never waits for it. The interface document
+       requires ``RSP_CREDITS`` to be written before the first request when
+       the mesh stop holds fewer than 16.
+     - ``+test=credits`` raises the register mid-traffic, lowers it below the
+       unanswered count and then powers down.
+   * - R15
+     - With ``pwr_good`` high, ``aon_rst_n`` pulses after a finished
+       power-down (``pwr_req`` and ``pwr_ack`` high, VDD_SW still on). The
+       controller resets into DRAIN with isolation and hold released, so
+       ``pwr_ack`` falls while ``pwr_req`` is high and the rail may be removed
+       under open clamps. A pulse during power-up releases a core whose
+       16-cycle reset has not ended.
+     - serious
+     - The ``clk_aon`` domain is reset only when ``aon_rst_n`` and the
+       synchronized ``rst_n`` are low together. Its reset state INIT
+       isolates and holds the core and leaves only when both are in place,
+       through the normal power-up with ``pwr_ack`` at 0.
+     - ``+test=reset_aon`` and ``+test=reset_aon_power``, with ``aon_rst_n``
+       alone in mid-traffic, after a finished power-down and during a
+       power-up.
+   * - R16
+     - ``clk_aon``, ``aon_rst_n`` and ``scan_en`` reach always-on flip-flops
+       through buffers. Placed in switched rows, such a buffer is on VDD_SW,
+       and with the rail off the always-on logic loses its clock or reset.
+     - serious
+     - The clock trees of the always-on registers were already built from
+       buffers inside the always-on strips. ``scan_en`` was not safe: on the
+       routed layout it reached 66 always-on test-enable pins through six
+       repair buffers on VDD_SW, because a later repair had hung always-on
+       loads below a buffer that an earlier one had put on VDD_SW. Before
+       repair, every always-on net that also feeds switched cells now hands
+       them to a switched buffer of its own, so no later repair can mix them.
+     - Isolation simulation of the final netlist (``make isolation-sim``),
+       which takes each cell's supply from the layout and treats every cell
+       on VDD_SW as unpowered. It failed on the routed layout before the fix.
+   * - R17
+     - The AW, W and AR outputs leave at the east edge, but their clamps sit
+       in the south strip. The clamped nets cross switched rows, repair
+       buffers them on VDD_SW, and the outputs are unknown with the rail off.
+     - serious
+     - Already handled. The clamps of the east and west outputs stand in
+       narrow always-on strips beside their pins (*Luffa-OMB specification,
+       Floorplan*), so no clamped net crosses switched rows.
+     - Isolation simulation of the final netlist (``make isolation-sim``) and
+       the floorplan check of supply regions (``make check-floorplan``).
+   * - R18
+     - Stream (3, 6) writes a DMA descriptor in one peripheral and then the
+       doorbell of another, both Device, back to back with one AXI ID. The
+       AXI ordering model keeps Device order of one ID only within one
+       peripheral, so the fabric may deliver the doorbell first.
+     - serious
+     - Region registers map addresses to up to four peripheral regions, and
+       each window entry keeps the region of its request. Two Device requests
+       of one stream issue back to back only within one region, and every
+       other pair of the stream waits for completion.
+     - ``+test=regions``. Message model with a fabric that reorders Device
+       requests of one ID across regions, and with the old rule as a check
+       that the model fails.

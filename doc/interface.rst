@@ -37,8 +37,9 @@ port               dir    width  function
                                  asynchronous to ``clk``
 ``rst_n``          in     1      reset of the ``clk`` domain, active low,
                                  synchronous to ``clk``
-``aon_rst_n``      in     1      reset of the ``clk_aon`` domain, active low,
-                                 synchronous to ``clk_aon``
+``aon_rst_n``      in     1      always-on reset, active low, synchronous to
+                                 ``clk_aon``, which resets the ``clk_aon``
+                                 domain only together with ``rst_n``
 ``scan_en``        in     1      scan shift enable
 ``scan_mode``      in     1      scan test mode, held high for the whole test
 ``scan_in``        in     10     scan chain inputs
@@ -211,28 +212,50 @@ Configuration registers
 Registers are 32 bits wide at word addresses. Bits not listed read 0 and
 ignore writes. Reset values apply at ``rst_n``.
 
-=======  ===============  ======  =========================================================
-offset   name             access  fields
-=======  ===============  ======  =========================================================
-0x000    ``OMB_ID``       RO      [7:0] window depth W, [15:8] slots (128), [23:16] queues
-                                  (32), [31:24] version (1)
-0x004    ``CTRL``         RW      [0] ``GATE_EN``, reset 1: the core clock may stop while
-                                  the switched region is idle
-0x008    ``RSP_CREDITS``  RW      [7:0] response credits agreed with the mesh stop, reset 16
-0x00C    ``STATUS``       RO      [0] ``IDLE``, [1] ``ISO``, [2] ``CORE_RESET``,
-                                  [3] ``PWR_ACK``, [4] ``DRAINING``, [14:8] window
-                                  entries in use
-0x010    ``ERR_COUNT``    RO/W    [15:0] R and B responses with SLVERR or DECERR,
-                                  saturating at 0xFFFF; a write of any value clears it
-0x014    ``SCRATCH``      RW      [31:0], reset 0
-=======  ===============  ======  =========================================================
+==============  =================  ======  ===================================================
+offset          name               access  fields
+==============  =================  ======  ===================================================
+0x000           ``OMB_ID``         RO      [7:0] window depth W, [15:8] slots (128), [23:16]
+                                           queues (32), [31:24] version (2)
+0x004           ``CTRL``           RW      [0] ``GATE_EN``, reset 1: the core clock may stop
+                                           while the switched region is idle
+0x008           ``RSP_CREDITS``    RW      [7:0] response credits agreed with the mesh stop,
+                                           reset 16
+0x00C           ``STATUS``         RO      [0] ``IDLE``, [1] ``ISO``, [2] ``CORE_RESET``,
+                                           [3] ``PWR_ACK``, [4] ``DRAINING``, [14:8] window
+                                           entries in use
+0x010           ``ERR_COUNT``      RO/W    [15:0] R and B responses with SLVERR or DECERR,
+                                           saturating at 0xFFFF; a write of any value clears
+                                           it
+0x014           ``SCRATCH``        RW      [31:0], reset 0
+0x018           ``REGION_EN``      RW      [3:0] enable of regions 0 to 3, reset 0
+0x020 + 8n      ``REGION_BASE_n``  RW      [31:0] address bits [47:16] of the base of region
+                                           n (n = 0 to 3), reset 0
+0x024 + 8n      ``REGION_MASK_n``  RW      [31:0] mask over address bits [47:16] for region
+                                           n (n = 0 to 3), reset 0
+==============  =================  ======  ===================================================
 
-``RSP_CREDITS`` may be changed at any time. A new value takes effect at once
-for sending, and a value below the number of unanswered responses stops
-sending until enough credits have returned. A value of 0 stops the response
-link. ``STATUS`` fields from the switched region (``IDLE``, ``DRAINING`` and
-the entry count) read 0 while ``ISO`` is 1. ``ERR_COUNT`` keeps its value
-across a power cycle of VDD_SW, and is cleared by ``rst_n``.
+Every other offset, 0x01C among them, is unmapped and answers with ERROR.
+
+``RSP_CREDITS`` may be changed at any time. A new value applies to every
+response picked for sending from the cycle after the write's data phase, and a
+value at or below the number of unanswered responses stops picking until enough
+credits have returned. A value of 0 stops the response link. A response appears
+on the link three cycles after it is picked, so up to three responses picked
+under the old value can still be sent in the first three cycles after the
+write. The count of unanswered responses includes these. The power-down drain
+waits until no response is unanswered and does not depend on the value. The
+reset value 16 must not exceed the number of responses that the mesh stop can
+buffer. A mesh stop with room for fewer responses needs ``RSP_CREDITS`` written
+before its first request reaches the bridge.
+
+``STATUS`` fields from the switched region (``IDLE``, ``DRAINING`` and the
+entry count) read 0 while ``ISO`` is 1. ``ERR_COUNT`` and the region registers
+keep their values across a power cycle of VDD_SW and are reset by ``rst_n``.
+The region registers describe the I/O fabric's peripheral regions for
+ordering rule 1 (see `Peripheral regions`_). Software changes them only while
+no Device request is in the window, for example while the entry count of
+``STATUS`` is 0. The bridge does not check this.
 
 Normal operation
 ----------------
@@ -260,18 +283,36 @@ Each stream maps to one of 32 queues by a fixed hash of its 13 bits
 
 The queue is the AXI ID of every read and write of the stream.
 
+Peripheral regions
+~~~~~~~~~~~~~~~~~~
+
+The AXI ordering model keeps Device transactions of one ID in order only
+within one peripheral. The region registers tell the bridge which addresses
+lie in one peripheral. A read or write lies in region n when ``REGION_EN[n]``
+is 1 and::
+
+    ((mesh_req_addr[47:16] ^ REGION_BASE_n) & REGION_MASK_n) == 0
+
+When several regions match, the request lies in the lowest of them. When none
+matches, or for a fence, the request lies in no region. The region is computed
+from the register values of the cycle after capture and kept until the request
+completes. After ``rst_n`` no region is enabled, so every two requests of one
+stream are ordered by rule 2 until software sets up the regions.
+
 Ordering rules
 ~~~~~~~~~~~~~~
 
 For two requests A and B, with A captured before B:
 
-1. If A and B are of one stream, both Device, and both reads or both writes,
-   then B issues after A. The AW (or AR) handshake of B comes after that of A,
-   and B's valid may rise in the cycle after A's.
+1. If A and B are of one stream, both Device, both reads or both writes, and
+   both lie in the same region, then B issues after A. The AW (or AR)
+   handshake of B comes after that of A, and B's valid may rise in the cycle
+   after A's.
 2. If A and B are reads or writes of one stream and rule 1 does not apply (a
-   read and a write, or either of them Normal), B is issued only after A's R or
-   B handshake. B's AW or AR valid rises at the earliest in the cycle after that
-   handshake.
+   read and a write, either of them Normal, or two Device requests that lie in
+   different regions or of which either lies in no region), B is issued only
+   after A's R or B handshake. B's AW or AR valid rises at the earliest in the
+   cycle after that handshake.
 3. If A is a fence, every B of the same source core is issued only after every
    request of that core captured before A has had its R or B handshake. If B is
    a fence, B's acknowledgement is sent only after every A of its core has had
@@ -298,10 +339,14 @@ two streams write one address                      order is free; the fabric may
                                                    acknowledged
 two streams read and write one address             order is free; the read may return the old or
                                                    the new data
-one stream, two Device writes to any addresses     AW and W in capture order, back to back allowed
+one stream, two Device writes in one region        AW and W in capture order, back to back allowed
+one stream, two Device writes in different         the second is issued after the B of the first
+regions, or either in no region
 one stream, two Normal writes, one address or two  the second is issued after the B of the first
 one stream, a write then a read, either type       the read is issued after the B of the write
-one stream, two Device reads                       AR in capture order, back to back allowed
+one stream, two Device reads in one region         AR in capture order, back to back allowed
+one stream, two Device reads in different regions  the second is issued after the R of the first
+or either in no region
 fence against an older read, write or fence of     the fence acknowledgement waits for its R or B
 its core                                           (an older fence is complete before it)
 fence against a younger request of its core        the request waits until the fence is complete
@@ -351,34 +396,49 @@ Resets
 ------
 
 ``rst_n`` and ``aon_rst_n`` are each asserted and released on an edge of their
-own clock, and act as synchronous resets. ``rst_n`` must be held low for at
-least 2 ``clk`` cycles and ``aon_rst_n`` for at least 3 ``clk_aon`` cycles. At
-power-on ``rst_n`` must stay low until ``aon_rst_n`` has been low for 3
-``clk_aon`` cycles, so that the power controller has taken its reset state
-before the switched region is released. Later, each reset may come alone.
+own clock, and act as synchronous resets. ``rst_n`` resets the ``clk`` domain.
+The ``clk_aon`` domain (the power controller) is reset only by a power-on
+reset, which is ``aon_rst_n`` and ``rst_n`` low at the same time. The bridge
+sees ``rst_n`` on ``clk_aon`` through a two-flip-flop synchronizer.
+
+At power-on both resets must be low together for at least 4 ``clk_aon``
+cycles (two for the synchronizer, one to apply the reset and one of margin).
+``rst_n`` must always be held low for at least 2 ``clk`` cycles. After the
+power-on reset each reset may come alone, and ``aon_rst_n`` alone has no
+minimum length.
 
 ==========================  ==================================================================
 event                       effect
 ==========================  ==================================================================
-``rst_n`` low               The configuration registers take their reset values. The
+power-on reset              The power controller enters its initial state. It isolates the
+                            switched region, holds it in reset and keeps ``pwr_ack`` at 0
+                            until both are in place. Then, with ``pwr_good`` low, ``pwr_ack``
+                            rises within 8 ``clk_aon`` cycles of the reset, as after a supply
+                            fault. With ``pwr_good`` high and ``pwr_req`` high, ``pwr_ack``
+                            rises and the block is in the powered-down state. With
+                            ``pwr_good`` high and ``pwr_req`` low, the switched region comes
+                            up by the power-up steps: it is held in reset for at least 16
+                            cycles after ``rst_n`` rises, then isolation is released and
+                            request credits are returned. ``pwr_ack`` stays 0 throughout and
+                            never pulses. The configuration registers take their reset
+                            values as for ``rst_n``.
+``rst_n`` low alone         The configuration registers take their reset values. The
                             switched region is reset and isolated: every request in flight
                             and every response owed is dropped, and all outputs of the
                             switched region are 0. The mesh stop, the fabric's AXI
                             interconnect and AHB manager share this reset and drop their
                             side of the traffic too. The power controller keeps its state.
 ``rst_n`` rises             The switched region stays in reset for at least 16 cycles, then
-                            isolation is released and request credits are returned. The
-                            AHB slave serves a transfer whose address phase is in the first
-                            cycle after the rise.
-``aon_rst_n`` low with      The power controller resets to the on state, or to the drain of a
-``pwr_good`` high           power-down if ``pwr_req`` is high. ``pwr_ack`` is 0. Traffic in
-                            the switched region goes on unchanged, and the configuration
-                            registers keep their values.
-``aon_rst_n`` low with      The power controller resets to the off state: the switched
-``pwr_good`` low            region is isolated and held in reset, and ``pwr_ack`` is 1 once
-                            both are in place, within 8 ``clk_aon`` cycles.
-``aon_rst_n`` rises         The controller acts on ``pwr_req`` and ``pwr_good`` from the
-                            first ``clk_aon`` cycle after the rise.
+                            isolation is released and request credits are returned, if the
+                            power controller is in its on state. The AHB slave serves a
+                            transfer whose address phase is in the first cycle after the
+                            rise.
+``aon_rst_n`` low alone     Nothing changes. The power controller keeps its state, and with
+                            it isolation, the reset of the switched region and ``pwr_ack``.
+                            ``STATUS``, AHB transfers and traffic in flight go on unchanged,
+                            and a power-down or power-up in progress continues.
+``aon_rst_n`` rises         A power handshake can start in the first ``clk_aon`` cycle after
+                            the rise.
 ==========================  ==================================================================
 
 While the switched region is in reset or isolated, no request credit is

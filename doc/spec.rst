@@ -87,12 +87,22 @@ the serialize attribute of a fence is ignored. Opcode 3 decodes as a fence. The
 lowest free slot and the lowest free window entry are taken in that cycle, and
 the queue is computed by the hash in ``omb_pkg``.
 
+The region of the request is found in the same cycle. The four masked compares
+of address bits [47:16] against the region registers, and the choice of the
+lowest match, depend only on the receive register and the configuration, so
+they run beside the stream compares of the dependency rows. Each entry then
+adds one AND-OR of four bits (its region against the request's) before the
+row bit, which keeps the path from the receive register to the stage-1 row
+within the period. The region is kept one-hot in the stage-1 registers and in
+the window entry, and is 0 for a fence or a request in no region.
+
 Dependency rows are computed in the cycle that ends at edge 1 and written into
 the matrices at edge 2, so the window lags the rows by one request. Two
 bypasses keep the rows exact:
 
 - The request is compared with the request one cycle ahead of it, which sits
-  in the stage-1 registers and is not yet in the window.
+  in the stage-1 registers and is not yet in the window. This compare uses the
+  same condition as the window, regions included.
 - The column clears of every cycle (completions at R, B and fence picks) are
   applied to a row when it is loaded into stage 1 and again when it is
   written into the matrix.
@@ -199,6 +209,32 @@ and every captured flit finds both.
 Ordering
 --------
 
+Window entries
+~~~~~~~~~~~~~~
+
+Each of the W window entries holds the fields below. The valid and waiting
+bits are set at edge 2 of the request pipeline, and the other fields are
+written from the stage-1 registers at the same edge.
+
+===========  ====  =========================================================
+field        bits  use
+===========  ====  =========================================================
+valid        1     held from allocation until the entry completes
+waiting      1     not yet picked
+slot         7     header and write-data stores, response order
+queue        5     AXI ID, R and B matching
+core         7     core compares (rules 3 and 4)
+transaction  6     stream compare, with the core (rules 1 and 2)
+write        1     direction and channel
+fence        1     completes at its pick, orders its core
+Device       1     Device pair
+serialize    1     orders its core
+region       4     one-hot region, 0 for no region or a fence (Device pair)
+===========  ====  =========================================================
+
+The issued lists of ``omb_window_lists`` add a next pointer and two flags to
+each entry (see `R and B matching`_).
+
 Window matrices
 ~~~~~~~~~~~~~~~
 
@@ -217,13 +253,18 @@ age          W(W-1)/2  always, since j is older (one bit per pair)      when j i
                                                                         after i
 ===========  ========  ===============================================  =====================
 
-A Device pair is two Device requests of one direction, neither a fence. A
-request completes at its R or B handshake, and a fence when it is picked. A
-fence can be picked only when every older request of its core has completed,
-and every younger request of the core holds a completion bit on it. A
-serialized request holds completion bits on every older request of its core,
-and every younger request of the core holds one on it. Rows compare streams
-and cores, never queues, so sharing a queue adds no wait.
+A Device pair is two Device requests of one direction, neither a fence, whose
+one-hot regions share a bit, so that both lie in one region. Two Device
+requests of one stream in different regions, or in no region, are not a pair,
+and the younger waits for the completion of the elder, because the fabric
+keeps Device order of one ID only within a peripheral (finding R18 in
+*Luffa-OMB design review*). A request completes at its R or B handshake, and a
+fence when it is picked. A fence can be picked only when every older request
+of its core has completed, and every younger request of the core holds a
+completion bit on it. A serialized request holds completion bits on every
+older request of its core, and every younger request of the core holds one on
+it. Rows compare streams and cores, never queues, so sharing a queue adds no
+wait.
 
 Rule 1 needs no matrix (finding R12 in *Luffa-OMB design review*). The younger
 request of a Device pair of one stream holds a completion bit on every entry
@@ -232,7 +273,10 @@ and it needs the same channel. While the elder waits, the younger is therefore
 ready only when the elder is ready too, and the oldest-first select then picks
 the elder. Each AXI channel is
 first in, first out from the pick register to the port, so the order of picks
-in one direction is the order of handshakes.
+in one direction is the order of handshakes. The argument holds with regions,
+because a request lies in at most one region, so two requests that pair with
+a third pair with each other, and the younger of a pair still waits for every
+entry of its stream that the elder waits for.
 
 R and B matching
 ~~~~~~~~~~~~~~~~
@@ -345,26 +389,32 @@ holds, counted from its widths.
 part                                    flip-flops,  flip-flops,  flip-flops,  cells, planned
                                         planned      RTL, W = 48  RTL, W = 58  (W = 48)
 ======================================  ===========  ===========  ===========  ===============
-window matrices, entries, issued lists  7,100        5,849        7,834        30,000
+window matrices, entries, issued lists  7,100        6,045        8,070        30,000
 ingress, classifier, allocation         900          1,008        1,008        3,000
 response lists, slot tags, drain        3,500        4,042        4,042        8,500
 issue and AXI output                    900          1,688        1,688        2,000
 retire and response output              900          675          675          2,500
-always-on region                        500          128          128          2,500
+always-on region                        500          399          399          2,500
 clock gate, idle detection, spare                    4            4            1,500
-total                                   13,800       13,394       15,379       50,000
+total                                   13,800       13,861       15,886       50,000
 ======================================  ===========  ===========  ===========  ===============
 
 Against the plan, the RTL saves the issue matrix and spends more on the
 payload of the three-entry skid queues (1,242) and on the per-slot response
-state (3,200).
+state (3,200). The region map (finding R18) adds 260 configuration registers
+and 11 other flip-flops to the always-on region, and four bits to each window
+entry and to stage 1.
 
 W is set after the first synthesis to the value in range whose cell count is
 nearest 50,000. The sizing run in ``runs/`` found 41,934 standard cells at
 W = 48, after the issue matrix had gone, and W = 58 nearest, at 50,572 cells.
 W = 58 is the default of the RTL and of *Luffa-OMB interface*, and the choice
-is checked again at RTL freeze. The current netlist at W = 58 holds 51,140
-standard cells, of which 15,379 are flip-flops and 635 clock gates.
+is checked again at RTL freeze. Synthesis of the current RTL at W = 58 gives
+53,614 standard cells, of which 15,886 are flip-flops and 697 clock gates. The
+same synthesis gave 50,238 cells before the region map and the power-on reset,
+so these added 3,376 cells (6.7%). A smaller W may now be nearest 50,000,
+which the check at RTL freeze decides. The floorplan and layout figures below
+are from the netlist before the region map.
 
 An entry is held from allocation until its R or B, so the window limits the
 requests in flight. At full rate each request credit goes round a loop of
@@ -410,13 +460,16 @@ clock gate (see `Idle detection and clock gating`_). The receive register,
 Resets
 ~~~~~~
 
-``rst_n`` and ``aon_rst_n`` are synchronous to their own clocks and act
-directly as synchronous resets, with no internal synchronizer, so that the AHB
-slave serves a transfer in the first cycle after ``rst_n`` rises. No ASAP7
-scan flip-flop has an asynchronous reset. Only control state is reset (valid
-bits, counters, pointers, list flags and state machines). Datapath registers,
-tables and SRAM contents are read only under a valid bit that is reset.
-Synchronizers have no reset, so that they track their input through a reset.
+``rst_n`` and ``aon_rst_n`` are synchronous to their own clocks. ``rst_n``
+acts directly as the synchronous reset of the ``clk`` domain, with no internal
+synchronizer, so that the AHB slave serves a transfer in the first cycle after
+it rises. The ``clk_aon`` domain is reset by the power-on reset, ``aon_rst_n``
+ORed with ``rst_n`` through a two-flip-flop synchronizer on ``clk_aon``, so
+that it is reset only while both are low. No ASAP7 scan flip-flop has an
+asynchronous reset. Only control state is reset (valid bits, counters,
+pointers, list flags and state machines). Datapath registers, tables and SRAM
+contents are read only under a valid bit that is reset. Synchronizers have no
+reset, so that they track their input through a reset.
 
 The switched region is reset by ``core_rst_n``, a register in the sequencer
 loaded with ``rst_n`` ANDed with the inverse of the hold register. The
@@ -427,6 +480,17 @@ given in *Luffa-OMB interface, Resets*. Internally each works as follows.
 =======================  ====================================================
 reset                    internal effect
 =======================  ====================================================
+power-on reset           The configuration registers and the sequencer are
+                         reset by ``rst_n`` as below. Two ``clk_aon`` edges
+                         later the synchronized ``rst_n`` is low, and with
+                         ``aon_rst_n`` low the power controller enters INIT.
+                         INIT requests drain, isolation and hold with
+                         ``pwr_ack`` at 0, and waits until the sequencer
+                         reports isolation and hold, which ``rst_n`` has
+                         already set. With ``pwr_good`` low or ``pwr_req``
+                         high it then enters OFF and raises ``pwr_ack``.
+                         Otherwise it enters RELEASE, and the core comes up as
+                         after any power-up, 16 cycles after ``rst_n`` rises.
 ``rst_n`` alone          The configuration registers take their reset values.
                          The sequencer sets its hold and isolation registers
                          and clears ``core_rst_n`` at the first edge with
@@ -435,16 +499,19 @@ reset                    internal effect
                          reset at the next. After ``rst_n`` rises the
                          release count keeps the hold register set for 16
                          more cycles, and ``core_rst_n`` rises and isolation
-                         drops together one cycle after it. The power
-                         controller keeps its state.
-``aon_rst_n`` alone      The power controller takes its state from the
-                         synchronized ``pwr_good`` and ``pwr_req``. With the
-                         supply good it resets to RUN (or to DRAIN if
-                         ``pwr_req`` is high) and requests neither isolation
-                         nor hold, so a running core keeps running. With
-                         ``pwr_good`` low it resets to OFF, requests drain,
-                         isolation and hold, and raises ``pwr_ack``.
+                         drops together one cycle after it, unless the power
+                         controller requests hold. The power controller keeps
+                         its state.
+``aon_rst_n`` alone      No register changes. The power-on reset stays high
+                         while the synchronized ``rst_n`` is high.
 =======================  ====================================================
+
+The power-on requirement of *Luffa-OMB interface, Resets*, both resets low
+together for 4 ``clk_aon`` cycles, gives two cycles for the synchronizer, one
+in which the controller takes INIT and one of margin for the phase of
+``rst_n`` against ``clk_aon``. The hold and isolation registers are set by
+``rst_n`` at the first ``clk`` edge, so they have crossed their own
+synchronizers by the time INIT looks at them.
 
 No port accepts a transfer while the logic behind it is in reset. In reset the
 core returns no request credit and its outputs, ``axi_rready`` and
@@ -461,6 +528,7 @@ synchronizer (``omb_sync``).
 signals                                 from       to         use
 ======================================  =========  =========  ==========================
 ``pwr_req``, ``pwr_good``               ports      clk_aon    power controller
+``rst_n``                               port       clk_aon    power-on reset
 drain, isolate and hold requests        clk_aon    clk        sequencer, core drain
 ``pwr_ack``                             clk_aon    clk        ``STATUS.PWR_ACK``
 isolation, hold and drained registers   clk        clk_aon    power controller
@@ -502,8 +570,9 @@ wire. The exceptions are these:
 - ``mesh_req_valid`` drives the load enable of the receive register.
 - The AXI ready inputs drive the load enables, queue pointers and occupancy
   sum of their channel.
-- ``rst_n`` reaches the reset of every always-on control register on ``clk``
-  and the ``core_rst_n`` register through a buffer tree.
+- ``rst_n`` reaches the reset of every always-on control register on ``clk``,
+  the ``core_rst_n`` register and the first stage of its synchronizer on
+  ``clk_aon`` through a buffer tree.
 - The AHB address-phase inputs pass the address decode, and
   ``mesh_rsp_credit`` the adder of the response credit counter.
 
@@ -563,7 +632,7 @@ PD_AON, an AND gate with an idle value of 0. The RTL clamps 717 block outputs
 ready outputs) and 11 status signals (idle, drained, entry count and the two
 error flags), and the scan stitch adds one clamp for each of the eight
 switched scan outputs. Signals from PD_AON into PD_SW (core reset, drain,
-``GATE_EN`` and ``RSP_CREDITS``) have no clamp.
+``GATE_EN``, ``RSP_CREDITS`` and the region registers) have no clamp.
 
 The clamp enable is the sequencer's isolation register ANDed with the inverse
 of ``scan_mode`` in one more clamp gate. Isolation is therefore held low
@@ -583,20 +652,31 @@ flag.
 =========  ===================================  ==============================================
 state      requests and ``pwr_ack`` set         next state
 =========  ===================================  ==============================================
+INIT       drain, isolate, hold                 when isolation and hold are seen: OFF if
+                                                ``pwr_good`` is low or ``pwr_req`` high,
+                                                else RELEASE
 RUN        none                                 DRAIN when ``pwr_req`` is high
 DRAIN      drain                                ISOLATE when drained is seen, RUN when
                                                 ``pwr_req`` drops first
 ISOLATE    drain, isolate                       HOLD when isolation is seen
-HOLD       drain, isolate, hold                 OFF when hold is seen
-OFF        drain, isolate, hold, ``pwr_ack``    RELEASE when ``pwr_req`` is low, ``pwr_good``
-                                                high, and isolation and hold are seen
-RELEASE    drain, ``pwr_ack``                   RUN when isolation and hold are seen released
+HOLD       drain, isolate, hold                 OFF when isolation and hold are seen
+OFF        drain, isolate, hold, ``pwr_ack``    RELEASE when ``pwr_req`` is low and
+                                                ``pwr_good`` high
+RELEASE    drain, and ``pwr_ack`` if entered    RUN when isolation and hold are seen released
+           from OFF
 =========  ===================================  ==============================================
 
-A low ``pwr_good`` in any state but OFF is a supply fault. The controller then
-enters OFF at once with all four outputs set, without a drain. OFF waits for
-the sequencer to confirm isolation and hold before it releases them, because a
-fault enters OFF before the sequencer has acted.
+INIT is the reset state, taken only at a power-on reset. It leaves through
+RELEASE with ``pwr_ack`` at 0, so that a power-on with ``pwr_good`` high and
+``pwr_req`` low brings the core up without a pulse on ``pwr_ack``. OFF raises
+``pwr_ack``, and RELEASE clears it on the way to RUN.
+
+A low ``pwr_good`` in RUN, DRAIN, ISOLATE or RELEASE is a supply fault. The
+controller then enters HOLD at once and requests drain, isolation and hold
+together, without waiting for the drain. HOLD acknowledges only once the
+sequencer has confirmed isolation and hold, because a fault enters HOLD before
+the sequencer has acted. In INIT the same wait is part of the state, and a low
+``pwr_good`` sends it to OFF.
 
 The sequencer sets its hold and isolation registers while ``rst_n`` is low or
 while the controller requests them. Once the hold request drops, a four-bit
@@ -856,9 +936,9 @@ Every flip-flop is on a scan chain, and no chain crosses a supply or a clock.
 =====  ==================================  ===========  ===================
 chain  registers                           clock        flip-flops
 =====  ==================================  ===========  ===================
-0-7    switched region                     ``clk``      1,906 or 1,907
-8      always-on region                    ``clk``      111
-9      always-on region                    ``clk_aon``  17
+0-7    switched region                     ``clk``      1,935 or 1,936
+8      always-on region                    ``clk``      380
+9      always-on region                    ``clk_aon``  19
 =====  ==================================  ===========  ===================
 
 Scan flip-flops are swapped in after the floorplan and power grid, each
@@ -952,24 +1032,41 @@ order across IDs. A message that a state does not expect is an error: a
 capture without a credit, entry or slot, a credit beyond its limit, an R or B
 on an ID with nothing issued, and a response or credit that is not owed.
 
+Apart from its answers, the fabric delivers each read and write to its target.
+It delivers Device requests of one ID and direction in one region in issue
+order, and may deliver such a request at any time before its R or B. Every
+other request is delivered at its R or B, which is the latest the fabric may
+deliver it, because such a request issues only after every older request of
+its stream has completed. A request delivered ahead of an older request of
+its stream is an error. Device requests of stream (0, 0) lie in region 0 or in
+no region, and all other requests in no region. With three requests only one
+region can hold two of them, and a region that holds one request orders
+nothing, so one region and none stand for any number of regions.
+
 The pipeline model steps the window cycle by cycle. It has the receive
 register, the row register, the completion and age matrices of three entries,
 the oldest-ready select with channel room chosen in every cycle, and the
 retirement of R and B through lists in pick order for each queue and
 direction. It carries the two allocation bypasses and no other stall or
 bypass. Its traffic is four requests from two streams of two cores that share
-one queue.
+one queue. Every Device request lies in region 0 or 1. A request of core 0
+may take region 1 only after an older request of core 0 in the same direction
+has taken region 0, because regions are alike and pair only requests of one
+direction. A Device request in no region pairs with nothing, which makes it
+behave as a Normal request, so the model does not add that case.
 
 Both models check that credits, entries and slots are never over-used or
 leaked, that every R and B reaches the request it answers, rules 1 to 4 and
 the response order within each queue, and the absence of deadlock. Rule 1 is
-checked on the record of requests, not on the tables.
+checked on the record of requests, not on the tables. The message model also
+checks that the reads and writes of a stream reach their targets in capture
+order.
 
 =================  ===========  ===========  ====================
 model              states       rules fired  time, four threads
 =================  ===========  ===========  ====================
-message            7,468,260    18,207,989   60 to 71 s
-window pipeline    3,194,901    10,057,471   117 to 141 s
+message            9,572,584    23,395,913   110 to 121 s
+window pipeline    3,388,425    10,616,223   121 to 130 s
 =================  ===========  ===========  ====================
 
 Each design choice is a constant in its model, and ``make -C model mutants``
@@ -991,15 +1088,31 @@ credits from free entries alone             A fence frees its entry at its pick 
                                             and the mesh stop then holds more credits than free slots.
 select of any ready entry                   Two Device reads of one stream both ready in one cycle
                                             after their channel had no room: the younger issues first.
+Device pair without a shared region         Stream (0, 0) sends a Device write in no region and then
+                                            one in region 0. Both issue back to back on ID 0, and the
+                                            fabric delivers the second to its target first.
+compare against the request ahead without   Two Device reads of one stream, in regions 0 and 1,
+regions                                     captured on consecutive edges: the row of the second has
+                                            no bit on the first, and the second issues in the cycle
+                                            of the first's R.
 ==========================================  ===========================================================
 
-The counterexamples are cases of the testbench run ``+test=order``.
+The counterexamples of the first five are cases of the testbench run
+``+test=order``. The last two are situations of ``+test=regions``, whose fabric
+model delivers Device requests of one ID to different peripherals in either
+order.
 
 The message model leaves out cycle timing, so the allocation races are seen
 only in the pipeline model. The pipeline model has no response link or
 credits, and treats the pick as the AR or AW handshake, which admits more
 fabric latencies and no fewer. Neither model has AXI ready backpressure, the W
-channel, error responses, power-down, resets, the data stores or run-time
-changes of ``RSP_CREDITS``. These are left to the testbench. A fourth request
-in the message model, which would reuse a credit with a full window, ran past
-30 minutes and was cut.
+channel, error responses, power-down, resets, the data stores, run-time
+changes of ``RSP_CREDITS`` or changes of the region map. These are left to the
+testbench. To stay within the time limit, the message model gives regions
+only to stream (0, 0), and the pipeline model gives region 1 only to core 0.
+Pairs of requests in regions therefore occur only within that stream or core,
+and the fabric's order within a region never applies across streams, which
+only leaves the fabric more freedom. With regions for every stream the message
+model had explored 12 million states after 160 s and was cut. A fourth
+request in the message model, which would reuse a credit with a full window,
+ran past 30 minutes and was cut.

@@ -8,14 +8,16 @@ deadlock_omb_window := off
 # switch, value that breaks the design, message the verifier must report
 mutant_omb_msg.slots := CREDITS_FROM_ENTRIES_ONLY|request credits match free resources
 mutant_omb_msg.age := MATCH_BY_AGE|R or B matched to another request
+mutant_omb_msg.region := DEVICE_PAIR_IN_REGION|reaches its target ahead of an older one of its stream
 mutant_omb_window.age := MATCH_BY_AGE|matched to another request
 mutant_omb_window.stage2 := STAGE2_BYPASS|request issued against the ordering rules
 mutant_omb_window.clear := CLEAR_BYPASS|dependencies point to valid, older, pending entries
 mutant_omb_window.oldest := OLDEST_FIRST|Device request issued ahead of an older one of its stream
+mutant_omb_window.region := BYPASS_REGION|request issued against the ordering rules
 
 MODELS := omb_msg omb_window
-MUTANTS := omb_msg.slots omb_msg.age omb_window.age omb_window.stage2 omb_window.clear \
-  omb_window.oldest
+MUTANTS := omb_msg.slots omb_msg.age omb_msg.region omb_window.age omb_window.stage2 omb_window.clear \
+  omb_window.oldest omb_window.region
 
 .PHONY: model mutants clean
 .SECONDARY:

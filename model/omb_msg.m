@@ -7,14 +7,19 @@ const
   SLOTS: 3;
   RSP_CREDITS: 1;
   REQ_CREDITS: 3;
+  -- with three requests only one region can hold two of them, so region 0 and none cover any map
+  REGIONS: 1;
+  NO_REGION: REGIONS;
   CREDITS_FROM_ENTRIES_ONLY: false;
   MATCH_BY_AGE: false;
+  DEVICE_PAIR_IN_REGION: true;
 
   UNSENT: 0;
   CAPTURED: 1;
   ISSUED: 2;
-  COMPLETE: 3;
-  ANSWERED: 4;
+  PERFORMED: 3;
+  COMPLETE: 4;
+  ANSWERED: 5;
 
 type
   core_t: 0..CORES-1;
@@ -24,6 +29,7 @@ type
   count_t: 0..REQUESTS;
   entry_t: 0..ENTRIES-1;
   slot_t: 0..SLOTS-1;
+  region_t: 0..REGIONS;
   op_t: enum {READ, WRITE, FENCE};
   dir_t: enum {RD, WR};
   phase_t: UNSENT..ANSWERED;
@@ -34,6 +40,7 @@ type
     op: op_t;
     device: boolean;
     serialize: boolean;
+    region: region_t;
     phase: phase_t;
   end;
 
@@ -124,10 +131,16 @@ begin
   return is_access(a) & request[a].serialize;
 end;
 
+function same_region(a: req_t; b: req_t): boolean;
+begin
+  return request[a].region = request[b].region & request[a].region != NO_REGION;
+end;
+
 function rule1_pair(a: req_t; b: req_t): boolean;
 begin
   return same_stream(a, b) & is_access(a) & is_access(b)
-       & request[a].device & request[b].device & request[a].op = request[b].op;
+       & request[a].device & request[b].device & request[a].op = request[b].op
+       & (same_region(a, b) | !DEVICE_PAIR_IN_REGION);
 end;
 
 function older_core_complete(b: req_t; limit: req_t): boolean;
@@ -345,9 +358,13 @@ end;
 -- requests
 
 -- a serialized request is ordered against its whole core, so its type is fixed to Device
-ruleset core: core_t; txn: txn_t; op: op_t; device: boolean; serialize: boolean do
+-- The region of a Normal or serialized request orders nothing. Only Device requests of stream (0, 0)
+-- get one, which keeps the model within its time.
+ruleset core: core_t; txn: txn_t; op: op_t; device: boolean; serialize: boolean; region: region_t do
   rule "mesh stop sends a read or write"
-    op != FENCE & (device | !serialize) & sent < REQUESTS & mesh_req_credits > 0
+    op != FENCE & (device | !serialize)
+    & ((core = 0 & txn = 0 & device & !serialize) | region = NO_REGION)
+    & sent < REQUESTS & mesh_req_credits > 0
   ==>
   begin
     mesh_req_credits := mesh_req_credits - 1;
@@ -356,6 +373,7 @@ ruleset core: core_t; txn: txn_t; op: op_t; device: boolean; serialize: boolean 
     request[sent].op := op;
     request[sent].device := device;
     request[sent].serialize := serialize;
+    request[sent].region := region;
     capture(sent);
     sent := sent + 1;
   end;
@@ -370,6 +388,7 @@ ruleset core: core_t; txn: txn_t do
     request[sent].core := core;
     request[sent].txn := txn;
     request[sent].op := FENCE;
+    request[sent].region := NO_REGION;
     capture(sent);
     sent := sent + 1;
   end;
@@ -414,11 +433,60 @@ ruleset e: entry_t do
   end;
 end;
 
+-- fabric reaches the target of a request
+-- Device requests of one ID and direction in one region reach it in issue order, and all else in any
+-- order. Any other request can only be ordered after an older request of its stream by that
+-- request's completion, so it reaches its target at its R or B, which is the latest it could.
+
+function own_step(r: req_t): boolean;
+begin
+  return request[r].device & request[r].region != NO_REGION;
+end;
+
+function target_free(q: queue_t; d: dir_t; r: req_t): boolean;
+var ahead: boolean;
+begin
+  ahead := true;
+  for i: entry_t do
+    if i < fabric[q][d].count & ahead then
+      alias a: fabric[q][d].item[i] do
+        if a = r then
+          ahead := false;
+        elsif own_step(a) & request[a].region = request[r].region & request[a].phase = ISSUED then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure reach_target(r: req_t);
+begin
+  for a: req_t do
+    if a < r & same_stream(a, r) & is_access(a) & request[a].phase < PERFORMED then
+      error "request reaches its target ahead of an older one of its stream";
+    end;
+  end;
+  request[r].phase := PERFORMED;
+end;
+
+ruleset q: queue_t; d: dir_t; i: entry_t do
+  rule "fabric reaches the target of a Device request in a region"
+    i < fabric[q][d].count & request[fabric[q][d].item[i]].phase = ISSUED
+    & own_step(fabric[q][d].item[i]) & target_free(q, d, fabric[q][d].item[i])
+  ==>
+  begin
+    reach_target(fabric[q][d].item[i]);
+  end;
+end;
+
 -- fabric returns R or B, in order within one ID and direction
 
 ruleset q: queue_t; d: dir_t do
   rule "fabric returns R or B"
     fabric[q][d].count > 0
+    & (request[fabric[q][d].item[0]].phase = PERFORMED | !own_step(fabric[q][d].item[0]))
   ==>
   var tag: req_t;
   var e: entry_t;
@@ -426,6 +494,9 @@ ruleset q: queue_t; d: dir_t do
   begin
     alias f: fabric[q][d] do
       tag := f.item[0];
+      if request[tag].phase = ISSUED then
+        reach_target(tag);
+      end;
       for i: entry_t do
         if i + 1 < f.count then
           f.item[i] := f.item[i + 1];
@@ -558,7 +629,7 @@ invariant "response credits never over-used"
 
 invariant "window entries held from capture to completion"
   forall r: req_t do
-    (request[r].phase = CAPTURED | request[r].phase = ISSUED)
+    (request[r].phase = CAPTURED | request[r].phase = ISSUED | request[r].phase = PERFORMED)
     = (exists e: entry_t do entry[e].valid & entry[e].tag = r endexists)
   endforall;
 

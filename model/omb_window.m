@@ -4,11 +4,14 @@ const
   QUEUES: 1;
   REQUESTS: 4;
   ENTRIES: 3;
+  REGIONS: 2;
+  NO_REGION: REGIONS;
 
   MATCH_BY_AGE: false;
   STAGE2_BYPASS: true;
   CLEAR_BYPASS: true;
   OLDEST_FIRST: true;
+  BYPASS_REGION: true;
   CHOICES: OLDEST_FIRST ? 1 : ENTRIES;
 
   UNSENT: 0;
@@ -25,6 +28,7 @@ type
   req_t: 0..REQUESTS-1;
   count_t: 0..REQUESTS;
   entry_t: 0..ENTRIES-1;
+  region_t: 0..REGIONS;
   op_t: enum {READ, WRITE, FENCE};
   memory_t: enum {NORMAL, DEVICE, SERIALIZED};
   dir_t: enum {RD, WR};
@@ -37,6 +41,7 @@ type
     op: op_t;
     device: boolean;
     serialize: boolean;
+    region: region_t;
     phase: phase_t;
   end;
 
@@ -112,15 +117,23 @@ begin
   return is_access(a) & request[a].serialize;
 end;
 
-function rule1_pair(a: req_t; b: req_t): boolean;
+function device_pair(a: req_t; b: req_t): boolean;
 begin
   return same_stream(a, b) & is_access(a) & is_access(b)
        & request[a].device & request[b].device & request[a].op = request[b].op;
 end;
 
-function waits_for_done(a: req_t; b: req_t): boolean;
+function rule1_pair(a: req_t; b: req_t): boolean;
 begin
-  if same_stream(a, b) & is_access(a) & is_access(b) & !rule1_pair(a, b) then
+  return device_pair(a, b) & request[a].region = request[b].region & request[a].region != NO_REGION;
+end;
+
+-- the compare against the request ahead ignores regions when BYPASS_REGION is false
+function waits_for_done(a: req_t; b: req_t; ahead: boolean): boolean;
+var pair: boolean;
+begin
+  pair := rule1_pair(a, b) | (ahead & !BYPASS_REGION & device_pair(a, b));
+  if same_stream(a, b) & is_access(a) & is_access(b) & !pair then
     return true;
   end;
   return same_core(a, b) & (request[a].op = FENCE | request[b].op = FENCE
@@ -285,6 +298,9 @@ begin
   end;
 end;
 
+-- A Device request in no region pairs with nothing, which makes it here the same as a Normal
+-- request, so every Device request gets a region, region 0 at capture.
+
 -- one clock cycle; the ruleset chooses the flit on the request link (CORES means none), the
 -- room on the AR and AW channels, the R and B handshakes (QUEUES means none) and, without the
 -- oldest-first select, the ready entry taken
@@ -381,10 +397,10 @@ ruleset core: source_t; txn: txn_t; op: op_t; memory: memory_t; read_ok: boolean
       for x: entry_t do
         next.wait_done[x] := false;
         if entry[x].valid then
-          next.wait_done[x] := waits_for_done(entry[x].tag, n);
+          next.wait_done[x] := waits_for_done(entry[x].tag, n, false);
         end;
         if STAGE2_BYPASS & allocate.valid & allocate.entry = x then
-          next.wait_done[x] := waits_for_done(allocate.tag, n);
+          next.wait_done[x] := waits_for_done(allocate.tag, n, true);
         end;
         if CLEAR_BYPASS then
           next.wait_done[x] := next.wait_done[x] & !done_clear[x];
@@ -452,12 +468,32 @@ ruleset core: source_t; txn: txn_t; op: op_t; memory: memory_t; read_ok: boolean
         request[sent].device := memory != NORMAL;
         request[sent].serialize := memory = SERIALIZED;
       end;
+      if memory = DEVICE then
+        request[sent].region := 0;
+      else
+        request[sent].region := NO_REGION;
+      end;
       request[sent].phase := CAPTURED;
       receive.valid := true;
       receive.tag := sent;
       sent := sent + 1;
     end;
   end;
+end;
+
+-- The flit in the receive register may move to region 1, which is the same as its capture there,
+-- since no row has been computed from it yet. Regions are alike and pair only requests of one
+-- direction, so region 1 is used only after region 0 in that direction, and only by core 0, which
+-- keeps the model within its time.
+rule "flit in the receive register lies in region 1"
+  receive.valid & request[receive.tag].core = 0 & request[receive.tag].region = 0
+  & exists r: req_t do
+      r < receive.tag & request[r].core = 0 & request[r].op = request[receive.tag].op
+      & request[r].region = 0
+    endexists
+==>
+begin
+  request[receive.tag].region := 1;
 end;
 
 -- tables

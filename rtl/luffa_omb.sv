@@ -93,6 +93,9 @@ module luffa_omb #(
   logic         core_drain;
   logic         core_gate_en;
   logic [7:0]   core_rsp_credits;
+  logic [3:0]   core_region_enable;
+  logic [3:0][31:0] core_region_base;
+  logic [3:0][31:0] core_region_mask;
   logic         core_idle;
   logic         core_drained;
   logic [6:0]   core_entries;
@@ -140,6 +143,9 @@ module luffa_omb #(
     .gate_en           (core_gate_en),
     .drain             (core_drain),
     .rsp_credits       (core_rsp_credits),
+    .region_enable     (core_region_enable),
+    .region_base       (core_region_base),
+    .region_mask       (core_region_mask),
     .mesh_req_valid    (mesh_req_valid),
     .mesh_req_opcode   (mesh_req_opcode),
     .mesh_req_core     (mesh_req_core),
@@ -225,6 +231,9 @@ module luffa_omb #(
     .core_drain          (core_drain),
     .core_gate_en        (core_gate_en),
     .core_rsp_credits    (core_rsp_credits),
+    .core_region_enable  (core_region_enable),
+    .core_region_base    (core_region_base),
+    .core_region_mask    (core_region_mask),
     .core_mesh_req_credit(core_mesh_req_credit),
     .core_mesh_rsp_valid (core_mesh_rsp_valid),
     .core_mesh_rsp_opcode(core_mesh_rsp_opcode),

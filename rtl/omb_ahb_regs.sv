@@ -1,30 +1,33 @@
 module omb_ahb_regs #(
   parameter int W = 58
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  input  logic        ahb_hsel,
-  input  logic [11:0] ahb_haddr,
-  input  logic [1:0]  ahb_htrans,
-  input  logic        ahb_hwrite,
-  input  logic [2:0]  ahb_hsize,
-  input  logic [31:0] ahb_hwdata,
-  input  logic        ahb_hready,
-  output logic        ahb_hreadyout,
-  output logic        ahb_hresp,
-  output logic [31:0] ahb_hrdata,
+  input  logic             ahb_hsel,
+  input  logic [11:0]      ahb_haddr,
+  input  logic [1:0]       ahb_htrans,
+  input  logic             ahb_hwrite,
+  input  logic [2:0]       ahb_hsize,
+  input  logic [31:0]      ahb_hwdata,
+  input  logic             ahb_hready,
+  output logic             ahb_hreadyout,
+  output logic             ahb_hresp,
+  output logic [31:0]      ahb_hrdata,
 
-  input  logic        status_idle,
-  input  logic        status_iso,
-  input  logic        status_core_reset,
-  input  logic        status_pwr_ack,
-  input  logic        status_draining,
-  input  logic [6:0]  status_entries,
-  input  logic [1:0]  errors,
+  input  logic             status_idle,
+  input  logic             status_iso,
+  input  logic             status_core_reset,
+  input  logic             status_pwr_ack,
+  input  logic             status_draining,
+  input  logic [6:0]       status_entries,
+  input  logic [1:0]       errors,
 
-  output logic        gate_en,
-  output logic [7:0]  rsp_credits
+  output logic             gate_en,
+  output logic [7:0]       rsp_credits,
+  output logic [3:0]       region_enable,
+  output logic [3:0][31:0] region_base,
+  output logic [3:0][31:0] region_mask
 );
 
   localparam int OMB_ID = 0;
@@ -33,9 +36,15 @@ module omb_ahb_regs #(
   localparam int STATUS = 3;
   localparam int ERR_COUNT = 4;
   localparam int SCRATCH = 5;
-  localparam int REGS = 6;
+  localparam int REGION_EN = 6;
+  localparam int REGION_BASE = 8;
+  localparam int REGION_MASK = 9;
+  localparam int REGS = 16;
 
-  localparam logic [31:0] ID_VALUE = {8'd1, 8'(omb_pkg::QUEUES), 8'(omb_pkg::SLOTS), 8'(W)};
+  // word 7 (0x01c) is a hole in the map
+  localparam logic [REGS-1:0] MAPPED = 16'hff7f;
+
+  localparam logic [31:0] ID_VALUE = {8'd2, 8'(omb_pkg::QUEUES), 8'(omb_pkg::SLOTS), 8'(W)};
 
   // address phase
   logic            transfer;
@@ -49,7 +58,7 @@ module omb_ahb_regs #(
 
   always_comb begin
     for (int i = 0; i < REGS; i++) begin
-      select[i] = ahb_haddr == 12'(4 * i);
+      select[i] = MAPPED[i] && ahb_haddr == 12'(4 * i);
     end
   end
 
@@ -99,6 +108,20 @@ module omb_ahb_regs #(
   assign rsp_credits_next = write_select[RSP_CREDITS] ? ahb_hwdata[7:0] : rsp_credits;
   assign scratch_next = write_select[SCRATCH] ? ahb_hwdata : scratch;
 
+  // region map
+  logic [3:0]       region_enable_next;
+  logic [3:0][31:0] region_base_next;
+  logic [3:0][31:0] region_mask_next;
+
+  assign region_enable_next = write_select[REGION_EN] ? ahb_hwdata[3:0] : region_enable;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      region_base_next[n] = write_select[REGION_BASE + 2 * n] ? ahb_hwdata : region_base[n];
+      region_mask_next[n] = write_select[REGION_MASK + 2 * n] ? ahb_hwdata : region_mask[n];
+    end
+  end
+
   assign err_sum = {1'b0, err_count} + 17'(errors);
 
   always_comb begin
@@ -117,28 +140,45 @@ module omb_ahb_regs #(
       rsp_credits <= 8'd16;
       err_count <= '0;
       scratch <= '0;
+      region_enable <= '0;
+      region_base <= '0;
+      region_mask <= '0;
     end else begin
       gate_en <= gate_en_next;
       rsp_credits <= rsp_credits_next;
       err_count <= err_count_next;
       scratch <= scratch_next;
+      region_enable <= region_enable_next;
+      region_base <= region_base_next;
+      region_mask <= region_mask_next;
     end
   end
 
   // the read mux takes the next register values, so a read in the cycle after a
   // write to the same register returns the written value
   logic [31:0] status_value;
+  logic [31:0] region_value;
   logic [31:0] read_value;
 
   assign status_value = {17'd0, status_entries, 3'd0, status_draining, status_pwr_ack,
                          status_core_reset, status_iso, status_idle};
+
+  always_comb begin
+    region_value = '0;
+    for (int n = 0; n < 4; n++) begin
+      region_value |= {32{select[REGION_BASE + 2 * n]}} & region_base_next[n];
+      region_value |= {32{select[REGION_MASK + 2 * n]}} & region_mask_next[n];
+    end
+  end
 
   assign read_value = ({32{select[OMB_ID]}} & ID_VALUE)
                     | ({32{select[CTRL]}} & {31'd0, gate_en_next})
                     | ({32{select[RSP_CREDITS]}} & {24'd0, rsp_credits_next})
                     | ({32{select[STATUS]}} & status_value)
                     | ({32{select[ERR_COUNT]}} & {16'd0, err_count_next})
-                    | ({32{select[SCRATCH]}} & scratch_next);
+                    | ({32{select[SCRATCH]}} & scratch_next)
+                    | ({32{select[REGION_EN]}} & {28'd0, region_enable_next})
+                    | region_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -29,6 +29,9 @@ module omb_aon #(
   output logic         core_drain,
   output logic         core_gate_en,
   output logic [7:0]   core_rsp_credits,
+  output logic [3:0]   core_region_enable,
+  output logic [3:0][31:0] core_region_base,
+  output logic [3:0][31:0] core_region_mask,
 
   // switched region outputs
   input  logic         core_mesh_req_credit,
@@ -200,18 +203,34 @@ module omb_aon #(
     .out({iso_on, hold_on, drained_sync})
   );
 
+  // power-on reset of the clk_aon domain
+  // The controller is reset only while aon_rst_n and the synchronized rst_n are both low, because
+  // aon_rst_n alone would otherwise release or unclamp a core that is running or powered down.
+  logic rst_n_sync;
+  logic power_on_rst_n;
+
+  omb_sync #(
+    .WIDTH(1)
+  ) u_sync_reset (
+    .clk(clk_aon),
+    .in (rst_n),
+    .out(rst_n_sync)
+  );
+
+  assign power_on_rst_n = aon_rst_n | rst_n_sync;
+
   omb_pwr_ctrl u_ctrl (
-    .clk_aon  (clk_aon),
-    .aon_rst_n(aon_rst_n),
-    .pwr_req  (pwr_req_sync),
-    .pwr_good (pwr_good_sync),
-    .drained  (drained_sync),
-    .iso_on   (iso_on),
-    .hold_on  (hold_on),
-    .drain_req(drain_req),
-    .iso_req  (iso_req),
-    .hold_req (hold_req),
-    .pwr_ack  (pwr_ack)
+    .clk_aon       (clk_aon),
+    .power_on_rst_n(power_on_rst_n),
+    .pwr_req       (pwr_req_sync),
+    .pwr_good      (pwr_good_sync),
+    .drained       (drained_sync),
+    .iso_on        (iso_on),
+    .hold_on       (hold_on),
+    .drain_req     (drain_req),
+    .iso_req       (iso_req),
+    .hold_req      (hold_req),
+    .pwr_ack       (pwr_ack)
   );
 
   // clk side
@@ -281,7 +300,10 @@ module omb_aon #(
     .status_entries   (entries),
     .errors           (errors),
     .gate_en          (core_gate_en),
-    .rsp_credits      (core_rsp_credits)
+    .rsp_credits      (core_rsp_credits),
+    .region_enable    (core_region_enable),
+    .region_base      (core_region_base),
+    .region_mask      (core_region_mask)
   );
 
 endmodule

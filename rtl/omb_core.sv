@@ -7,6 +7,9 @@ module omb_core #(
   input  logic         gate_en,
   input  logic         drain,
   input  logic [7:0]   rsp_credits,
+  input  logic [3:0]   region_enable,
+  input  logic [3:0][31:0] region_base,
+  input  logic [3:0][31:0] region_mask,
 
   input  logic         mesh_req_valid,
   input  logic [1:0]   mesh_req_opcode,
@@ -89,6 +92,7 @@ module omb_core #(
   logic         req_write;
   logic         req_fence;
   logic         req_device;
+  logic [3:0]   req_region;
   logic         req_serialize;
   logic         alloc_valid;
   logic [6:0]   alloc_slot;
@@ -169,6 +173,9 @@ module omb_core #(
     .gclk               (gclk),
     .rst_n              (rst_n),
     .drain              (drain),
+    .region_enable      (region_enable),
+    .region_base        (region_base),
+    .region_mask        (region_mask),
     .mesh_req_valid     (mesh_req_valid),
     .mesh_req_opcode    (mesh_req_opcode),
     .mesh_req_core      (mesh_req_core),
@@ -187,6 +194,7 @@ module omb_core #(
     .req_write          (req_write),
     .req_fence          (req_fence),
     .req_device         (req_device),
+    .req_region         (req_region),
     .req_serialize      (req_serialize),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
@@ -220,6 +228,7 @@ module omb_core #(
     .req_write     (req_write),
     .req_fence     (req_fence),
     .req_device    (req_device),
+    .req_region    (req_region),
     .req_serialize (req_serialize),
     .alloc_slot    (alloc_slot),
     .alloc_queue   (alloc_queue),

@@ -7,6 +7,9 @@ module omb_ingress
   input  logic         gclk,
   input  logic         rst_n,
   input  logic         drain,
+  input  logic [3:0]   region_enable,
+  input  logic [3:0][31:0] region_base,
+  input  logic [3:0][31:0] region_mask,
 
   input  logic         mesh_req_valid,
   input  logic [1:0]   mesh_req_opcode,
@@ -27,6 +30,7 @@ module omb_ingress
   output logic         req_write,
   output logic         req_fence,
   output logic         req_device,
+  output logic [3:0]   req_region,
   output logic         req_serialize,
 
   output logic         alloc_valid,
@@ -113,6 +117,23 @@ module omb_ingress
   assign req_fence = rx_fence;
   assign req_device = !rx_fence && !rx_cache[1];
   assign req_serialize = !rx_fence && rx_serialize;
+
+  // region of the request, the lowest that matches
+  logic [3:0] region_match;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      region_match[n] = region_enable[n] && ((rx_addr[47:16] ^ region_base[n]) & region_mask[n]) == '0;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      req_region[n] = !rx_fence && region_match[n];
+      for (int m = 0; m < n; m++)
+        req_region[n] = req_region[n] && !region_match[m];
+    end
+  end
 
   // first free slot
   logic [127:0] free_slots;

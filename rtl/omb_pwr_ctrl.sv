@@ -1,6 +1,6 @@
 module omb_pwr_ctrl (
   input  logic clk_aon,
-  input  logic aon_rst_n,
+  input  logic power_on_rst_n,
   input  logic pwr_req,
   input  logic pwr_good,
   input  logic drained,
@@ -13,6 +13,7 @@ module omb_pwr_ctrl (
 );
 
   typedef enum logic [2:0] {
+    INIT,
     RUN,
     DRAIN,
     ISOLATE,
@@ -23,25 +24,16 @@ module omb_pwr_ctrl (
 
   state_t state;
 
+  // INIT waits for isolation and hold from the clk side whatever the supply, and then releases a
+  // powered core through RELEASE, so that the core leaves reset only by the power-up steps
   always_ff @(posedge clk_aon) begin
-    if (!aon_rst_n) begin
-      // reset state follows the supply, so that a reset of this domain alone
-      // leaves a powered core running and a drain in progress draining
-      if (pwr_good) begin
-        state <= pwr_req ? DRAIN : RUN;
-        drain_req <= pwr_req;
-        iso_req <= 1'b0;
-        hold_req <= 1'b0;
-        pwr_ack <= 1'b0;
-      end else begin
-        // an off state already confirmed by the clk side keeps pwr_ack high through the reset
-        state <= (iso_on && hold_on) ? OFF : HOLD;
-        drain_req <= 1'b1;
-        iso_req <= 1'b1;
-        hold_req <= 1'b1;
-        pwr_ack <= iso_on && hold_on;
-      end
-    end else if (!pwr_good && state != OFF && state != HOLD) begin
+    if (!power_on_rst_n) begin
+      state <= INIT;
+      drain_req <= 1'b1;
+      iso_req <= 1'b1;
+      hold_req <= 1'b1;
+      pwr_ack <= 1'b0;
+    end else if (!pwr_good && state != INIT && state != OFF && state != HOLD) begin
       // supply fault: isolate and hold together, and acknowledge once the clk side has both
       state <= HOLD;
       drain_req <= 1'b1;
@@ -49,6 +41,19 @@ module omb_pwr_ctrl (
       hold_req <= 1'b1;
     end else begin
       case (state)
+        INIT: begin
+          if (iso_on && hold_on) begin
+            if (!pwr_good || pwr_req) begin
+              state <= OFF;
+              pwr_ack <= 1'b1;
+            end else begin
+              state <= RELEASE;
+              iso_req <= 1'b0;
+              hold_req <= 1'b0;
+            end
+          end
+        end
+
         RUN: begin
           if (pwr_req) begin
             state <= DRAIN;
@@ -97,11 +102,11 @@ module omb_pwr_ctrl (
         end
 
         default: begin
-          state <= OFF;
+          state <= INIT;
           drain_req <= 1'b1;
           iso_req <= 1'b1;
           hold_req <= 1'b1;
-          pwr_ack <= 1'b1;
+          pwr_ack <= 1'b0;
         end
       endcase
     end

@@ -13,6 +13,7 @@ module omb_window
   input  logic                  req_fence,
   input  logic                  req_device,
   input  logic                  req_serialize,
+  input  logic [3:0]            req_region,
 
   input  logic [SLOT_BITS-1:0]  alloc_slot,
   input  logic [QUEUE_BITS-1:0] alloc_queue,
@@ -48,6 +49,7 @@ module omb_window
   logic [W-1:0]                 entry_fence;
   logic [W-1:0]                 entry_device;
   logic [W-1:0]                 entry_serialize;
+  logic [W-1:0][3:0]            entry_region;
   logic [W-1:0][CORE_BITS-1:0]  entry_core;
   logic [W-1:0][TXN_BITS-1:0]   entry_txn;
   logic [W-1:0][SLOT_BITS-1:0]  entry_slot;
@@ -75,33 +77,40 @@ module omb_window
   logic                         stage1_fence;
   logic                         stage1_device;
   logic                         stage1_serialize;
+  logic [3:0]                   stage1_region;
   logic [W-1:0]                 allocate;
 
   assign allocate = {W{stage1_valid}} & stage1_entry;
 
   // dependency rows against the window
+  // the region compares of the request settle beside the stream compares, so that only the
+  // four-bit overlap of the entry's region adds to the path into the stage-1 row
   logic [W-1:0]                 window_complete;
 
   for (genvar j = 0; j < W; j++) begin : g_compare
     logic core_match;
     logic stream_match;
+    logic region_shared;
     logic device_pair;
 
     assign core_match = entry_core[j] == req_core;
     assign stream_match = core_match & (entry_txn[j] == req_txn);
-    assign device_pair = entry_device[j] & req_device & ~entry_fence[j] & ~req_fence & (entry_write[j] == req_write);
+    assign region_shared = |(entry_region[j] & req_region);
+    assign device_pair = entry_device[j] & req_device & ~entry_fence[j] & ~req_fence & (entry_write[j] == req_write) & region_shared;
     assign window_complete[j] = entry_valid[j] & core_match & (entry_fence[j] | req_fence | entry_serialize[j] | req_serialize | (stream_match & ~device_pair));
   end
 
   // dependency on the request in stage 1, which is not yet in the window
   logic                         bypass_core_match;
   logic                         bypass_stream_match;
+  logic                         bypass_region_shared;
   logic                         bypass_device_pair;
   logic                         bypass_complete;
 
   assign bypass_core_match = stage1_core == req_core;
   assign bypass_stream_match = bypass_core_match & (stage1_txn == req_txn);
-  assign bypass_device_pair = stage1_device & req_device & ~stage1_fence & ~req_fence & (stage1_write == req_write);
+  assign bypass_region_shared = |(stage1_region & req_region);
+  assign bypass_device_pair = stage1_device & req_device & ~stage1_fence & ~req_fence & (stage1_write == req_write) & bypass_region_shared;
   assign bypass_complete = bypass_core_match & (stage1_fence | req_fence | stage1_serialize | req_serialize | (bypass_stream_match & ~bypass_device_pair));
 
   logic [W-1:0]                 request_complete_row;
@@ -139,6 +148,7 @@ module omb_window
     stage1_fence <= req_fence;
     stage1_device <= req_device;
     stage1_serialize <= req_serialize;
+    stage1_region <= req_region;
   end
 
   // entry state
@@ -163,6 +173,7 @@ module omb_window
         entry_fence[e] <= stage1_fence;
         entry_device[e] <= stage1_device;
         entry_serialize[e] <= stage1_serialize;
+        entry_region[e] <= stage1_region;
         entry_core[e] <= stage1_core;
         entry_txn[e] <= stage1_txn;
         entry_slot[e] <= alloc_slot;

@@ -123,6 +123,12 @@ from = ["u_aon/u_seq.iso_q*", "u_aon/u_seq.hold_q*", "u_aon/u_seq.drained_state*
 reason = "isolation, reset hold and drained levels reported from clk to clk_aon"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_aon/u_sync_reset*"]
+reason = "rst_n reaches clk_aon only through its synchronizer, for the power-on reset of the power controller"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_aon/u_ctrl.drain_req*", "u_aon/u_ctrl.iso_req*", "u_aon/u_ctrl.hold_req*", "u_aon/u_ctrl.pwr_ack*"]
 reason = "drain, isolation and reset hold requests and the acknowledge, from clk_aon to clk"

@@ -63,18 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,ahb",
       "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=errors",
-      "+test=reset_core",
+      "+test=errors,reset_core",
       "+test=reset_aon",
-      "+test=power",
-      "+test=supply_fault",
+      "+test=reset_aon_power",
+      "+test=power,supply_fault",
       "+test=workload",
-      "+test=ahb",
-      "+test=shared_queue"
+      "+test=shared_queue",
+      "+test=credits",
+      "+test=regions"
     ]
   },
   "spec": "doc/spec.rst",

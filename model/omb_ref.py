@@ -3,7 +3,11 @@
 Requests are named by their tag, the index of their capture. Events are tuples
 whose first two fields are the kind and the cycle:
 
-    ("capture", cycle, tag, core, txn, op, device, serialize)
+    ("capture", cycle, tag, core, txn, op, device, serialize[, addr])
+    ("region_map", cycle, enable, bases, masks)
+                                              REGION_EN and the four REGION_BASE
+                                              and REGION_MASK values, which hold
+                                              for captures from this cycle on
     ("req_credit", cycle)                     mesh_req_credit high
     ("issue", cycle, tag, axi_id)             AW or AR handshake
     ("complete", cycle, axi_id, dir, tag, data, status)
@@ -34,6 +38,22 @@ def is_device(cache):
 
 
 @dataclass
+class RegionMap:
+    enable: int = 0
+    bases: tuple = (0, 0, 0, 0)
+    masks: tuple = (0, 0, 0, 0)
+
+    def region_of(self, addr):
+        """Lowest enabled region whose base matches address bits [47:16] under
+        its mask, or None."""
+        upper = (addr >> 16) & 0xFFFFFFFF
+        for n in range(4):
+            if (self.enable >> n) & 1 and (upper ^ self.bases[n]) & self.masks[n] == 0:
+                return n
+        return None
+
+
+@dataclass
 class Request:
     tag: int
     core: int
@@ -41,6 +61,8 @@ class Request:
     op: int
     device: bool = True
     serialize: bool = False
+    addr: int = 0
+    region: int = None
 
     @property
     def queue(self):
@@ -57,8 +79,10 @@ class Request:
 # ordering rules
 
 def back_to_back(older, younger):
+    """Rule 1: Device requests of one stream and direction in one region."""
     return (older.same_stream(younger) and older.access and younger.access
-            and older.device and younger.device and older.op == younger.op)
+            and older.device and younger.device and older.op == younger.op
+            and older.region is not None and older.region == younger.region)
 
 
 def prerequisites(requests, tag):
@@ -95,9 +119,11 @@ def response_opcode(op):
 # transaction-level simulator
 
 def simulate(requests, window=48, slots=SLOTS, rsp_credits=16, max_latency=20,
-             credit_delay=3, seed=0):
+             credit_delay=3, seed=0, regions=None):
     rng = random.Random(seed)
-    requests = [Request(i, r.core, r.txn, r.op, r.device, r.serialize)
+    regions = regions or RegionMap()
+    requests = [Request(i, r.core, r.txn, r.op, r.device, r.serialize, r.addr,
+                        regions.region_of(r.addr) if r.op != FENCE else None)
                 for i, r in enumerate(requests)]
     events = []
     captured, issued, completed, answered = {}, {}, {}, set()
@@ -122,7 +148,7 @@ def simulate(requests, window=48, slots=SLOTS, rsp_credits=16, max_latency=20,
             granted -= 1
             captured[r.tag] = cycle
             events.append(("capture", cycle, r.tag, r.core, r.txn, r.op, r.device,
-                           r.serialize))
+                           r.serialize, r.addr))
 
         # request credit
         entries_used = sum(1 for t in captured
@@ -189,9 +215,10 @@ def simulate(requests, window=48, slots=SLOTS, rsp_credits=16, max_latency=20,
 
 # trace checker
 
-def check_trace(events, window=48, slots=SLOTS, rsp_credits=16, final=True):
+def check_trace(events, window=48, slots=SLOTS, rsp_credits=16, final=True, regions=None):
     """Violations of the interface rules in a list of port events."""
     errors = []
+    regions = regions or RegionMap()
     requests, captured, issued, completed, answered = [], {}, {}, {}, {}
     returned = {}
     in_flight = {}
@@ -221,15 +248,24 @@ def check_trace(events, window=48, slots=SLOTS, rsp_credits=16, final=True):
                 error(cycle, f"mesh stop holds {mesh_credits} credits, {limit} free")
 
         elif kind == "capture":
-            tag, core, txn, op, device, serialize = event[2:]
+            tag, core, txn, op, device, serialize = event[2:8]
+            addr = event[8] if len(event) > 8 else 0
             if tag != len(requests):
                 error(cycle, f"capture tag {tag} out of order")
             if mesh_credits == 0:
                 error(cycle, f"request {tag} captured without a credit")
             mesh_credits = max(mesh_credits - 1, 0)
             op = FENCE if op == 3 else op
-            requests.append(Request(len(requests), core, txn, op, device, serialize))
+            region = regions.region_of(addr) if op != FENCE else None
+            requests.append(Request(len(requests), core, txn, op, device, serialize, addr, region))
             captured[tag] = cycle
+
+        elif kind == "region_map":
+            enable, bases, masks = event[2:]
+            for r in requests:
+                if r.access and r.device and r.tag not in completed:
+                    error(cycle, f"region map changed with Device request {r.tag} in the window")
+            regions = RegionMap(enable, tuple(bases), tuple(masks))
 
         elif kind == "issue":
             tag, axi_id = event[2:]

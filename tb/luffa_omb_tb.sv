@@ -19,6 +19,8 @@ module luffa_omb_tb;
   int seed;
   int max_cycles = 12000;
   stimulus stim;
+  string tests[$];
+  int test_start = 0;
 
   // ports
   logic [9:0] scan_out;
@@ -90,6 +92,9 @@ module luffa_omb_tb;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
+
+  logic [7:0] rsp_limit;
+  assign rsp_limit = sb.rsp_credits;
 
   luffa_omb dut (
     .clk(clk),
@@ -188,7 +193,8 @@ module luffa_omb_tb;
     .req_data(mesh_req_data),
     .req_credit(mesh_req_credit),
     .rsp_valid(mesh_rsp_valid),
-    .rsp_credit(mesh_rsp_credit)
+    .rsp_credit(mesh_rsp_credit),
+    .rsp_limit(rsp_limit)
   );
 
   omb_tb_fabric fabric (
@@ -214,6 +220,7 @@ module luffa_omb_tb;
     .arid(axi_arid),
     .araddr(axi_araddr),
     .arsize(axi_arsize),
+    .arcache(axi_arcache),
     .rvalid(axi_rvalid),
     .rready(axi_rready),
     .rid(axi_rid),
@@ -343,7 +350,7 @@ module luffa_omb_tb;
 
   always @(posedge clk) begin
     edge_no = edge_no + 1;
-    if (int'(edge_no) > max_cycles) begin
+    if (int'(edge_no) - test_start > max_cycles) begin
       $display("BENCH FAIL watchdog: %s ran past %0d cycles", test, max_cycles);
       $fatal(1, "watchdog");
     end
@@ -369,7 +376,6 @@ module luffa_omb_tb;
   localparam int AHB_ERROR = 1;
   localparam int AHB_VALUE = 2;
 
-  bit started = 0;
   logic [31:0] ahb_data;
   int ahb_id;
 
@@ -459,6 +465,19 @@ module luffa_omb_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, addr, ahb_data, expected));
   endtask
 
+  // region n over address bits [47:16] in the bridge and in the fabric model, which has the same peripherals
+  task automatic set_region(int n, logic [31:0] base, logic [31:0] mask);
+    ahb_access(1, 12'(32'h020 + 8 * n), base, AHB_OKAY, '0, "REGION_BASE");
+    ahb_access(1, 12'(32'h024 + 8 * n), mask, AHB_OKAY, '0, "REGION_MASK");
+    fabric.region_base[n] = base;
+    fabric.region_mask[n] = mask;
+  endtask
+
+  task automatic enable_regions(logic [3:0] enable);
+    ahb_access(1, 12'h018, 32'(enable), AHB_OKAY, '0, "REGION_EN");
+    fabric.region_enable = enable;
+  endtask
+
   // capture order number of the flit
   function automatic int send(request_t r, int gap = 0, int at_edge = 0);
     flit_t f;
@@ -481,6 +500,10 @@ module luffa_omb_tb;
     fabric.write_latency_max = 10;
     fabric.error_pct = 0;
     fabric.bubble_pct = 0;
+    fabric.reorder = 0;
+    fabric.slow_ready_pct = 100;
+    fabric.slow_delay_min = 0;
+    fabric.slow_delay_max = 0;
     for (int i = 0; i < QUEUES; i++) begin
       fabric.r_release[i] = 0;
       fabric.b_release[i] = 0;
@@ -534,6 +557,22 @@ module luffa_omb_tb;
       fail($sformatf("%s: %s was offered too early", what, sb.describe(seq)));
   endtask
 
+  // region 1 lies inside region 2 and takes the lines of both, and region 3 is not enabled. Of the
+  // random lines two fall in region 0, two in region 1, one in region 2 and one in none.
+  task automatic region_lines();
+    set_region(0, 32'h1200_0000, 32'hff00_0000);
+    set_region(1, 32'h3480_0000, 32'hfff0_0000);
+    set_region(2, 32'h3400_0000, 32'hff00_0000);
+    set_region(3, 32'h5600_0000, 32'hff00_0000);
+    enable_regions(4'b0111);
+    stim.set_line(0, 48'h1234_5678_9a00);
+    stim.set_line(1, 48'h12ff_0000_0040);
+    stim.set_line(2, 48'h3400_1111_0080);
+    stim.set_line(3, 48'h3485_2222_00c0);
+    stim.set_line(4, 48'h348f_ffff_ffe0);
+    stim.set_line(5, 48'h5600_3333_0100);
+  endtask
+
   // sizes from OMB_ID
   int window = WINDOW;
   int slots = SLOTS;
@@ -578,8 +617,7 @@ module luffa_omb_tb;
           fenced = 1;
       if (fenced)
         return 0;
-      if (sb.records[a].request.txn == rb.request.txn &&
-          !(sb.records[a].device && rb.device && sb.records[a].write == rb.write && sb.records[a].issued))
+      if (sb.records[a].request.txn == rb.request.txn && !(sb.same_region_pair(a, b) && sb.records[a].issued))
         return 0;
     end
     return 1;
@@ -633,7 +671,8 @@ module luffa_omb_tb;
     wait (background_ahb);
     tick(stim.range(5, 60));
     if (background_ahb) begin
-      case (stim.range(0, 5))
+      case (stim.range(0, 6))
+        6: id = ahb.push(0, 12'(32'h018 + 4 * stim.range(0, 9)), '0, 3'd2, 0);
         0: id = ahb.push(1, 12'h014, 32'(stim.rnd()), 3'd2, 0);
         1: id = ahb.push(0, 12'h014, '0, 3'd2, 0);
         2: id = ahb.push(0, 12'h00c, '0, 3'd2, 0);
@@ -651,79 +690,283 @@ module luffa_omb_tb;
     tick(100);
   endtask
 
-  task automatic finish_test();
-    $display("%s: %0d requests, %0d responses, %0d cycles", test, sb.captured, sb.responses, edge_no);
-    $display("BENCH PASS");
-    $finish;
+  // every stream acts on its targets in capture order, whatever rule ordered the pair
+  int effects_checked = 0;
+
+  task automatic check_effects();
+    int last [int];
+    for (int i = effects_checked; i < fabric.effects.size(); i++) begin
+      int s;
+      int handshake;
+      handshake = fabric.effects[i].handshake;
+      if (fabric.effects[i].write) begin
+        if (handshake >= sb.write_by_handshake.size())
+          fail($sformatf("bench error: write effect of AW handshake %0d not seen by the scoreboard", handshake));
+        s = sb.write_by_handshake[handshake];
+      end else begin
+        if (handshake >= sb.read_by_handshake.size())
+          fail($sformatf("bench error: read effect of AR handshake %0d not seen by the scoreboard", handshake));
+        s = sb.read_by_handshake[handshake];
+      end
+      sb.records[s].effect_seen = 1;
+      sb.records[s].effect_order = i;
+    end
+    effects_checked = fabric.effects.size();
+    for (int s = 0; s < sb.captured; s++) begin
+      int stream;
+      if (sb.records[s].fence || !sb.records[s].answered)
+        continue;
+      if (!sb.records[s].effect_seen)
+        fail($sformatf("%s answered, but never reached its target", sb.describe(s)));
+      stream = int'({sb.records[s].request.core, sb.records[s].request.txn});
+      if (last.exists(stream) && sb.records[last[stream]].effect_order > sb.records[s].effect_order)
+        fail($sformatf("%s reached its target before the older %s of its stream", sb.describe(s),
+                       sb.describe(last[stream])));
+      last[stream] = s;
+    end
   endtask
 
-  // start-up with both resets
+  // pwr_ack stays low through a power-on with the supply good and no power-down requested
+  bit ack_low_watch = 0;
+  string ack_low_what;
+  int first_credit_edge = 0;
+
+  always @(posedge sample_clk) begin
+    if (ack_low_watch && pwr_ack !== 1'b0)
+      fail($sformatf("%s: pwr_ack is %b", ack_low_what, pwr_ack));
+    if (first_credit_edge == 0 && mesh_req_credit === 1'b1)
+      first_credit_edge = int'(edge_no) + 1;
+  end
+
+  // the switched region runs on, with R and B taken and pwr_ack low
+  bit run_watch = 0;
+  string run_what;
+
+  always @(posedge sample_clk) begin
+    if (run_watch && (pwr_ack !== 1'b0 || axi_rready !== 1'b1 || axi_bready !== 1'b1))
+      fail($sformatf("%s: pwr_ack %b, rready %b, bready %b while the bridge must run on", run_what, pwr_ack,
+                     axi_rready, axi_bready));
+  end
+
+  // every output but the AHB read data, which the STATUS reads below change
+  function automatic logic [767:0] outputs_now();
+    return {mesh_req_credit, mesh_rsp_valid, mesh_rsp_opcode, mesh_rsp_core, mesh_rsp_txn, mesh_rsp_status,
+            mesh_rsp_data, axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awlock,
+            axi_awcache, axi_awprot, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready, axi_arvalid, axi_arid,
+            axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot, axi_rready,
+            ahb_hreadyout, ahb_hresp, pwr_ack, scan_out};
+  endfunction
+
+  bit output_watch = 0;
+  string output_what;
+  logic [767:0] outputs_held;
+
+  always @(posedge sample_clk) begin
+    if (output_watch && outputs_now() !== outputs_held)
+      fail($sformatf("%s: outputs changed (%h, were %h)", output_what, outputs_now() ^ outputs_held, outputs_held));
+  end
+
+  // STATUS read in every cycle. Each value must match under the mask, ISO never clears while
+  // CORE_RESET is set, and the first read that shows both clear is kept.
+  bit status_poll = 0;
+  string status_what;
+  logic [31:0] status_mask;
+  logic [31:0] status_expect;
+  int status_released_edge;
+  int status_reads;
+
+  always begin
+    int ids[$];
+    int last_done;
+    wait (status_poll);
+    ids.delete();
+    last_done = 0;
+    status_released_edge = 0;
+    status_reads = 0;
+    while (status_poll || ids.size() != 0) begin
+      if (status_poll)
+        ids.push_back(ahb.push(0, 12'h00c, '0, 3'd2, 0));
+      tick(1);
+      while (ids.size() != 0 && ahb.finished(ids[0])) begin
+        logic [31:0] value;
+        value = ahb.read_data[ids[0]];
+        if (ahb.error_seen[ids[0]])
+          fail($sformatf("%s: STATUS read answered with ERROR", status_what));
+        if (last_done != 0 && ahb.done_edge[ids[0]] != last_done + 1)
+          fail($sformatf("%s: STATUS reads not served in consecutive cycles (edge %0d after %0d)", status_what,
+                         ahb.done_edge[ids[0]], last_done));
+        if ((value & status_mask) !== status_expect)
+          fail($sformatf("%s: STATUS %h, expected %h under mask %h", status_what, value, status_expect, status_mask));
+        if (value[1] === 1'b0 && value[2] === 1'b1)
+          fail($sformatf("%s: STATUS %h, isolation released while the core is held in reset", status_what, value));
+        if (status_released_edge == 0 && value[1] === 1'b0 && value[2] === 1'b0)
+          status_released_edge = ahb.done_edge[ids[0]];
+        last_done = ahb.done_edge[ids[0]];
+        status_reads++;
+        void'(ids.pop_front());
+      end
+    end
+  end
+
+  task automatic start_status(string what, logic [31:0] mask, logic [31:0] expect_value);
+    status_what = what;
+    status_mask = mask;
+    status_expect = expect_value;
+    status_poll = 1;
+    tick(4);
+  endtask
+
+  task automatic stop_status();
+    status_poll = 0;
+    tick(4);
+  endtask
+
+  // pwr_ack falls only after STATUS has shown isolation and the core reset released
+  bit ack_fall_watch = 0;
+  int ack_fall_edge;
+  logic ack_seen;
+
+  always @(posedge sample_clk) begin
+    if (ack_fall_watch && ack_seen === 1'b1 && pwr_ack === 1'b0) begin
+      ack_fall_edge = int'(edge_no) + 1;
+      if (status_released_edge == 0 || status_released_edge >= ack_fall_edge)
+        fail($sformatf("%s: pwr_ack fell at edge %0d before STATUS showed isolation and reset released",
+                       status_what, ack_fall_edge));
+    end
+    ack_seen = pwr_ack;
+  end
+
+  // both resets low together for 4 clk_aon cycles, each asserted and released on its own clock. With
+  // rst_first, rst_n rises first and aon_rst_n follows aon_extra clk_aon cycles later.
+  task automatic power_on(bit rst_first = 0, int aon_extra = 0);
+    int rise;
+    if (aon_rst_n !== 1'b0 || rst_n !== 1'b0) begin
+      aon_tick(1);
+      aon_rst_n = 0;
+      tick(1);
+      rst_n = 0;
+    end
+    aon_tick(4);
+    ack_low_what = "power-on";
+    ack_low_watch = pwr_req === 1'b0 && pwr_good === 1'b1;
+    first_credit_edge = 0;
+    if (rst_first) begin
+      tick(1);
+      rst_n = 1;
+      rise = int'(edge_no) + 1;
+      aon_tick(aon_extra);
+      aon_rst_n = 1;
+    end else begin
+      aon_rst_n = 1;
+      tick(6);
+      rst_n = 1;
+      rise = int'(edge_no) + 1;
+    end
+    if (pwr_req === 1'b0 && pwr_good === 1'b1) begin
+      wait_for(UNTIL_CREDITS, 0, 300, "request credits after power-on");
+      if (first_credit_edge < rise + 17)
+        fail($sformatf("power-on: first request credit at edge %0d, rst_n rose at edge %0d", first_credit_edge, rise));
+      tick(40);
+      ack_low_watch = 0;
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "smoke": run_smoke();
+      "order": run_order();
+      "random": run_random();
+      "errors": run_errors();
+      "reset_core": run_reset_core();
+      "reset_aon": run_reset_aon();
+      "reset_aon_power": run_reset_aon_power();
+      "power": run_power();
+      "supply_fault": run_supply_fault();
+      "workload": run_workload();
+      "ahb": run_ahb();
+      "shared_queue": run_shared_queue();
+      "credits": run_credits();
+      "regions": run_regions();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // the tests named in +test, in turn, each from a power-on
   initial begin
+    string list;
+    int from;
     rst_n = 0;
     aon_rst_n = 0;
     pwr_req = 0;
     pwr_good = 1;
-    if (!$value$plusargs("test=%s", test))
-      test = "smoke";
+    if (!$value$plusargs("test=%s", list))
+      list = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 12000;
     stim = new(64'(seed) * 64'h9e37_79b9_7f4a_7c15 + 64'h1);
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
 
-    aon_tick(4);
-    aon_rst_n = 1;
-    tick(6);
-    rst_n = 1;
-    wait_for(UNTIL_CREDITS, 0, 200, "request credits after reset");
-    default_fabric();
-    started = 1;
-    if (test != "smoke" && test != "order" && test != "random" && test != "errors" && test != "reset_core" &&
-        test != "reset_aon" && test != "power" && test != "workload" && test != "ahb" && test != "shared_queue" &&
-        test != "supply_fault")
-      fail($sformatf("unknown test %s", test));
+    foreach (tests[i]) begin
+      int requests, responses;
+      test = tests[i];
+      test_start = int'(edge_no);
+      requests = sb.captured;
+      responses = sb.responses;
+      power_on();
+      default_fabric();
+      run_test(test);
+      background_ahb = 0;
+      check_effects();
+      $display("%s: %0d requests, %0d responses, %0d cycles", test, sb.captured - requests, sb.responses - responses,
+               int'(edge_no) - test_start);
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
   // smoke test
-  initial begin
+  task automatic run_smoke();
     int w1, r1, w2, r2;
     logic [255:0] mask;
     request_t r;
-    wait (started);
-    if (test == "smoke") begin
-      w1 = send(stim.write_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
-      r1 = send(stim.read_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
-      w2 = send(stim.write_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
-      r2 = send(stim.read_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
-      void'(send(stim.fence_request(7'd2, 6'd5)));
-      void'(send(stim.read_request(7'd2, 6'd6, 48'h2000_0010, 3'd2, 0), 2));
-      r = stim.fence_request(7'd3, 6'd0);
-      r.opcode = OP_RESERVED;
-      void'(send(r));
-      r = stim.write_request(7'd3, 6'd1, 48'h3000_0001, 3'd0, 1);
-      r.serialize = 1;
-      void'(send(r));
-      void'(send(stim.read_request(7'd3, 6'd2, 48'h3000_0002, 3'd1, 0), 5));
-      for (int i = 0; i < 12; i++)
-        void'(send(stim.read_request(7'(10 + i), 6'(i), 48'h4000_0000 + 48'(i * 64), 3'(i % 6), (i % 2) == 1), i % 3));
-      drain(2000);
+    w1 = send(stim.write_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
+    r1 = send(stim.read_request(7'd1, 6'd1, 48'h1000_0040, 3'd5, 0));
+    w2 = send(stim.write_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
+    r2 = send(stim.read_request(7'd2, 6'd3, 48'h2000_0008, 3'd3, 1));
+    void'(send(stim.fence_request(7'd2, 6'd5)));
+    void'(send(stim.read_request(7'd2, 6'd6, 48'h2000_0010, 3'd2, 0), 2));
+    r = stim.fence_request(7'd3, 6'd0);
+    r.opcode = OP_RESERVED;
+    void'(send(r));
+    r = stim.write_request(7'd3, 6'd1, 48'h3000_0001, 3'd0, 1);
+    r.serialize = 1;
+    void'(send(r));
+    void'(send(stim.read_request(7'd3, 6'd2, 48'h3000_0002, 3'd1, 0), 5));
+    for (int i = 0; i < 12; i++)
+      void'(send(stim.read_request(7'(10 + i), 6'(i), 48'h4000_0000 + 48'(i * 64), 3'(i % 6), (i % 2) == 1), i % 3));
+    drain(2000);
 
-      // a read after a write of its stream returns the written bytes
-      mask = lane_mask(sb.records[w1].request.be);
-      if ((sb.records[r1].rdata & mask) !== (sb.records[w1].request.data & mask))
-        fail("smoke: 32-byte read does not return the data written before it");
-      mask = lane_mask(sb.records[w2].request.be);
-      if ((sb.records[r2].rdata & mask) !== (sb.records[w2].request.data & mask))
-        fail("smoke: 8-byte read does not return the data written before it");
+    // a read after a write of its stream returns the written bytes
+    mask = lane_mask(sb.records[w1].request.be);
+    if ((sb.records[r1].rdata & mask) !== (sb.records[w1].request.data & mask))
+      fail("smoke: 32-byte read does not return the data written before it");
+    mask = lane_mask(sb.records[w2].request.be);
+    if ((sb.records[r2].rdata & mask) !== (sb.records[w2].request.data & mask))
+      fail("smoke: 8-byte read does not return the data written before it");
 
-      tick(40);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "smoke: STATUS when idle");
-      finish_test();
-    end
-  end
+    tick(40);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "smoke: STATUS when idle");
+  endtask
 
   // ordering rules and the races found in review
-  initial begin
+  task automatic run_order();
     logic [6:0] core;
     logic [5:0] txn;
     logic [4:0] q;
@@ -732,886 +975,1347 @@ module luffa_omb_tb;
     int chain[128];
     bit opened[4];
     request_t r;
-    wait (started);
-    if (test == "order") begin
 
-      // rule 1, Device writes and reads of one stream do not wait for B or R
-      q = queue_of(7'd4, 6'd1);
-      fabric.b_release[q] = NEVER;
-      for (int i = 0; i < 4; i++)
-        seqs[i] = send(stim.write_request(7'd4, 6'd1, 48'h0001_0000 + 48'(i * 32'h40), 3'd5, 1));
-      wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device writes of one stream with B held");
-      q = queue_of(7'd4, 6'd2);
-      fabric.r_release[q] = NEVER;
-      for (int i = 0; i < 4; i++)
-        seqs[i] = send(stim.read_request(7'd4, 6'd2, 48'h0001_1000 + 48'(i * 32'h40), 3'd4, 1));
-      wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device reads of one stream with R held");
-      default_fabric();
-      drain(500);
+    // no region is enabled after reset, so Device writes of one stream wait for the B
+    q = queue_of(7'd4, 6'd1);
+    fabric.b_release[q] = NEVER;
+    a = send(stim.write_request(7'd4, 6'd1, 48'h0001_0000, 3'd5, 1));
+    b = send(stim.write_request(7'd4, 6'd1, 48'h0001_0040, 3'd5, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "rule 2: Device write with no region");
+    tick(40);
+    expect_waiting(b, "rule 2: Device write with no region behind a Device write of its stream");
+    fabric.b_release[q] = 0;
+    drain(500);
 
-      // rule 2 and R2, Normal writes of one stream to different addresses wait for the B
-      q = queue_of(7'd5, 6'd2);
-      fabric.b_release[q] = NEVER;
-      a = send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd5, 0));
-      b = send(stim.write_request(7'd5, 6'd2, 48'h0002_1000, 3'd5, 0));
-      void'(send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd2, 0)));
-      wait_for(UNTIL_ISSUED, a, 60, "rule 2: first Normal write");
-      tick(40);
-      expect_waiting(b, "rule 2: Normal write behind a Normal write of its stream");
-      fabric.b_release[q] = 0;
-      drain(500);
+    // one region over the addresses below 0x10_0000, which every case that follows uses
+    set_region(0, 32'h0000_0000, 32'hffff_fff0);
+    enable_regions(4'b0001);
 
-      // rule 2, a Device read after a Device write and a Normal write after a read
-      q = queue_of(7'd5, 6'd3);
-      fabric.b_release[q] = NEVER;
-      fabric.r_release[q] = NEVER;
-      a = send(stim.write_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
-      b = send(stim.read_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
-      wait_for(UNTIL_ISSUED, a, 60, "rule 2: Device write");
-      tick(40);
-      expect_waiting(b, "rule 2: Device read behind a Device write of its stream");
-      fabric.b_release[q] = 0;
-      wait_for(UNTIL_ISSUED, b, 60, "rule 2: Device read");
-      c = send(stim.write_request(7'd5, 6'd3, 48'h0002_3000, 3'd5, 0));
-      tick(40);
-      expect_waiting(c, "rule 2: Normal write behind a Device read of its stream");
-      fabric.r_release[q] = 0;
-      drain(500);
+    // rule 1, Device writes and reads of one stream do not wait for B or R
+    q = queue_of(7'd4, 6'd1);
+    fabric.b_release[q] = NEVER;
+    for (int i = 0; i < 4; i++)
+      seqs[i] = send(stim.write_request(7'd4, 6'd1, 48'h0001_0000 + 48'(i * 32'h40), 3'd5, 1));
+    wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device writes of one stream with B held");
+    q = queue_of(7'd4, 6'd2);
+    fabric.r_release[q] = NEVER;
+    for (int i = 0; i < 4; i++)
+      seqs[i] = send(stim.read_request(7'd4, 6'd2, 48'h0001_1000 + 48'(i * 32'h40), 3'd4, 1));
+    wait_for(UNTIL_ISSUED, seqs[3], 60, "rule 1: Device reads of one stream with R held");
+    default_fabric();
+    drain(500);
 
-      // rule 3, a fence holds younger requests of its own core only
-      fabric.r_release[queue_of(7'd6, 6'd1)] = NEVER;
-      fabric.b_release[queue_of(7'd6, 6'd2)] = NEVER;
-      void'(send(stim.read_request(7'd6, 6'd1, 48'h0003_0000, 3'd3, 0)));
-      b = send(stim.write_request(7'd6, 6'd2, 48'h0003_1000, 3'd3, 1));
-      f = send(stim.fence_request(7'd6, 6'd3));
-      c = send(stim.read_request(7'd6, 6'd4, 48'h0003_2000, 3'd5, 0));
-      d = send(stim.read_request(7'd7, 6'd1, 48'h0003_3000, 3'd5, 0));
-      wait_for(UNTIL_ISSUED, b, 60, "rule 3: write older than a fence");
-      wait_for(UNTIL_ISSUED, d, 60, "rule 5: read of another core beside a fence");
-      tick(30);
-      expect_waiting(c, "rule 3: read behind a fence");
-      fabric.r_release[queue_of(7'd6, 6'd1)] = 0;
-      tick(30);
-      expect_waiting(c, "rule 3: read behind a fence");
-      if (sb.records[f].answered)
-        fail("rule 3: fence answered before its older write completed");
-      fabric.b_release[queue_of(7'd6, 6'd2)] = 0;
-      drain(500);
+    // rule 2 and R2, Normal writes of one stream to different addresses wait for the B
+    q = queue_of(7'd5, 6'd2);
+    fabric.b_release[q] = NEVER;
+    a = send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd5, 0));
+    b = send(stim.write_request(7'd5, 6'd2, 48'h0002_1000, 3'd5, 0));
+    void'(send(stim.write_request(7'd5, 6'd2, 48'h0002_0000, 3'd2, 0)));
+    wait_for(UNTIL_ISSUED, a, 60, "rule 2: first Normal write");
+    tick(40);
+    expect_waiting(b, "rule 2: Normal write behind a Normal write of its stream");
+    fabric.b_release[q] = 0;
+    drain(500);
 
-      // rule 4, serialized write
-      fabric.r_release[queue_of(7'd8, 6'd1)] = NEVER;
-      a = send(stim.read_request(7'd8, 6'd1, 48'h0004_0000, 3'd5, 0));
-      r = stim.write_request(7'd8, 6'd2, 48'h0004_1000, 3'd5, 0);
-      r.serialize = 1;
-      s = send(r);
-      b = send(stim.read_request(7'd8, 6'd3, 48'h0004_2000, 3'd5, 1));
-      wait_for(UNTIL_ISSUED, a, 60, "rule 4: read older than a serialized write");
-      tick(30);
-      expect_waiting(s, "rule 4: serialized write behind an older read of its core");
-      fabric.b_release[queue_of(7'd8, 6'd2)] = NEVER;
-      fabric.r_release[queue_of(7'd8, 6'd1)] = 0;
-      wait_for(UNTIL_ISSUED, s, 60, "rule 4: serialized write");
-      tick(30);
-      expect_waiting(b, "rule 4: read behind a serialized write of its core");
-      fabric.b_release[queue_of(7'd8, 6'd2)] = 0;
-      drain(500);
+    // rule 2, a Device read after a Device write and a Normal write after a read
+    q = queue_of(7'd5, 6'd3);
+    fabric.b_release[q] = NEVER;
+    fabric.r_release[q] = NEVER;
+    a = send(stim.write_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
+    b = send(stim.read_request(7'd5, 6'd3, 48'h0002_2000, 3'd5, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "rule 2: Device write");
+    tick(40);
+    expect_waiting(b, "rule 2: Device read behind a Device write of its stream");
+    fabric.b_release[q] = 0;
+    wait_for(UNTIL_ISSUED, b, 60, "rule 2: Device read");
+    c = send(stim.write_request(7'd5, 6'd3, 48'h0002_3000, 3'd5, 0));
+    tick(40);
+    expect_waiting(c, "rule 2: Normal write behind a Device read of its stream");
+    fabric.r_release[q] = 0;
+    drain(500);
 
-      // R1, write, fence and read of one core captured on consecutive cycles
-      fabric.b_release[queue_of(7'd9, 6'd1)] = NEVER;
-      a = send(stim.write_request(7'd9, 6'd1, 48'h0005_0000, 3'd5, 0));
-      f = send(stim.fence_request(7'd9, 6'd2));
-      b = send(stim.read_request(7'd9, 6'd3, 48'h0005_1000, 3'd5, 1));
-      wait_for(UNTIL_ISSUED, a, 60, "R1: write before a fence");
-      if (sb.records[f].capture_edge != sb.records[a].capture_edge + 1 ||
-          sb.records[b].capture_edge != sb.records[f].capture_edge + 1)
-        fail("R1: write, fence and read not captured on consecutive cycles");
-      tick(40);
-      if (sb.records[f].answered)
-        fail("R1: fence answered before the write's B");
-      expect_waiting(b, "R1: read behind a fence");
-      fabric.b_release[queue_of(7'd9, 6'd1)] = 0;
-      drain(500);
+    // rule 3, a fence holds younger requests of its own core only
+    fabric.r_release[queue_of(7'd6, 6'd1)] = NEVER;
+    fabric.b_release[queue_of(7'd6, 6'd2)] = NEVER;
+    void'(send(stim.read_request(7'd6, 6'd1, 48'h0003_0000, 3'd3, 0)));
+    b = send(stim.write_request(7'd6, 6'd2, 48'h0003_1000, 3'd3, 1));
+    f = send(stim.fence_request(7'd6, 6'd3));
+    c = send(stim.read_request(7'd6, 6'd4, 48'h0003_2000, 3'd5, 0));
+    d = send(stim.read_request(7'd7, 6'd1, 48'h0003_3000, 3'd5, 0));
+    wait_for(UNTIL_ISSUED, b, 60, "rule 3: write older than a fence");
+    wait_for(UNTIL_ISSUED, d, 60, "rule 5: read of another core beside a fence");
+    tick(30);
+    expect_waiting(c, "rule 3: read behind a fence");
+    fabric.r_release[queue_of(7'd6, 6'd1)] = 0;
+    tick(30);
+    expect_waiting(c, "rule 3: read behind a fence");
+    if (sb.records[f].answered)
+      fail("rule 3: fence answered before its older write completed");
+    fabric.b_release[queue_of(7'd6, 6'd2)] = 0;
+    drain(500);
 
-      // R1, read after a write of one stream on consecutive cycles
-      fabric.b_release[queue_of(7'd10, 6'd1)] = NEVER;
-      a = send(stim.write_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
-      b = send(stim.read_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
-      wait_for(UNTIL_ISSUED, a, 60, "R1: write before a read of its stream");
-      if (sb.records[b].capture_edge != sb.records[a].capture_edge + 1)
-        fail("R1: write and read not captured on consecutive cycles");
-      tick(40);
-      expect_waiting(b, "R1: read behind a write of its stream");
-      fabric.b_release[queue_of(7'd10, 6'd1)] = 0;
-      drain(500);
+    // rule 4, serialized write
+    fabric.r_release[queue_of(7'd8, 6'd1)] = NEVER;
+    a = send(stim.read_request(7'd8, 6'd1, 48'h0004_0000, 3'd5, 0));
+    r = stim.write_request(7'd8, 6'd2, 48'h0004_1000, 3'd5, 0);
+    r.serialize = 1;
+    s = send(r);
+    b = send(stim.read_request(7'd8, 6'd3, 48'h0004_2000, 3'd5, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "rule 4: read older than a serialized write");
+    tick(30);
+    expect_waiting(s, "rule 4: serialized write behind an older read of its core");
+    fabric.b_release[queue_of(7'd8, 6'd2)] = NEVER;
+    fabric.r_release[queue_of(7'd8, 6'd1)] = 0;
+    wait_for(UNTIL_ISSUED, s, 60, "rule 4: serialized write");
+    tick(30);
+    expect_waiting(b, "rule 4: read behind a serialized write of its core");
+    fabric.b_release[queue_of(7'd8, 6'd2)] = 0;
+    drain(500);
 
-      // R1, the older request completes around the cycle in which a dependent one is captured
-      // (read of its stream, Normal write, fence, serialized read)
-      for (int kind = 0; kind < 4; kind++) begin
-        for (int offset = -3; offset <= 4; offset++) begin
-          core = 7'(11 + kind);
-          q = queue_of(core, 6'd1);
-          fabric.r_release[q] = NEVER;
-          fabric.b_release[q] = NEVER;
-          if (kind == 1)
-            r = stim.write_request(core, 6'd1, 48'h0007_0000, 3'd5, 0);
-          else
-            r = stim.read_request(core, 6'd1, 48'h0007_0000, 3'd5, kind == 3);
-          r.serialize = kind == 3;
-          a = send(r);
-          wait_for(UNTIL_ISSUED, a, 60, "R1: older request");
-          tick(12);
-          start = int'(edge_no) + 8;
-          if (kind == 2)
-            b = send(stim.fence_request(core, 6'd2), 0, start);
-          else
-            b = send(stim.read_request(core, kind == 0 ? 6'd1 : 6'd3, 48'h0007_1000, 3'd5, 0), 0, start);
-          if (kind == 2)
-            void'(send(stim.write_request(core, 6'd4, 48'h0007_2000, 3'd5, 0)));
-          fabric.r_release[q] = start + offset;
-          fabric.b_release[q] = start + offset;
-          wait_for(UNTIL_ANSWERED, b, 200, "R1: request captured while its older one completes");
-          if (sb.records[b].capture_edge != start || sb.records[a].done_edge != start + offset)
-            fail($sformatf("R1: race not formed (capture at %0d, completion at %0d, wanted %0d and %0d)",
-                           sb.records[b].capture_edge, sb.records[a].done_edge, start, start + offset));
-          drain(300);
-        end
-      end
+    // R1, write, fence and read of one core captured on consecutive cycles
+    fabric.b_release[queue_of(7'd9, 6'd1)] = NEVER;
+    a = send(stim.write_request(7'd9, 6'd1, 48'h0005_0000, 3'd5, 0));
+    f = send(stim.fence_request(7'd9, 6'd2));
+    b = send(stim.read_request(7'd9, 6'd3, 48'h0005_1000, 3'd5, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "R1: write before a fence");
+    if (sb.records[f].capture_edge != sb.records[a].capture_edge + 1 ||
+        sb.records[b].capture_edge != sb.records[f].capture_edge + 1)
+      fail("R1: write, fence and read not captured on consecutive cycles");
+    tick(40);
+    if (sb.records[f].answered)
+      fail("R1: fence answered before the write's B");
+    expect_waiting(b, "R1: read behind a fence");
+    fabric.b_release[queue_of(7'd9, 6'd1)] = 0;
+    drain(500);
 
-      // R11, two streams share a queue and the older one waits, so the younger one's read
-      // issues first and its R must not go to the older
-      core = 7'd20;
-      q = queue_of(core, 6'd5);
-      txn = 6'd0;
-      for (int t = 0; t < 64; t++)
-        if (queue_of(7'd21, 6'(t)) == q)
-          txn = 6'(t);
-      if (queue_of(7'd21, txn) != q)
-        fail("bench error: no stream of core 21 in the queue");
-      fabric.b_release[q] = NEVER;
-      a = send(stim.write_request(core, 6'd5, 48'h0008_0000, 3'd5, 0));
-      b = send(stim.read_request(core, 6'd5, 48'h0008_1000, 3'd5, 0));
-      c = send(stim.read_request(7'd21, txn, 48'h0008_2000, 3'd5, 0));
-      wait_for(UNTIL_ISSUED, c, 60, "R11: read of the younger stream");
-      if (sb.records[b].offered)
-        fail("R11: read of the older stream issued before its write's B");
-      tick(40);
-      if (!sb.records[c].done)
-        fail("R11: read of the younger stream not completed");
-      if (sb.records[c].answered)
-        fail("R11: younger request answered before the older request of its queue");
-      fabric.b_release[q] = 0;
-      drain(500);
+    // R1, read after a write of one stream on consecutive cycles
+    fabric.b_release[queue_of(7'd10, 6'd1)] = NEVER;
+    a = send(stim.write_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
+    b = send(stim.read_request(7'd10, 6'd1, 48'h0006_0000, 3'd4, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "R1: write before a read of its stream");
+    if (sb.records[b].capture_edge != sb.records[a].capture_edge + 1)
+      fail("R1: write and read not captured on consecutive cycles");
+    tick(40);
+    expect_waiting(b, "R1: read behind a write of its stream");
+    fabric.b_release[queue_of(7'd10, 6'd1)] = 0;
+    drain(500);
 
-      // R11 again, the older stream behind a serialized write of its core
-      fabric.b_release[q] = NEVER;
-      r = stim.write_request(core, 6'd7, 48'h0008_3000, 3'd5, 0);
-      r.serialize = 1;
-      void'(send(r));
-      void'(send(stim.read_request(core, 6'd5, 48'h0008_4000, 3'd2, 1)));
-      void'(send(stim.read_request(7'd21, txn, 48'h0008_5000, 3'd2, 1)));
-      d = send(stim.read_request(7'd21, txn, 48'h0008_6000, 3'd2, 1));
-      wait_for(UNTIL_ISSUED, d, 60, "R11: reads of the younger stream");
-      fabric.b_release[q] = 0;
-      drain(500);
-
-      // credits counted from free entries alone: with RSP_CREDITS 0, reads and fences complete and
-      // free their entries, but the slots stay taken and the credits stop after SLOTS captures
-      read_sizes();
-      if (window < 40 || window > 64 || slots != SLOTS)
-        fail($sformatf("bench error: OMB_ID gives %0d entries and %0d slots", window, slots));
-      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
-      start = mesh.captured;
-      a = sb.responses;
-      for (int i = 0; i < slots + 12; i++) begin
-        if (i % 9 == 8)
-          void'(send(stim.fence_request(7'(70 + i % 5), 6'(i % 4))));
+    // R1, the older request completes around the cycle in which a dependent one is captured
+    // (read of its stream, Normal write, fence, serialized read)
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = -3; offset <= 4; offset++) begin
+        core = 7'(11 + kind);
+        q = queue_of(core, 6'd1);
+        fabric.r_release[q] = NEVER;
+        fabric.b_release[q] = NEVER;
+        if (kind == 1)
+          r = stim.write_request(core, 6'd1, 48'h0007_0000, 3'd5, 0);
         else
-          void'(send(stim.read_request(7'(70 + i % 5), 6'(i % 4), 48'h000c_0000 + 48'(i * 64), 3'(i % 6), i % 2 == 1)));
-      end
-      wait_for(UNTIL_ROOM, 12, 3000, "slots taken with the response link stopped");
-      tick(150);
-      if (mesh.captured - start != slots || mesh.pending.size() != 12 || mesh.credits != 0 || sb.responses != a)
-        fail($sformatf("slots: %0d captured, %0d credits held and %0d responses with RSP_CREDITS 0, expected %0d, 0 and 0",
-                       mesh.captured - start, mesh.credits, sb.responses - a, slots));
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
-      drain(3000);
-
-      // select of any ready entry: two Device reads of one stream wait together for room on AR,
-      // the younger in a lower entry than the elder, and the elder's AR must still come first
-      fabric.ar_ready_pct = 0;
-      for (int i = 0; i < 4; i++)
-        void'(send(stim.read_request(7'd61, 6'(i), 48'h000b_0000 + 48'(i * 64), 3'd5, 0)));
-      fabric.b_release[queue_of(7'd62, 6'd0)] = NEVER;
-      a = send(stim.write_request(7'd62, 6'd0, 48'h000b_1000, 3'd5, 0));
-      b = send(stim.read_request(7'd63, 6'd1, 48'h000b_2000, 3'd5, 1));
-      wait_for(UNTIL_ISSUED, a, 60, "write beside a full AR channel");
-      fabric.b_release[queue_of(7'd62, 6'd0)] = 0;
-      wait_for(UNTIL_ANSWERED, a, 60, "write beside a full AR channel");
-      c = send(stim.read_request(7'd63, 6'd1, 48'h000b_3000, 3'd5, 1));
-      wait_for(UNTIL_LIVE, 6, 60, "second Device read");
-      tick(20);
-      expect_waiting(b, "AR channel full");
-      expect_waiting(c, "AR channel full");
-      fabric.ar_ready_pct = 100;
-      wait_for(UNTIL_ISSUED, c, 60, "Device reads after the AR channel had room");
-      drain(500);
-
-      // window fill 1: three Device streams take the entries in turn with R and B held, so that every
-      // entry holds the elder of pairs whose younger requests compare against it, and every request issues
-      hold_returns();
-      for (int k = 0; k < window; k++)
-        chain[k] = send(chain_request(k % 3, k));
-      wait_for(UNTIL_LIVE, window, 200, "window fill 1");
-      tick(80);
-      if (mesh.credits != 0 || mesh.pending.size() != 0)
-        fail($sformatf("window fill 1: %0d credits held with every entry in use", mesh.credits));
-      expect_free_issued("window fill 1");
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'(window) << 8, "STATUS with the window full");
-
-      // the oldest of two streams complete, and younger requests of all three land in the low
-      // entries beside the top ones
-      fabric.r_release[queue_of(7'd40, 6'd1)] = 0;
-      wait_for(UNTIL_DONE, chain[21], 100, "window fill 1, first reads");
-      fabric.r_release[queue_of(7'd40, 6'd1)] = NEVER;
-      fabric.b_release[queue_of(7'd40, 6'd2)] = 0;
-      wait_for(UNTIL_DONE, chain[22], 100, "window fill 1, first writes");
-      fabric.b_release[queue_of(7'd40, 6'd2)] = NEVER;
-      tick(40);
-      f = mesh.credits;
-      if (f < 16)
-        fail($sformatf("window fill 1: %0d credits after 16 completions", f));
-      for (int k = 0; k < f; k++)
-        chain[window + k] = send(chain_request(k % 3, window + k));
-      wait_for(UNTIL_ROOM, 0, 200, "window fill 1, younger requests");
-      tick(80);
-      expect_free_issued("window fill 1 after the first completions");
-      release_scrambled(200);
-      drain(3000);
-      default_fabric();
-
-      // window fill 2: waits across many entries and onto the top entries, among requests of
-      // four cores with fences and serialized requests; then a scrambled release with new traffic
-      top = window - 1;
-      hold_returns();
-      for (int n = 0; n < 4; n++)
-        opened[n] = 0;
-      for (int k = 0; k < window; k++) begin
-        logic [47:0] addr;
-        addr = 48'h000d_0000 + 48'(k * 64);
-        if (k == top - 26)
-          r = stim.write_request(7'd100, 6'd1, addr, 3'd5, 0);
-        else if (k == top - 7)
-          r = stim.read_request(7'd100, 6'd1, addr, 3'd5, 0);
-        else if (k == top)
-          r = stim.fence_request(7'd100, 6'd2);
-        else if (k == top - 39)
-          r = stim.read_request(7'd101, 6'd1, addr, 3'd3, 0);
-        else if (k == top - 17)
-          r = stim.write_request(7'd101, 6'd1, addr, 3'd3, 1);
-        else if (k == top - 37)
-          r = stim.write_request(7'd102, 6'd1, addr, 3'd2, 1);
-        else if (k == top - 13)
-          r = stim.read_request(7'd102, 6'd1, addr, 3'd2, 1);
-        else if (k == top - 34 || k == top - 32 || k == top - 31)
-          r = stim.read_request(7'd103, 6'd1, addr, 3'd5, 1);
-        else if (k == top - 12 || k == top - 10 || k == top - 9)
-          r = stim.write_request(7'd104, 6'd1, addr, 3'd5, 1);
-        else if (k == top - 5)
-          r = stim.read_request(7'd107, 6'd1, addr, 3'd5, 1);
-        else if (k == top - 4) begin
-          r = stim.read_request(7'd105, 6'd1, addr, 3'd5, 0);
-          r.serialize = 1;
-        end else if (k == top - 2)
-          r = stim.read_request(7'd105, 6'd2, addr, 3'd5, 0);
-        else if (k == top - 3)
-          r = stim.write_request(7'd106, 6'd1, addr, 3'd5, 0);
-        else if (k == top - 1)
-          r = stim.write_request(7'd106, 6'd1, addr + 48'h20, 3'd5, 1);
+          r = stim.read_request(core, 6'd1, 48'h0007_0000, 3'd5, kind == 3);
+        r.serialize = kind == 3;
+        a = send(r);
+        wait_for(UNTIL_ISSUED, a, 60, "R1: older request");
+        tick(12);
+        start = int'(edge_no) + 8;
+        if (kind == 2)
+          b = send(stim.fence_request(core, 6'd2), 0, start);
         else
-          r = filler_request(k, opened);
-        chain[k] = send(r);
+          b = send(stim.read_request(core, kind == 0 ? 6'd1 : 6'd3, 48'h0007_1000, 3'd5, 0), 0, start);
+        if (kind == 2)
+          void'(send(stim.write_request(core, 6'd4, 48'h0007_2000, 3'd5, 0)));
+        fabric.r_release[q] = start + offset;
+        fabric.b_release[q] = start + offset;
+        wait_for(UNTIL_ANSWERED, b, 200, "R1: request captured while its older one completes");
+        if (sb.records[b].capture_edge != start || sb.records[a].done_edge != start + offset)
+          fail($sformatf("R1: race not formed (capture at %0d, completion at %0d, wanted %0d and %0d)",
+                         sb.records[b].capture_edge, sb.records[a].done_edge, start, start + offset));
+        drain(300);
       end
-      wait_for(UNTIL_LIVE, window, 200, "window fill 2");
-      tick(80);
-      if (mesh.credits != 0 || mesh.pending.size() != 0)
-        fail($sformatf("window fill 2: %0d credits held with every entry in use", mesh.credits));
-      expect_free_issued("window fill 2");
-      expect_waiting(chain[top - 7], "window fill 2, read behind a write of its stream");
-      expect_waiting(chain[top - 2], "window fill 2, read behind a serialized read of its core");
-      expect_waiting(chain[top - 1], "window fill 2, Device write behind a Normal write of its stream");
-      release_scrambled(300);
-      random_phase(120, 10, 8);
-      drain(4000);
-      finish_test();
     end
-  end
+
+    // R11, two streams share a queue and the older one waits, so the younger one's read
+    // issues first and its R must not go to the older
+    core = 7'd20;
+    q = queue_of(core, 6'd5);
+    txn = 6'd0;
+    for (int t = 0; t < 64; t++)
+      if (queue_of(7'd21, 6'(t)) == q)
+        txn = 6'(t);
+    if (queue_of(7'd21, txn) != q)
+      fail("bench error: no stream of core 21 in the queue");
+    fabric.b_release[q] = NEVER;
+    a = send(stim.write_request(core, 6'd5, 48'h0008_0000, 3'd5, 0));
+    b = send(stim.read_request(core, 6'd5, 48'h0008_1000, 3'd5, 0));
+    c = send(stim.read_request(7'd21, txn, 48'h0008_2000, 3'd5, 0));
+    wait_for(UNTIL_ISSUED, c, 60, "R11: read of the younger stream");
+    if (sb.records[b].offered)
+      fail("R11: read of the older stream issued before its write's B");
+    tick(40);
+    if (!sb.records[c].done)
+      fail("R11: read of the younger stream not completed");
+    if (sb.records[c].answered)
+      fail("R11: younger request answered before the older request of its queue");
+    fabric.b_release[q] = 0;
+    drain(500);
+
+    // R11 again, the older stream behind a serialized write of its core
+    fabric.b_release[q] = NEVER;
+    r = stim.write_request(core, 6'd7, 48'h0008_3000, 3'd5, 0);
+    r.serialize = 1;
+    void'(send(r));
+    void'(send(stim.read_request(core, 6'd5, 48'h0008_4000, 3'd2, 1)));
+    void'(send(stim.read_request(7'd21, txn, 48'h0008_5000, 3'd2, 1)));
+    d = send(stim.read_request(7'd21, txn, 48'h0008_6000, 3'd2, 1));
+    wait_for(UNTIL_ISSUED, d, 60, "R11: reads of the younger stream");
+    fabric.b_release[q] = 0;
+    drain(500);
+
+    // credits counted from free entries alone: with RSP_CREDITS 0, reads and fences complete and
+    // free their entries, but the slots stay taken and the credits stop after SLOTS captures
+    read_sizes();
+    if (window < 40 || window > 64 || slots != SLOTS)
+      fail($sformatf("bench error: OMB_ID gives %0d entries and %0d slots", window, slots));
+    ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+    start = mesh.captured;
+    a = sb.responses;
+    for (int i = 0; i < slots + 12; i++) begin
+      if (i % 9 == 8)
+        void'(send(stim.fence_request(7'(70 + i % 5), 6'(i % 4))));
+      else
+        void'(send(stim.read_request(7'(70 + i % 5), 6'(i % 4), 48'h000c_0000 + 48'(i * 64), 3'(i % 6), i % 2 == 1)));
+    end
+    wait_for(UNTIL_ROOM, 12, 3000, "slots taken with the response link stopped");
+    tick(150);
+    if (mesh.captured - start != slots || mesh.pending.size() != 12 || mesh.credits != 0 || sb.responses != a)
+      fail($sformatf("slots: %0d captured, %0d credits held and %0d responses with RSP_CREDITS 0, expected %0d, 0 and 0",
+                     mesh.captured - start, mesh.credits, sb.responses - a, slots));
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    drain(3000);
+
+    // select of any ready entry: two Device reads of one stream wait together for room on AR,
+    // the younger in a lower entry than the elder, and the elder's AR must still come first
+    fabric.ar_ready_pct = 0;
+    for (int i = 0; i < 4; i++)
+      void'(send(stim.read_request(7'd61, 6'(i), 48'h000b_0000 + 48'(i * 64), 3'd5, 0)));
+    fabric.b_release[queue_of(7'd62, 6'd0)] = NEVER;
+    a = send(stim.write_request(7'd62, 6'd0, 48'h000b_1000, 3'd5, 0));
+    b = send(stim.read_request(7'd63, 6'd1, 48'h000b_2000, 3'd5, 1));
+    wait_for(UNTIL_ISSUED, a, 60, "write beside a full AR channel");
+    fabric.b_release[queue_of(7'd62, 6'd0)] = 0;
+    wait_for(UNTIL_ANSWERED, a, 60, "write beside a full AR channel");
+    c = send(stim.read_request(7'd63, 6'd1, 48'h000b_3000, 3'd5, 1));
+    wait_for(UNTIL_LIVE, 6, 60, "second Device read");
+    tick(20);
+    expect_waiting(b, "AR channel full");
+    expect_waiting(c, "AR channel full");
+    fabric.ar_ready_pct = 100;
+    wait_for(UNTIL_ISSUED, c, 60, "Device reads after the AR channel had room");
+    drain(500);
+
+    // window fill 1: three Device streams take the entries in turn with R and B held, so that every
+    // entry holds the elder of pairs whose younger requests compare against it, and every request issues
+    hold_returns();
+    for (int k = 0; k < window; k++)
+      chain[k] = send(chain_request(k % 3, k));
+    wait_for(UNTIL_LIVE, window, 200, "window fill 1");
+    tick(80);
+    if (mesh.credits != 0 || mesh.pending.size() != 0)
+      fail($sformatf("window fill 1: %0d credits held with every entry in use", mesh.credits));
+    expect_free_issued("window fill 1");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'(window) << 8, "STATUS with the window full");
+
+    // the oldest of two streams complete, and younger requests of all three land in the low
+    // entries beside the top ones
+    fabric.r_release[queue_of(7'd40, 6'd1)] = 0;
+    wait_for(UNTIL_DONE, chain[21], 100, "window fill 1, first reads");
+    fabric.r_release[queue_of(7'd40, 6'd1)] = NEVER;
+    fabric.b_release[queue_of(7'd40, 6'd2)] = 0;
+    wait_for(UNTIL_DONE, chain[22], 100, "window fill 1, first writes");
+    fabric.b_release[queue_of(7'd40, 6'd2)] = NEVER;
+    tick(40);
+    f = mesh.credits;
+    if (f < 16)
+      fail($sformatf("window fill 1: %0d credits after 16 completions", f));
+    for (int k = 0; k < f; k++)
+      chain[window + k] = send(chain_request(k % 3, window + k));
+    wait_for(UNTIL_ROOM, 0, 200, "window fill 1, younger requests");
+    tick(80);
+    expect_free_issued("window fill 1 after the first completions");
+    release_scrambled(200);
+    drain(3000);
+    default_fabric();
+
+    // window fill 2: waits across many entries and onto the top entries, among requests of
+    // four cores with fences and serialized requests; then a scrambled release with new traffic
+    top = window - 1;
+    hold_returns();
+    for (int n = 0; n < 4; n++)
+      opened[n] = 0;
+    for (int k = 0; k < window; k++) begin
+      logic [47:0] addr;
+      addr = 48'h000d_0000 + 48'(k * 64);
+      if (k == top - 26)
+        r = stim.write_request(7'd100, 6'd1, addr, 3'd5, 0);
+      else if (k == top - 7)
+        r = stim.read_request(7'd100, 6'd1, addr, 3'd5, 0);
+      else if (k == top)
+        r = stim.fence_request(7'd100, 6'd2);
+      else if (k == top - 39)
+        r = stim.read_request(7'd101, 6'd1, addr, 3'd3, 0);
+      else if (k == top - 17)
+        r = stim.write_request(7'd101, 6'd1, addr, 3'd3, 1);
+      else if (k == top - 37)
+        r = stim.write_request(7'd102, 6'd1, addr, 3'd2, 1);
+      else if (k == top - 13)
+        r = stim.read_request(7'd102, 6'd1, addr, 3'd2, 1);
+      else if (k == top - 34 || k == top - 32 || k == top - 31)
+        r = stim.read_request(7'd103, 6'd1, addr, 3'd5, 1);
+      else if (k == top - 12 || k == top - 10 || k == top - 9)
+        r = stim.write_request(7'd104, 6'd1, addr, 3'd5, 1);
+      else if (k == top - 5)
+        r = stim.read_request(7'd107, 6'd1, addr, 3'd5, 1);
+      else if (k == top - 4) begin
+        r = stim.read_request(7'd105, 6'd1, addr, 3'd5, 0);
+        r.serialize = 1;
+      end else if (k == top - 2)
+        r = stim.read_request(7'd105, 6'd2, addr, 3'd5, 0);
+      else if (k == top - 3)
+        r = stim.write_request(7'd106, 6'd1, addr, 3'd5, 0);
+      else if (k == top - 1)
+        r = stim.write_request(7'd106, 6'd1, addr + 48'h20, 3'd5, 1);
+      else
+        r = filler_request(k, opened);
+      chain[k] = send(r);
+    end
+    wait_for(UNTIL_LIVE, window, 200, "window fill 2");
+    tick(80);
+    if (mesh.credits != 0 || mesh.pending.size() != 0)
+      fail($sformatf("window fill 2: %0d credits held with every entry in use", mesh.credits));
+    expect_free_issued("window fill 2");
+    expect_waiting(chain[top - 7], "window fill 2, read behind a write of its stream");
+    expect_waiting(chain[top - 2], "window fill 2, read behind a serialized read of its core");
+    expect_waiting(chain[top - 1], "window fill 2, Device write behind a Normal write of its stream");
+    release_scrambled(300);
+    random_phase(120, 10, 8);
+    drain(4000);
+  endtask
 
   // random traffic
-  initial begin
-    wait (started);
-    if (test == "random") begin
-      random_fabric();
-      fabric.error_pct = 3;
-      background_ahb = 1;
-      random_phase(300, 10, 5);
+  task automatic run_random();
+    random_fabric();
+    fabric.error_pct = 3;
+    background_ahb = 1;
+    random_phase(300, 10, 5);
 
-      // response credits changed under traffic
-      quiet_ahb();
-      ahb_access(1, 12'h008, 32'd3, AHB_OKAY, '0, "RSP_CREDITS");
-      random_phase(150, 10, 5);
-      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
-      random_phase(20, 10, 5);
-      tick(60);
-      ahb_access(1, 12'h008, 32'd40, AHB_OKAY, '0, "RSP_CREDITS");
-      if (seed % 2 == 0)
-        ahb_access(1, 12'h004, 32'd0, AHB_OKAY, '0, "CTRL");
-      random_phase(300, 12, 8);
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    // response credits changed under traffic
+    quiet_ahb();
+    ahb_access(1, 12'h008, 32'd3, AHB_OKAY, '0, "RSP_CREDITS");
+    random_phase(150, 10, 5);
+    ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+    random_phase(20, 10, 5);
+    tick(60);
+    ahb_access(1, 12'h008, 32'd40, AHB_OKAY, '0, "RSP_CREDITS");
+    if (seed % 2 == 0)
+      ahb_access(1, 12'h004, 32'd0, AHB_OKAY, '0, "CTRL");
+    random_phase(300, 12, 8);
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
 
-      // idle gaps let the core clock stop
-      for (int i = 0; i < 4; i++) begin
-        drain(4000);
-        tick(stim.range(20, 60));
-        random_phase(stim.range(20, 60), 10, 5);
-      end
-      ahb_access(1, 12'h004, 32'd1, AHB_OKAY, '0, "CTRL");
-      background_ahb = 1;
-      random_phase(300, 8, 3);
-      quiet_ahb();
+    // idle gaps let the core clock stop
+    for (int i = 0; i < 4; i++) begin
       drain(4000);
-      finish_test();
+      tick(stim.range(20, 60));
+      random_phase(stim.range(20, 60), 10, 5);
     end
-  end
+    ahb_access(1, 12'h004, 32'd1, AHB_OKAY, '0, "CTRL");
+    background_ahb = 1;
+    random_phase(300, 8, 3);
+    quiet_ahb();
+    drain(4000);
+
+    // regions over most lines, with a fabric that keeps Device order only within a region
+    region_lines();
+    fabric.reorder = 1;
+    fabric.slow_region = stim.range(0, 2);
+    fabric.slow_ready_pct = 50;
+    fabric.slow_delay_min = 0;
+    fabric.slow_delay_max = 40;
+    background_ahb = 1;
+    random_phase(300, 8, 3);
+    quiet_ahb();
+    drain(4000);
+    enable_regions(4'b0000);
+    random_phase(100, 8, 3);
+    drain(4000);
+  endtask
 
   // SLVERR and DECERR on R and B
-  initial begin
+  task automatic run_errors();
     int id;
-    wait (started);
-    if (test == "errors") begin
-      fabric.error_pct = 40;
-      fabric.read_latency_max = 20;
-      fabric.write_latency_max = 20;
-      random_phase(250, 8, 6);
-      drain(3000);
-      tick(20);
-      if (sb.err_count == 0)
-        fail("errors: no error responses were produced");
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after errors");
+    fabric.error_pct = 40;
+    fabric.read_latency_max = 20;
+    fabric.write_latency_max = 20;
+    random_phase(250, 8, 6);
+    drain(3000);
+    tick(20);
+    if (sb.err_count == 0)
+      fail("errors: no error responses were produced");
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after errors");
 
-      // a write of any value clears, and a read in the next cycle sees the cleared count
-      void'(ahb.push(1, 12'h010, 32'hdead_beef, 3'd2, 0));
-      id = ahb.push(0, 12'h010, '0, 3'd2, 0);
-      wait_for(UNTIL_AHB, id, 100, "ERR_COUNT clear");
-      if (ahb.read_data[id] !== 32'h0 || ahb.done_edge[id] != ahb.done_edge[id - 1] + 1)
-        fail($sformatf("ERR_COUNT reads %h in the cycle after a clear", ahb.read_data[id]));
-      fabric.error_pct = 20;
-      random_phase(150, 8, 6);
-      drain(3000);
-      tick(20);
-      if (sb.err_count == 0)
-        fail("errors: no error responses after the clear");
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after the clear");
+    // a write of any value clears, and a read in the next cycle sees the cleared count
+    void'(ahb.push(1, 12'h010, 32'hdead_beef, 3'd2, 0));
+    id = ahb.push(0, 12'h010, '0, 3'd2, 0);
+    wait_for(UNTIL_AHB, id, 100, "ERR_COUNT clear");
+    if (ahb.read_data[id] !== 32'h0 || ahb.done_edge[id] != ahb.done_edge[id - 1] + 1)
+      fail($sformatf("ERR_COUNT reads %h in the cycle after a clear", ahb.read_data[id]));
+    fabric.error_pct = 20;
+    random_phase(150, 8, 6);
+    drain(3000);
+    tick(20);
+    if (sb.err_count == 0)
+      fail("errors: no error responses after the clear");
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after the clear");
 
-      // rst_n clears it
-      rst_n = 0;
-      tick(4);
-      rst_n = 1;
-      tick(4);
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after rst_n");
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
-      fabric.error_pct = 50;
-      random_phase(40, 0, 0);
-      drain(2000);
-      tick(20);
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after rst_n and more errors");
-      finish_test();
-    end
-  end
+    // rst_n clears it
+    rst_n = 0;
+    tick(4);
+    rst_n = 1;
+    tick(4);
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after rst_n");
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+    fabric.error_pct = 50;
+    random_phase(40, 0, 0);
+    drain(2000);
+    tick(20);
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(sb.err_count), "ERR_COUNT after rst_n and more errors");
+  endtask
 
   // rst_n alone in mid-traffic
-  initial begin
+  task automatic run_reset_core();
     int id_write, id_read, rise;
-    wait (started);
-    if (test == "reset_core") begin
-      random_fabric();
-      ahb_access(1, 12'h014, 32'hcafe_f00d, AHB_OKAY, '0, "SCRATCH");
-      ahb_access(1, 12'h004, 32'h0, AHB_OKAY, '0, "CTRL");
-      ahb_access(1, 12'h008, 32'd7, AHB_OKAY, '0, "RSP_CREDITS");
-      random_phase(200, 10, 5);
-      mesh.hold = 1;
-      wait_for(UNTIL_LIVE, 20, 400, "requests in flight before rst_n");
-      mesh.hold = 0;
-      void'(send(stim.random_request(10, 5)));
-      rst_n = 0;
-      tick(8);
-      rise = int'(edge_no) + 1;
-      rst_n = 1;
-      id_write = ahb.push(1, 12'h014, 32'h1234_5678, 3'd2, rise);
-      id_read = ahb.push(0, 12'h014, '0, 3'd2, 0);
-      wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
-      if (ahb.done_edge[id_write] != rise + 1 || ahb.done_edge[id_read] != rise + 2)
-        fail("reset_core: AHB transfers in the first cycles after rst_n not served at once");
-      if (ahb.read_data[id_read] !== 32'h1234_5678)
-        fail($sformatf("reset_core: SCRATCH reads %h after a write in the first cycle after rst_n", ahb.read_data[id_read]));
-      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after rst_n");
-      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after rst_n");
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
-      random_fabric();
-      random_phase(200, 10, 5);
+    random_fabric();
+    ahb_access(1, 12'h014, 32'hcafe_f00d, AHB_OKAY, '0, "SCRATCH");
+    ahb_access(1, 12'h004, 32'h0, AHB_OKAY, '0, "CTRL");
+    ahb_access(1, 12'h008, 32'd7, AHB_OKAY, '0, "RSP_CREDITS");
+    random_phase(200, 10, 5);
+    mesh.hold = 1;
+    wait_for(UNTIL_LIVE, 20, 400, "requests in flight before rst_n");
+    mesh.hold = 0;
+    void'(send(stim.random_request(10, 5)));
+    rst_n = 0;
+    tick(8);
+    rise = int'(edge_no) + 1;
+    rst_n = 1;
+    id_write = ahb.push(1, 12'h014, 32'h1234_5678, 3'd2, rise);
+    id_read = ahb.push(0, 12'h014, '0, 3'd2, 0);
+    wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
+    if (ahb.done_edge[id_write] != rise + 1 || ahb.done_edge[id_read] != rise + 2)
+      fail("reset_core: AHB transfers in the first cycles after rst_n not served at once");
+    if (ahb.read_data[id_read] !== 32'h1234_5678)
+      fail($sformatf("reset_core: SCRATCH reads %h after a write in the first cycle after rst_n", ahb.read_data[id_read]));
+    ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after rst_n");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after rst_n");
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+    random_fabric();
+    random_phase(200, 10, 5);
 
-      // a second reset with a read in the first cycle after it
-      mesh.hold = 1;
-      wait_for(UNTIL_LIVE, 10, 400, "requests in flight before rst_n");
-      rst_n = 0;
-      mesh.hold = 0;
-      tick(5);
-      rise = int'(edge_no) + 1;
-      rst_n = 1;
-      id_read = ahb.push(0, 12'h014, '0, 3'd2, rise);
-      wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
-      if (ahb.done_edge[id_read] != rise + 1)
-        fail("reset_core: AHB read in the first cycle after rst_n not served at once");
-      if (ahb.read_data[id_read] !== 32'h0)
-        fail($sformatf("reset_core: SCRATCH reads %h in the first cycle after rst_n", ahb.read_data[id_read]));
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
-      random_phase(200, 10, 5);
-      drain(4000);
-      finish_test();
-    end
-  end
+    // a second reset with a read in the first cycle after it
+    mesh.hold = 1;
+    wait_for(UNTIL_LIVE, 10, 400, "requests in flight before rst_n");
+    rst_n = 0;
+    mesh.hold = 0;
+    tick(5);
+    rise = int'(edge_no) + 1;
+    rst_n = 1;
+    id_read = ahb.push(0, 12'h014, '0, 3'd2, rise);
+    wait_for(UNTIL_AHB, id_read, 100, "AHB after rst_n");
+    if (ahb.done_edge[id_read] != rise + 1)
+      fail("reset_core: AHB read in the first cycle after rst_n not served at once");
+    if (ahb.read_data[id_read] !== 32'h0)
+      fail($sformatf("reset_core: SCRATCH reads %h in the first cycle after rst_n", ahb.read_data[id_read]));
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after rst_n");
+    random_phase(200, 10, 5);
+    drain(4000);
+  endtask
 
   // aon_rst_n alone
-  initial begin
-    wait (started);
-    if (test == "reset_aon") begin
-      random_fabric();
-      ahb_access(1, 12'h014, 32'h5a5a_0001, AHB_OKAY, '0, "SCRATCH");
-      ahb_access(1, 12'h008, 32'd9, AHB_OKAY, '0, "RSP_CREDITS");
-      random_phase(150, 10, 5);
-      for (int i = 0; i < 3; i++) begin
-        aon_tick(1);
-        aon_rst_n = 0;
-        fork
-          random_phase(60, 10, 5);
-          begin
-            aon_tick(4);
-            aon_rst_n = 1;
-          end
-        join
-        if (pwr_ack !== 1'b0)
-          fail("reset_aon: pwr_ack rose after aon_rst_n with pwr_good high");
-      end
-      random_phase(100, 10, 5);
-      drain(4000);
-      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h5a5a_0001, "SCRATCH after aon_rst_n");
-      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd9, "RSP_CREDITS after aon_rst_n");
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+  task automatic run_reset_aon();
+    random_fabric();
+    ahb_access(1, 12'h014, 32'h5a5a_0001, AHB_OKAY, '0, "SCRATCH");
+    ahb_access(1, 12'h008, 32'd9, AHB_OKAY, '0, "RSP_CREDITS");
+    random_phase(150, 10, 5);
 
-      // aon_rst_n during a drain: the drain goes on and ends in pwr_ack
-      mesh.rsp_withhold = 1;
-      random_phase(40, 10, 5);
-      wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
-      mesh.hold = 1;
-      pwr_req = 1;
-      tick(60);
+    // aon_rst_n alone changes nothing, with no isolation, core reset, drain or acknowledge, and
+    // STATUS reads go on from the first cycle after it
+    run_what = "reset_aon: aon_rst_n in mid-traffic";
+    run_watch = 1;
+    start_status(run_what, 32'h0000_001e, 32'h0);
+    for (int i = 0; i < 3; i++) begin
       aon_tick(1);
       aon_rst_n = 0;
-      aon_tick(4);
-      aon_rst_n = 1;
-      tick(40);
-      if (pwr_ack !== 1'b0)
-        fail("reset_aon: pwr_ack rose with response credits withheld");
-      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining after aon_rst_n");
-      if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0)
-        fail($sformatf("reset_aon: STATUS %h, expected a drain after aon_rst_n with pwr_req high", ahb_data));
-      mesh.rsp_withhold = 0;
-      wait_for(UNTIL_ACK_HIGH, 0, 2000, "power-down after aon_rst_n in its drain");
-      pwr_req = 0;
-      wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
-      mesh.hold = 0;
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
-
-      // pwr_req rises in the first clk_aon cycle after aon_rst_n rises
-      mesh.hold = 1;
-      aon_tick(1);
-      aon_rst_n = 0;
-      aon_tick(3);
-      aon_rst_n = 1;
-      pwr_req = 1;
-      wait_for(UNTIL_ACK_HIGH, 0, 400, "power-down requested as aon_rst_n rose");
-      tick(10);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
-      pwr_req = 0;
-      wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
-      mesh.hold = 0;
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
-      random_phase(150, 10, 5);
-      drain(4000);
-      finish_test();
+      fork
+        random_phase(60, 10, 5);
+        begin
+          aon_tick(2 + 2 * i);
+          aon_rst_n = 1;
+        end
+      join
     end
-  end
+    random_phase(40, 10, 5);
+    stop_status();
+    run_watch = 0;
+    random_phase(100, 10, 5);
+    drain(4000);
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h5a5a_0001, "SCRATCH after aon_rst_n");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd9, "RSP_CREDITS after aon_rst_n");
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+
+    // aon_rst_n during a drain: the drain goes on and ends in pwr_ack
+    mesh.rsp_withhold = 1;
+    random_phase(40, 10, 5);
+    wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
+    mesh.hold = 1;
+    pwr_req = 1;
+    tick(60);
+    start_status("reset_aon: aon_rst_n in a drain", 32'h0000_001e, 32'h0000_0010);
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(4);
+    aon_rst_n = 1;
+    tick(40);
+    stop_status();
+    if (pwr_ack !== 1'b0)
+      fail("reset_aon: pwr_ack rose with response credits withheld");
+    ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining after aon_rst_n");
+    if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0)
+      fail($sformatf("reset_aon: STATUS %h, expected a drain after aon_rst_n with pwr_req high", ahb_data));
+    mesh.rsp_withhold = 0;
+    wait_for(UNTIL_ACK_HIGH, 0, 2000, "power-down after aon_rst_n in its drain");
+    pwr_req = 0;
+    wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+
+    // pwr_req rises in the first clk_aon cycle after aon_rst_n rises
+    mesh.hold = 1;
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(3);
+    aon_rst_n = 1;
+    pwr_req = 1;
+    wait_for(UNTIL_ACK_HIGH, 0, 400, "power-down requested as aon_rst_n rose");
+    tick(10);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
+    pwr_req = 0;
+    wait_for(UNTIL_ACK_LOW, 0, 400, "power-up");
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+    random_phase(150, 10, 5);
+    drain(4000);
+  endtask
 
   // power sequence
-  initial begin
+  task automatic run_power();
     int credits_before, errors, answered;
     int seqs[24];
-    wait (started);
-    if (test == "power") begin
-      random_fabric();
-      fabric.error_pct = 10;
-      ahb_access(1, 12'h014, 32'h0bad_cafe, AHB_OKAY, '0, "SCRATCH");
-      random_phase(200, 10, 5);
+    random_fabric();
+    fabric.error_pct = 10;
+    ahb_access(1, 12'h014, 32'h0bad_cafe, AHB_OKAY, '0, "SCRATCH");
+    random_phase(200, 10, 5);
 
-      // drain with requests in flight and response credits withheld
-      wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
-      mesh.rsp_withhold = 1;
-      wait_for(UNTIL_OWED_ABOVE, 8, 400, "responses before power-down");
-      mesh.hold = 1;
-      tick(1);
-      pwr_req = 1;
-      tick(2);
-      mesh.hold = 0;
-      void'(send(stim.random_request(0, 0)));
-      void'(send(stim.random_request(0, 0)));
-      tick(3);
-      mesh.hold = 1;
-      tick(150);
-      if (pwr_ack !== 1'b0)
-        fail("power: pwr_ack rose with response credits still out");
-      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
-      if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0 || ahb_data[3] !== 1'b0)
-        fail($sformatf("power: STATUS %h while draining", ahb_data));
-      credits_before = sb.req_credits_total;
+    // drain with requests in flight and response credits withheld
+    wait_for(UNTIL_ROOM, 0, 400, "flits sent before power-down");
+    mesh.rsp_withhold = 1;
+    wait_for(UNTIL_OWED_ABOVE, 8, 400, "responses before power-down");
+    mesh.hold = 1;
+    tick(1);
+    pwr_req = 1;
+    tick(2);
+    mesh.hold = 0;
+    void'(send(stim.random_request(0, 0)));
+    void'(send(stim.random_request(0, 0)));
+    tick(3);
+    mesh.hold = 1;
+    tick(150);
+    if (pwr_ack !== 1'b0)
+      fail("power: pwr_ack rose with response credits still out");
+    ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
+    if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0 || ahb_data[3] !== 1'b0)
+      fail($sformatf("power: STATUS %h while draining", ahb_data));
+    credits_before = sb.req_credits_total;
 
-      // every response sent and their credits still out: the drain waits for the credits (R6)
-      ahb_access(1, 12'h008, 32'd200, AHB_OKAY, '0, "RSP_CREDITS");
-      wait_for(UNTIL_ALL_ANSWERED, 0, 600, "responses sent during the drain");
-      tick(400);
-      if (pwr_ack !== 1'b0 || mesh.rsp_owed == 0)
-        fail($sformatf("power: pwr_ack %b with every response sent and %0d response credits out", pwr_ack, mesh.rsp_owed));
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
-      mesh.rsp_delay_min = 4;
-      mesh.rsp_delay_max = 12;
-      mesh.rsp_withhold = 0;
-      wait_for(UNTIL_ACK_HIGH, 0, 3000, "power-down");
-      if (sb.req_credits_total != credits_before)
-        fail("power: request credits returned while draining");
-      errors = sb.err_count;
-      fabric.error_pct = 0;
+    // every response sent and their credits still out: the drain waits for the credits (R6)
+    ahb_access(1, 12'h008, 32'd200, AHB_OKAY, '0, "RSP_CREDITS");
+    wait_for(UNTIL_ALL_ANSWERED, 0, 600, "responses sent during the drain");
+    tick(400);
+    if (pwr_ack !== 1'b0 || mesh.rsp_owed == 0)
+      fail($sformatf("power: pwr_ack %b with every response sent and %0d response credits out", pwr_ack, mesh.rsp_owed));
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    mesh.rsp_delay_min = 4;
+    mesh.rsp_delay_max = 12;
+    mesh.rsp_withhold = 0;
+    wait_for(UNTIL_ACK_HIGH, 0, 3000, "power-down");
+    if (sb.req_credits_total != credits_before)
+      fail("power: request credits returned while draining");
+    errors = sb.err_count;
+    fabric.error_pct = 0;
 
-      // registers answer while powered down
-      tick(10);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
-      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0bad_cafe, "SCRATCH powered down");
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT powered down");
-      pwr_good = 0;
-      tick(100);
-      pwr_good = 1;
-      tick(30);
-      pwr_req = 0;
-      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up");
-      mesh.hold = 0;
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT after a power cycle");
-      fabric.error_pct = 0;
+    // registers answer while powered down
+    tick(10);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS powered down");
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0bad_cafe, "SCRATCH powered down");
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT powered down");
+    pwr_good = 0;
+    tick(100);
+    pwr_good = 1;
+    tick(30);
+    pwr_req = 0;
+    wait_for(UNTIL_ACK_LOW, 0, 600, "power-up");
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'(errors), "ERR_COUNT after a power cycle");
+    fabric.error_pct = 0;
 
-      // the response credit count restarts, so exactly RSP_CREDITS responses go out without a credit
-      mesh.rsp_withhold = 1;
-      for (int i = 0; i < 24; i++)
-        seqs[i] = send(stim.read_request(7'(40 + i), 6'd1, 48'h0010_0000 + 48'(i * 64), 3'd5, 0));
-      tick(200);
-      answered = 0;
-      for (int i = 0; i < 24; i++)
-        if (sb.records[seqs[i]].answered)
-          answered++;
-      if (answered != 16)
-        fail($sformatf("power: %0d responses sent without credits after power-up, expected 16", answered));
-      mesh.rsp_withhold = 0;
-      random_fabric();
-      random_phase(150, 10, 5);
-      drain(4000);
+    // the response credit count restarts, so exactly RSP_CREDITS responses go out without a credit
+    mesh.rsp_withhold = 1;
+    for (int i = 0; i < 24; i++)
+      seqs[i] = send(stim.read_request(7'(40 + i), 6'd1, 48'h0010_0000 + 48'(i * 64), 3'd5, 0));
+    tick(200);
+    answered = 0;
+    for (int i = 0; i < 24; i++)
+      if (sb.records[seqs[i]].answered)
+        answered++;
+    if (answered != 16)
+      fail($sformatf("power: %0d responses sent without credits after power-up, expected 16", answered));
+    mesh.rsp_withhold = 0;
+    random_fabric();
+    random_phase(150, 10, 5);
+    drain(4000);
 
-      // a power-down withdrawn before the drain ends: the bridge runs on and returns credits again
-      mesh.rsp_withhold = 1;
-      for (int i = 0; i < 24; i++)
-        void'(send(stim.read_request(7'(40 + i), 6'd2, 48'h0011_0000 + 48'(i * 64), 3'd5, 0)));
-      wait_for(UNTIL_OWED_ABOVE, 16, 400, "responses before a withdrawn power-down");
-      mesh.hold = 1;
-      pwr_req = 1;
-      tick(100);
-      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
-      if (ahb_data[4] !== 1'b1 || pwr_ack !== 1'b0)
-        fail($sformatf("power: STATUS %h and pwr_ack %b in a drain held by response credits", ahb_data, pwr_ack));
-      pwr_req = 0;
-      tick(60);
-      ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS after a withdrawn power-down");
-      if (ahb_data[4] !== 1'b0 || pwr_ack !== 1'b0)
-        fail($sformatf("power: STATUS %h and pwr_ack %b after pwr_req fell in the drain", ahb_data, pwr_ack));
-      mesh.hold = 0;
-      mesh.rsp_withhold = 0;
-      drain(4000);
+    // a power-down withdrawn before the drain ends: the bridge runs on and returns credits again
+    mesh.rsp_withhold = 1;
+    for (int i = 0; i < 24; i++)
+      void'(send(stim.read_request(7'(40 + i), 6'd2, 48'h0011_0000 + 48'(i * 64), 3'd5, 0)));
+    wait_for(UNTIL_OWED_ABOVE, 16, 400, "responses before a withdrawn power-down");
+    mesh.hold = 1;
+    pwr_req = 1;
+    tick(100);
+    ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS while draining");
+    if (ahb_data[4] !== 1'b1 || pwr_ack !== 1'b0)
+      fail($sformatf("power: STATUS %h and pwr_ack %b in a drain held by response credits", ahb_data, pwr_ack));
+    pwr_req = 0;
+    tick(60);
+    ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, "STATUS after a withdrawn power-down");
+    if (ahb_data[4] !== 1'b0 || pwr_ack !== 1'b0)
+      fail($sformatf("power: STATUS %h and pwr_ack %b after pwr_req fell in the drain", ahb_data, pwr_ack));
+    mesh.hold = 0;
+    mesh.rsp_withhold = 0;
+    drain(4000);
 
-      // second cycle: pwr_req drops while the supply is still off
-      mesh.hold = 1;
-      pwr_req = 1;
-      wait_for(UNTIL_ACK_HIGH, 0, 600, "second power-down");
-      pwr_good = 0;
-      tick(50);
-      pwr_req = 0;
-      tick(150);
-      if (pwr_ack !== 1'b1)
-        fail("power: power-up began without pwr_good");
+    // second cycle: pwr_req drops while the supply is still off
+    mesh.hold = 1;
+    pwr_req = 1;
+    wait_for(UNTIL_ACK_HIGH, 0, 600, "second power-down");
+    pwr_good = 0;
+    tick(50);
+    pwr_req = 0;
+    tick(150);
+    if (pwr_ack !== 1'b1)
+      fail("power: power-up began without pwr_good");
 
-      // aon_rst_n with the supply off resets into the off state
-      aon_tick(1);
-      aon_rst_n = 0;
-      aon_tick(4);
-      if (pwr_ack !== 1'b1)
-        fail("power: pwr_ack not 1 in aon_rst_n with pwr_good low");
-      aon_rst_n = 1;
-      tick(60);
-      if (pwr_ack !== 1'b1)
-        fail("power: pwr_ack not 1 after aon_rst_n with pwr_good low");
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
-      pwr_good = 1;
-      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after the supply returns");
-      mesh.hold = 0;
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
-      random_phase(150, 10, 5);
-      drain(4000);
-      finish_test();
-    end
-  end
+    // aon_rst_n alone with the supply off changes nothing
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(4);
+    if (pwr_ack !== 1'b1)
+      fail("power: pwr_ack not 1 in aon_rst_n with pwr_good low");
+    aon_rst_n = 1;
+    tick(60);
+    if (pwr_ack !== 1'b1)
+      fail("power: pwr_ack not 1 after aon_rst_n with pwr_good low");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
+    pwr_good = 1;
+    wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after the supply returns");
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+    random_phase(150, 10, 5);
+    drain(4000);
+  endtask
 
   // supply faults
-  initial begin
-    wait (started);
-    if (test == "supply_fault") begin
-      random_fabric();
-      ahb_access(1, 12'h014, 32'h600d_f00d, AHB_OKAY, '0, "SCRATCH");
-      random_phase(150, 10, 5);
-      drain(4000);
-      for (int i = 0; i < 2; i++) begin
-        pwr_good = 0;
-        wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault");
-        tick(40);
-        ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after a supply fault");
-        ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h600d_f00d, "SCRATCH after a supply fault");
-        pwr_good = 1;
-        wait_for(UNTIL_ACK_LOW, 0, 600, "recovery from a supply fault");
-        wait_for(UNTIL_CREDITS, 0, 200, "request credits after a supply fault");
-        random_phase(100, 10, 5);
-        drain(4000);
-      end
-
-      // aon_rst_n while the supply fails resets into the off state
-      aon_tick(1);
-      aon_rst_n = 0;
-      aon_tick(1);
+  task automatic run_supply_fault();
+    random_fabric();
+    ahb_access(1, 12'h014, 32'h600d_f00d, AHB_OKAY, '0, "SCRATCH");
+    random_phase(150, 10, 5);
+    drain(4000);
+    for (int i = 0; i < 2; i++) begin
       pwr_good = 0;
-      aon_tick(8);
-      if (pwr_ack !== 1'b1)
-        fail("supply_fault: pwr_ack not 1 in aon_rst_n with pwr_good low");
-      aon_rst_n = 1;
-      tick(60);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
+      wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault");
+      tick(40);
+      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after a supply fault");
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h600d_f00d, "SCRATCH after a supply fault");
       pwr_good = 1;
-      wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after aon_rst_n with pwr_good low");
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+      wait_for(UNTIL_ACK_LOW, 0, 600, "recovery from a supply fault");
+      wait_for(UNTIL_CREDITS, 0, 200, "request credits after a supply fault");
       random_phase(100, 10, 5);
       drain(4000);
-      finish_test();
     end
-  end
+
+    // a supply fault while aon_rst_n is low is handled as at any other time
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(1);
+    pwr_good = 0;
+    aon_tick(8);
+    if (pwr_ack !== 1'b1)
+      fail("supply_fault: pwr_ack not 1 in aon_rst_n with pwr_good low");
+    aon_rst_n = 1;
+    tick(60);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
+    pwr_good = 1;
+    wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after aon_rst_n with pwr_good low");
+    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+    random_phase(100, 10, 5);
+    drain(4000);
+  endtask
 
   // sustained workload
-  initial begin
+  task automatic run_workload();
     int seq, count, window, issue0, return0;
     real issue_rate, return_rate;
-    wait (started);
-    if (test == "workload") begin
-      fabric.read_latency_min = 16;
-      fabric.read_latency_max = 16;
-      fabric.write_latency_min = 16;
-      fabric.write_latency_max = 16;
-      mesh.rsp_delay_min = 1;
-      mesh.rsp_delay_max = 1;
+    fabric.read_latency_min = 16;
+    fabric.read_latency_max = 16;
+    fabric.write_latency_min = 16;
+    fabric.write_latency_max = 16;
+    mesh.rsp_delay_min = 1;
+    mesh.rsp_delay_max = 1;
 
-      // some lone requests arrive after the core clock has stopped
-      for (int i = 0; i < 16; i++) begin
-        if (i % 2 == 0)
-          seq = send(stim.read_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 0));
-        else
-          seq = send(stim.write_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 1));
-        wait_for(UNTIL_ANSWERED, seq, 200, "lone request");
-        tick(i % 3 == 0 ? 40 : 3);
-      end
-      drain(500);
-      $display("FIGURE capture_to_valid_cycles %0d", sb.max_capture_to_valid);
-      if (sb.max_capture_to_valid > 7)
-        fail($sformatf("capture to AXI valid took %0d cycles, more than 7", sb.max_capture_to_valid));
-
-      // 64 streams, each with one read in flight
-      count = 3200;
-      for (int i = 0; i < count; i++)
-        void'(send(stim.read_request(7'(64 + (i % 64)), 6'((i * 7) % 64), 48'h1000_0000 + 48'(i * 32), 3'd5, 0)));
-      wait_for(UNTIL_ROOM, count - 600, 2000, "workload ramp");
-      window = 1500;
-      issue0 = sb.ar_handshakes + sb.aw_handshakes;
-      return0 = sb.read_responses;
-      tick(window);
-      issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
-      return_rate = real'(sb.read_responses - return0) / real'(window);
-      $display("FIGURE issue_per_cycle %0.4f", issue_rate);
-      $display("FIGURE return_per_cycle %0.4f", return_rate);
-      drain(3000);
-      finish_test();
+    // some lone requests arrive after the core clock has stopped
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0)
+        seq = send(stim.read_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 0));
+      else
+        seq = send(stim.write_request(7'(i), 6'(i), 48'h0020_0000 + 48'(i * 32), 3'd5, i % 4 == 1));
+      wait_for(UNTIL_ANSWERED, seq, 200, "lone request");
+      tick(i % 3 == 0 ? 40 : 3);
     end
-  end
+    drain(500);
+    $display("FIGURE capture_to_valid_cycles %0d", sb.max_capture_to_valid);
+    if (sb.max_capture_to_valid > 7)
+      fail($sformatf("capture to AXI valid took %0d cycles, more than 7", sb.max_capture_to_valid));
+
+    // 64 streams, each with one read in flight
+    count = 3200;
+    for (int i = 0; i < count; i++)
+      void'(send(stim.read_request(7'(64 + (i % 64)), 6'((i * 7) % 64), 48'h1000_0000 + 48'(i * 32), 3'd5, 0)));
+    wait_for(UNTIL_ROOM, count - 600, 2000, "workload ramp");
+    window = 1500;
+    issue0 = sb.ar_handshakes + sb.aw_handshakes;
+    return0 = sb.read_responses;
+    tick(window);
+    issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
+    return_rate = real'(sb.read_responses - return0) / real'(window);
+    $display("FIGURE issue_per_cycle %0.4f", issue_rate);
+    $display("FIGURE return_per_cycle %0.4f", return_rate);
+    drain(3000);
+  endtask
 
   // register map
-  initial begin
+  task automatic run_ahb();
     int ids[8];
     int responses_before;
     logic [11:0] addr;
-    wait (started);
-    if (test == "ahb") begin
-      tick(20);
-      ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd1, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID");
-      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after reset");
-      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after reset");
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle");
-      ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after reset");
-      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0, "SCRATCH after reset");
-
-      // read-write fields, and bits that are not there
-      ahb_access(1, 12'h004, 32'hffff_fffe, AHB_OKAY, '0, "CTRL");
-      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h0, "CTRL");
-      ahb_access(1, 12'h004, 32'hffff_ffff, AHB_OKAY, '0, "CTRL");
-      ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL");
-      ahb_access(1, 12'h008, 32'hffff_ff2a, AHB_OKAY, '0, "RSP_CREDITS");
-      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS");
-      ahb_access(1, 12'h014, 32'ha5c3_0ff1, AHB_OKAY, '0, "SCRATCH");
-      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH");
-
-      // read-only registers ignore writes with OKAY
-      ahb_access(1, 12'h000, 32'h0, AHB_OKAY, '0, "OMB_ID write");
-      ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd1, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID after a write");
-      ahb_access(1, 12'h00c, 32'hffff_ffff, AHB_OKAY, '0, "STATUS write");
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS after a write");
-
-      // ERROR for an unmapped address or a size other than 32 bits, with no effect
-      for (int i = 0; i < 4; i++) begin
-        addr = i == 0 ? 12'h018 : (i == 1 ? 12'h020 : (i == 2 ? 12'h7fc : 12'hffc));
-        ahb_access(0, addr, '0, AHB_ERROR, '0, "unmapped read");
-        ahb_access(1, addr, 32'h1, AHB_ERROR, '0, "unmapped write");
-      end
-      ahb_access(1, 12'h014, 32'h1111_2222, AHB_ERROR, '0, "halfword write", 3'd1);
-      ahb_access(1, 12'h014, 32'h3333_4444, AHB_ERROR, '0, "byte write", 3'd0);
-      ahb_access(0, 12'h014, '0, AHB_ERROR, '0, "doubleword read", 3'd3);
-      ahb_access(1, 12'h008, 32'h7, AHB_ERROR, '0, "halfword write of RSP_CREDITS", 3'd1);
-      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH after refused writes");
-      ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS after a refused write");
-
-      // a read in the cycle after a write returns the written value
-      for (int i = 0; i < 4; i++) begin
-        ids[0] = ahb.push(1, 12'h014, 32'h0f0f_0000 + 32'(i), 3'd2, 0);
-        ids[1] = ahb.push(0, 12'h014, '0, 3'd2, 0);
-        ids[2] = ahb.push(1, 12'h008, 32'(20 + i), 3'd2, 0);
-        ids[3] = ahb.push(0, 12'h008, '0, 3'd2, 0);
-        ids[4] = ahb.push(0, 12'h000, '0, 3'd2, 0);
-        ids[5] = ahb.push(0, 12'h018, '0, 3'd2, 0);
-        ids[6] = ahb.push(0, 12'h004, '0, 3'd2, 0);
-        wait_for(UNTIL_AHB, ids[6], 100, "AHB burst");
-        if (ahb.read_data[ids[1]] !== 32'h0f0f_0000 + 32'(i) || ahb.read_data[ids[3]] !== 32'(20 + i))
-          fail("AHB read in the cycle after a write does not return the written value");
-        for (int k = 1; k < 5; k++)
-          if (ahb.done_edge[ids[k]] != ahb.done_edge[ids[k - 1]] + 1)
-            fail("AHB back-to-back transfers took wait states");
-        if (!ahb.error_seen[ids[5]] || ahb.error_seen[ids[6]])
-          fail("AHB ERROR response in a burst of transfers");
-      end
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
-
-      // STATUS counts entries in use
-      fabric.r_release[queue_of(7'd30, 6'd1)] = NEVER;
-      for (int i = 0; i < 3; i++)
-        ids[i] = send(stim.read_request(7'd30, 6'd1, 48'h0030_0000 + 48'(i * 64), 3'd5, 1));
-      wait_for(UNTIL_ISSUED, ids[2], 60, "reads for STATUS");
-      tick(10);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_0300, "STATUS with three reads in flight");
-      fabric.r_release[queue_of(7'd30, 6'd1)] = 0;
-      drain(500);
-      tick(20);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle again");
-
-      // RSP_CREDITS changed at run time takes effect at once
-      mesh.rsp_withhold = 1;
-      responses_before = sb.responses;
-      ahb_access(1, 12'h008, 32'd2, AHB_OKAY, '0, "RSP_CREDITS");
-      for (int i = 0; i < 8; i++)
-        void'(send(stim.read_request(7'(31 + i), 6'd2, 48'h0031_0000 + 48'(i * 64), 3'd5, 0)));
-      tick(60);
-      if (mesh.rsp_owed != 2)
-        fail($sformatf("RSP_CREDITS 2: %0d responses sent", mesh.rsp_owed));
-      ahb_access(1, 12'h008, 32'd5, AHB_OKAY, '0, "RSP_CREDITS");
-      tick(30);
-      if (mesh.rsp_owed != 5)
-        fail($sformatf("RSP_CREDITS 5: %0d responses sent", mesh.rsp_owed));
-      ahb_access(1, 12'h008, 32'd1, AHB_OKAY, '0, "RSP_CREDITS");
-      mesh.rsp_withhold = 0;
-      wait_for(UNTIL_OWED_BELOW, 2, 100, "response credits returned");
-      mesh.rsp_withhold = 1;
-      tick(30);
-      if (mesh.rsp_owed != 2)
-        fail($sformatf("RSP_CREDITS 1 with 2 unanswered: %0d responses outstanding", mesh.rsp_owed));
-      ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
-      mesh.rsp_withhold = 0;
-      tick(30);
-      if (mesh.rsp_owed != 0 || sb.responses - responses_before != 5)
-        fail("RSP_CREDITS 0 did not stop the response link");
-      ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
-      drain(500);
-      finish_test();
+    tick(20);
+    ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd2, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID");
+    ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL after reset");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd16, "RSP_CREDITS after reset");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle");
+    ahb_access(0, 12'h010, '0, AHB_VALUE, 32'h0, "ERR_COUNT after reset");
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0, "SCRATCH after reset");
+    ahb_access(0, 12'h018, '0, AHB_VALUE, 32'h0, "REGION_EN after reset");
+    for (int n = 0; n < 4; n++) begin
+      ahb_access(0, 12'(32'h020 + 8 * n), '0, AHB_VALUE, 32'h0, "REGION_BASE after reset");
+      ahb_access(0, 12'(32'h024 + 8 * n), '0, AHB_VALUE, 32'h0, "REGION_MASK after reset");
     end
-  end
+
+    // read-write fields, and bits that are not there
+    ahb_access(1, 12'h004, 32'hffff_fffe, AHB_OKAY, '0, "CTRL");
+    ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h0, "CTRL");
+    ahb_access(1, 12'h004, 32'hffff_ffff, AHB_OKAY, '0, "CTRL");
+    ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "CTRL");
+    ahb_access(1, 12'h008, 32'hffff_ff2a, AHB_OKAY, '0, "RSP_CREDITS");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS");
+    ahb_access(1, 12'h014, 32'ha5c3_0ff1, AHB_OKAY, '0, "SCRATCH");
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH");
+    ahb_access(1, 12'h018, 32'hffff_fffa, AHB_OKAY, '0, "REGION_EN");
+    ahb_access(0, 12'h018, '0, AHB_VALUE, 32'ha, "REGION_EN");
+    ahb_access(1, 12'h018, 32'h0000_0005, AHB_OKAY, '0, "REGION_EN");
+    ahb_access(0, 12'h018, '0, AHB_VALUE, 32'h5, "REGION_EN");
+    for (int n = 0; n < 4; n++) begin
+      ahb_access(1, 12'(32'h020 + 8 * n), 32'h8001_0000 ^ (32'h1111_1111 << n), AHB_OKAY, '0, "REGION_BASE");
+      ahb_access(1, 12'(32'h024 + 8 * n), ~(32'h0f00_00f1 << n), AHB_OKAY, '0, "REGION_MASK");
+    end
+    for (int n = 0; n < 4; n++) begin
+      ahb_access(0, 12'(32'h020 + 8 * n), '0, AHB_VALUE, 32'h8001_0000 ^ (32'h1111_1111 << n), "REGION_BASE");
+      ahb_access(0, 12'(32'h024 + 8 * n), '0, AHB_VALUE, ~(32'h0f00_00f1 << n), "REGION_MASK");
+    end
+
+    // read-only registers ignore writes with OKAY
+    ahb_access(1, 12'h000, 32'h0, AHB_OKAY, '0, "OMB_ID write");
+    ahb_access(0, 12'h000, '0, AHB_VALUE, {8'd2, 8'd32, 8'd128, 8'(WINDOW)}, "OMB_ID after a write");
+    ahb_access(1, 12'h00c, 32'hffff_ffff, AHB_OKAY, '0, "STATUS write");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS after a write");
+
+    // ERROR for an unmapped address or a size other than 32 bits, with no effect
+    for (int i = 0; i < 4; i++) begin
+      addr = i == 0 ? 12'h01c : (i == 1 ? 12'h040 : (i == 2 ? 12'h7fc : 12'hffc));
+      ahb_access(0, addr, '0, AHB_ERROR, '0, "unmapped read");
+      ahb_access(1, addr, 32'h1, AHB_ERROR, '0, "unmapped write");
+    end
+    ahb_access(1, 12'h014, 32'h1111_2222, AHB_ERROR, '0, "halfword write", 3'd1);
+    ahb_access(1, 12'h014, 32'h3333_4444, AHB_ERROR, '0, "byte write", 3'd0);
+    ahb_access(0, 12'h014, '0, AHB_ERROR, '0, "doubleword read", 3'd3);
+    ahb_access(1, 12'h008, 32'h7, AHB_ERROR, '0, "halfword write of RSP_CREDITS", 3'd1);
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'ha5c3_0ff1, "SCRATCH after refused writes");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'h2a, "RSP_CREDITS after a refused write");
+    ahb_access(1, 12'h030, 32'h7, AHB_ERROR, '0, "halfword write of REGION_BASE_2", 3'd1);
+    ahb_access(0, 12'h030, '0, AHB_VALUE, 32'h8001_0000 ^ (32'h1111_1111 << 2), "REGION_BASE_2 after a refused write");
+
+    // a read in the cycle after a write returns the written value
+    for (int i = 0; i < 4; i++) begin
+      ids[0] = ahb.push(1, 12'h014, 32'h0f0f_0000 + 32'(i), 3'd2, 0);
+      ids[1] = ahb.push(0, 12'h014, '0, 3'd2, 0);
+      addr = i % 2 == 0 ? 12'h008 : 12'(32'h024 + 8 * i);
+      ids[2] = ahb.push(1, addr, 32'(20 + i), 3'd2, 0);
+      ids[3] = ahb.push(0, addr, '0, 3'd2, 0);
+      ids[4] = ahb.push(0, 12'h000, '0, 3'd2, 0);
+      ids[5] = ahb.push(0, 12'h01c, '0, 3'd2, 0);
+      ids[6] = ahb.push(0, 12'h004, '0, 3'd2, 0);
+      wait_for(UNTIL_AHB, ids[6], 100, "AHB burst");
+      if (ahb.read_data[ids[1]] !== 32'h0f0f_0000 + 32'(i) || ahb.read_data[ids[3]] !== 32'(20 + i))
+        fail("AHB read in the cycle after a write does not return the written value");
+      for (int k = 1; k < 5; k++)
+        if (ahb.done_edge[ids[k]] != ahb.done_edge[ids[k - 1]] + 1)
+          fail("AHB back-to-back transfers took wait states");
+      if (!ahb.error_seen[ids[5]] || ahb.error_seen[ids[6]])
+        fail("AHB ERROR response in a burst of transfers");
+    end
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    enable_regions(4'b0000);
+
+    // STATUS counts entries in use
+    fabric.r_release[queue_of(7'd30, 6'd1)] = NEVER;
+    for (int i = 0; i < 3; i++)
+      ids[i] = send(stim.read_request(7'd30, 6'd1, 48'h0030_0000 + 48'(i * 64), 3'd5, 1));
+    wait_for(UNTIL_LIVE, 3, 60, "reads for STATUS");
+    wait_for(UNTIL_ISSUED, ids[0], 60, "reads for STATUS");
+    tick(10);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_0300, "STATUS with three reads in flight");
+    fabric.r_release[queue_of(7'd30, 6'd1)] = 0;
+    drain(500);
+    tick(20);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "STATUS idle again");
+
+    // RSP_CREDITS changed at run time takes effect at once
+    mesh.rsp_withhold = 1;
+    responses_before = sb.responses;
+    ahb_access(1, 12'h008, 32'd2, AHB_OKAY, '0, "RSP_CREDITS");
+    for (int i = 0; i < 8; i++)
+      void'(send(stim.read_request(7'(31 + i), 6'd2, 48'h0031_0000 + 48'(i * 64), 3'd5, 0)));
+    tick(60);
+    if (mesh.rsp_owed != 2)
+      fail($sformatf("RSP_CREDITS 2: %0d responses sent", mesh.rsp_owed));
+    ahb_access(1, 12'h008, 32'd5, AHB_OKAY, '0, "RSP_CREDITS");
+    tick(30);
+    if (mesh.rsp_owed != 5)
+      fail($sformatf("RSP_CREDITS 5: %0d responses sent", mesh.rsp_owed));
+    ahb_access(1, 12'h008, 32'd1, AHB_OKAY, '0, "RSP_CREDITS");
+    mesh.rsp_withhold = 0;
+    wait_for(UNTIL_OWED_BELOW, 2, 100, "response credits returned");
+    mesh.rsp_withhold = 1;
+    tick(30);
+    if (mesh.rsp_owed != 2)
+      fail($sformatf("RSP_CREDITS 1 with 2 unanswered: %0d responses outstanding", mesh.rsp_owed));
+    ahb_access(1, 12'h008, 32'd0, AHB_OKAY, '0, "RSP_CREDITS");
+    mesh.rsp_withhold = 0;
+    tick(30);
+    if (mesh.rsp_owed != 0 || sb.responses - responses_before != 5)
+      fail("RSP_CREDITS 0 did not stop the response link");
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    drain(500);
+  endtask
 
   // 32 write streams and 32 read streams share the 32 queues in pairs
-  initial begin
+  task automatic run_shared_queue();
     int count, window, issue0, q;
     real issue_rate;
     logic [5:0] txn;
-    wait (started);
-    if (test == "shared_queue") begin
-      fabric.read_latency_min = 30;
-      fabric.read_latency_max = 30;
-      fabric.write_latency_min = 30;
-      fabric.write_latency_max = 30;
-      mesh.rsp_delay_min = 2;
-      mesh.rsp_delay_max = 2;
-      count = 2560;
-      for (int i = 0; i < count; i++) begin
-        q = (i / 2) % 32;
-        if (i % 2 == 0) begin
-          void'(send(stim.write_request(7'd0, 6'(q), 48'h2000_0000 + 48'(i * 32), 3'd5, 0)));
-        end else begin
-          txn = 6'(q ^ 2);
-          if (queue_of(7'd1, txn) != 5'(q))
-            fail("bench error: read stream not in the queue of its write stream");
-          void'(send(stim.read_request(7'd1, txn, 48'h3000_0000 + 48'(i * 32), 3'd5, 0)));
-        end
+    fabric.read_latency_min = 30;
+    fabric.read_latency_max = 30;
+    fabric.write_latency_min = 30;
+    fabric.write_latency_max = 30;
+    mesh.rsp_delay_min = 2;
+    mesh.rsp_delay_max = 2;
+    count = 2560;
+    for (int i = 0; i < count; i++) begin
+      q = (i / 2) % 32;
+      if (i % 2 == 0) begin
+        void'(send(stim.write_request(7'd0, 6'(q), 48'h2000_0000 + 48'(i * 32), 3'd5, 0)));
+      end else begin
+        txn = 6'(q ^ 2);
+        if (queue_of(7'd1, txn) != 5'(q))
+          fail("bench error: read stream not in the queue of its write stream");
+        void'(send(stim.read_request(7'd1, txn, 48'h3000_0000 + 48'(i * 32), 3'd5, 0)));
       end
-      wait_for(UNTIL_ROOM, count - 600, 2000, "shared queue ramp");
-      window = 1500;
-      issue0 = sb.ar_handshakes + sb.aw_handshakes;
-      tick(window);
-      issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
-      $display("shared queues: %0.4f requests issued per cycle", issue_rate);
-      if (issue_rate < 0.97)
-        fail($sformatf("shared queues: issue rate %0.4f per cycle, expected near 1", issue_rate));
-      drain(3000);
-      finish_test();
     end
-  end
+    wait_for(UNTIL_ROOM, count - 600, 2000, "shared queue ramp");
+    window = 1500;
+    issue0 = sb.ar_handshakes + sb.aw_handshakes;
+    tick(window);
+    issue_rate = real'(sb.ar_handshakes + sb.aw_handshakes - issue0) / real'(window);
+    $display("shared queues: %0.4f requests issued per cycle", issue_rate);
+    if (issue_rate < 0.97)
+      fail($sformatf("shared queues: issue rate %0.4f per cycle, expected near 1", issue_rate));
+    drain(3000);
+  endtask
+
+  // a power-up from the off state that releases the core only after its reset and then drops pwr_ack
+  int release_bound = 0;
+
+  task automatic checked_power_up(string what);
+    wait_for(UNTIL_ACK_LOW, 0, 800, what);
+    tick(2);
+    ack_fall_watch = 0;
+    stop_status();
+    if (release_bound == 0 || status_released_edge < release_bound)
+      fail($sformatf("%s: isolation and reset released at edge %0d, the core reset must last until edge %0d",
+                     what, status_released_edge, release_bound));
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, what);
+  endtask
+
+  // the core reset can end no earlier than 16 cycles after the controller may first see the inputs,
+  // and pwr_ack is watched from here to its fall
+  task automatic note_release_bound();
+    ack_fall_watch = 1;
+    release_bound = 0;
+    fork
+      begin
+        aon_tick(2);
+        release_bound = int'(edge_no) + 16;
+      end
+    join_none
+  endtask
+
+  task automatic power_down(string what);
+    wait_for(UNTIL_ROOM, 0, 2000, what);
+    mesh.hold = 1;
+    pwr_req = 1;
+    wait_for(UNTIL_ACK_HIGH, 0, 4000, what);
+    tick(20);
+  endtask
+
+  // aon_rst_n alone after a power-down, during a power-up and during a drain, and power-ons
+  task automatic run_reset_aon_power();
+    int credits_before, pulse_edge, early;
+    string what;
+    random_fabric();
+    ahb_access(1, 12'h014, 32'h5a5a_0002, AHB_OKAY, '0, "SCRATCH");
+
+    // after a finished power-down with the rail still on nothing changes, and the power-up after it
+    // works. pwr_req falls, pwr_good falls or pwr_good rises in the first clk_aon cycle after the reset.
+    for (int i = 0; i < 3; i++) begin
+      what = $sformatf("reset_aon_power: aon_rst_n after a power-down (%0d)", i);
+      random_phase(60, 10, 5);
+      power_down(what);
+      start_status(what, 32'hffff_ffff, 32'h0000_000e);
+      output_what = what;
+      outputs_held = outputs_now();
+      output_watch = 1;
+      aon_tick(1);
+      aon_rst_n = 0;
+      if (i == 2)
+        pwr_good = 0;
+      aon_tick(2 + i);
+      aon_rst_n = 1;
+      if (i == 0) begin
+        pwr_req = 0;
+        note_release_bound();
+      end
+      if (i == 1)
+        pwr_good = 0;
+      if (i == 2)
+        pwr_good = 1;
+      aon_tick(1);
+      output_watch = 0;
+      if (i != 0) begin
+        output_watch = 1;
+        tick(60);
+        pwr_good = 1;
+        tick(20);
+        output_watch = 0;
+        aon_tick(1);
+        pwr_req = 0;
+        note_release_bound();
+      end
+      status_mask = '0;
+      status_expect = '0;
+      checked_power_up(what);
+      random_phase(40, 10, 5);
+    end
+
+    // during a power-up, before isolation is released, the core keeps its reset for 16 cycles and
+    // pwr_ack falls only at the end. In two the supply returns in the first cycle after a pulse, and
+    // in the last it fails in that cycle and the power-up starts again when it returns.
+    early = 0;
+    for (int i = 0; i < 7; i++) begin
+      what = $sformatf("reset_aon_power: aon_rst_n during a power-up (%0d)", i);
+      random_phase(30, 10, 5);
+      power_down(what);
+      if (i == 4 || i == 5) begin
+        pwr_good = 0;
+        tick(40);
+      end
+      start_status(what, '0, '0);
+      aon_tick(1);
+      pwr_req = 0;
+      if (i == 4 || i == 5) begin
+        aon_tick(1);
+        aon_rst_n = 0;
+        aon_tick(2);
+        aon_rst_n = 1;
+        pwr_good = 1;
+      end
+      note_release_bound();
+      aon_tick(i < 4 ? i : (i < 6 ? i - 3 : 0));
+      pulse_edge = int'(edge_no);
+      aon_rst_n = 0;
+      aon_tick(2 + i % 2);
+      aon_rst_n = 1;
+      if (i == 6) begin
+        pwr_good = 0;
+        tick(60);
+        stop_status();
+        start_status(what, '0, '0);
+        aon_tick(1);
+        pwr_good = 1;
+        note_release_bound();
+      end
+      checked_power_up(what);
+      if (pulse_edge < status_released_edge)
+        early++;
+      random_phase(30, 10, 5);
+    end
+    if (early < 4)
+      fail($sformatf("bench error: only %0d pulses of aon_rst_n fell before isolation was released", early));
+
+    // during a drain the drain goes on and completes, or ends when pwr_req falls in the first cycle after
+    for (int i = 0; i < 3; i++) begin
+      what = $sformatf("reset_aon_power: aon_rst_n during a drain (%0d)", i);
+      mesh.rsp_withhold = 1;
+      random_phase(40, 10, 5);
+      wait_for(UNTIL_ROOM, 0, 400, what);
+      mesh.hold = 1;
+      pwr_req = 1;
+      if (i == 0) begin
+        start_status(what, 32'h0000_000e, 32'h0);
+        aon_tick(1);
+      end else begin
+        tick(60);
+        start_status(what, 32'h0000_001e, 32'h0000_0010);
+      end
+      credits_before = sb.req_credits_total;
+      aon_tick(1);
+      aon_rst_n = 0;
+      aon_tick(2 + i);
+      aon_rst_n = 1;
+      if (i == 0) begin
+        tick(40);
+        credits_before = sb.req_credits_total;
+      end
+      if (i == 2) begin
+        pwr_req = 0;
+        ack_low_what = what;
+        ack_low_watch = 1;
+        status_mask = 32'h0000_000e;
+        status_expect = 32'h0;
+      end
+      tick(40);
+      stop_status();
+      mesh.rsp_withhold = 0;
+      if (i == 2) begin
+        mesh.hold = 0;
+        wait_for(UNTIL_CREDITS, 0, 600, what);
+        ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, what);
+        if (ahb_data[4:1] !== 4'b0000)
+          fail($sformatf("%s: STATUS %h after the power-down was withdrawn", what, ahb_data));
+        ack_low_watch = 0;
+      end else begin
+        wait_for(UNTIL_ACK_HIGH, 0, 3000, what);
+        if (sb.req_credits_total != credits_before)
+          fail($sformatf("%s: request credits returned while draining", what));
+        tick(20);
+        start_status(what, '0, '0);
+        aon_tick(1);
+        pwr_req = 0;
+        note_release_bound();
+        checked_power_up(what);
+      end
+      random_phase(40, 10, 5);
+      drain(4000);
+    end
+
+    // power-ons with rst_n released first, with pwr_req high and with pwr_good low
+    random_phase(40, 10, 5);
+    drain(4000);
+    power_on(1, 5);
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0, "reset_aon_power: SCRATCH after a power-on");
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    mesh.hold = 1;
+    pwr_req = 1;
+    power_on();
+    wait_for(UNTIL_ACK_HIGH, 0, 400, "reset_aon_power: power-on with pwr_req high");
+    tick(40);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "reset_aon_power: STATUS after a power-on with pwr_req high");
+    if (first_credit_edge != 0)
+      fail("reset_aon_power: request credit returned after a power-on with pwr_req high");
+    start_status("reset_aon_power: power-up after a power-on", '0, '0);
+    aon_tick(1);
+    pwr_req = 0;
+    note_release_bound();
+    checked_power_up("reset_aon_power: power-up after a power-on with pwr_req high");
+    random_phase(40, 10, 5);
+    drain(4000);
+
+    mesh.hold = 1;
+    pwr_good = 0;
+    power_on();
+    aon_tick(7);
+    if (pwr_ack !== 1'b1)
+      fail("reset_aon_power: pwr_ack not 1 within 8 clk_aon cycles of a power-on with pwr_good low");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "reset_aon_power: STATUS after a power-on with pwr_good low");
+    start_status("reset_aon_power: power-up after a power-on", '0, '0);
+    aon_tick(1);
+    pwr_good = 1;
+    note_release_bound();
+    checked_power_up("reset_aon_power: power-up after a power-on with pwr_good low");
+    random_phase(60, 10, 5);
+    drain(4000);
+  endtask
+
+  // response credits raised and lowered under traffic, then a power-down
+  task automatic run_credits();
+    int id, owed, answered, start, round, after;
+    int seqs[8];
+    bit done;
+    random_fabric();
+    fabric.error_pct = 0;
+    mesh.rsp_delay_min = 20;
+    mesh.rsp_delay_max = 32;
+    done = 0;
+    fork
+      while (!done)
+        random_phase(20, 4, 2);
+      begin
+        start = int'(edge_no);
+        while (mesh.rsp_owed < 16) begin
+          tick(1);
+          if (int'(edge_no) > start + 3000)
+            fail("credits: 16 responses never unanswered");
+        end
+
+        // raised to 32 and lowered to 4 with responses streaming, until one leaves in the two
+        // cycles after the write, where the new value already holds
+        after = 0;
+        for (round = 0; round < 6 && after == 0; round++) begin
+          id = ahb.push(1, 12'h008, 32'd32, 3'd2, 0);
+          while (!ahb.finished(id))
+            tick(1);
+          while (mesh.rsp_owed <= 24) begin
+            tick(1);
+            if (int'(edge_no) > start + 8000)
+              fail("credits: RSP_CREDITS 32 never let more than 24 responses out");
+          end
+          id = ahb.push(1, 12'h008, 32'd4, 3'd2, 0);
+          while (!ahb.finished(id))
+            tick(1);
+          owed = mesh.rsp_owed;
+          after = sb.responses;
+          tick(2);
+          after = sb.responses - after;
+          if (owed <= 4)
+            fail($sformatf("bench error: %0d responses unanswered as RSP_CREDITS fell to 4", owed));
+          while (mesh.rsp_owed > 4) begin
+            tick(1);
+            if (int'(edge_no) > start + 9000)
+              fail("credits: unanswered responses never fell to 4");
+          end
+          tick(30);
+        end
+        if (after == 0)
+          fail("bench error: no response left in the cycles after RSP_CREDITS fell to 4");
+        done = 1;
+      end
+    join
+    $display("credits: %0d responses unanswered as RSP_CREDITS fell from 32 to 4, after %0d rounds", owed, round);
+    power_down("credits: power-down with RSP_CREDITS 4");
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "credits: STATUS powered down");
+    pwr_req = 0;
+    wait_for(UNTIL_ACK_LOW, 0, 600, "credits: power-up");
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "credits: request credits after power-up");
+    ahb_access(0, 12'h008, '0, AHB_VALUE, 32'd4, "credits: RSP_CREDITS after a power cycle");
+
+    // the count restarts at 0, so exactly 4 responses go out without a credit
+    mesh.rsp_withhold = 1;
+    for (int i = 0; i < 8; i++)
+      seqs[i] = send(stim.read_request(7'(80 + i), 6'd1, 48'h0040_0000 + 48'(i * 64), 3'd5, 0));
+    tick(200);
+    answered = 0;
+    for (int i = 0; i < 8; i++)
+      if (sb.records[seqs[i]].answered)
+        answered++;
+    if (answered != 4)
+      fail($sformatf("credits: %0d responses sent without credits after power-up with RSP_CREDITS 4", answered));
+    mesh.rsp_withhold = 0;
+    ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
+    random_phase(100, 10, 5);
+    drain(4000);
+  endtask
+
+  // Device order across peripheral regions
+  localparam logic [47:0] INNER = 48'h0000_1234_0000;
+  localparam logic [47:0] OUTER = 48'h0000_1200_0000;
+  localparam logic [47:0] OTHER = 48'h0000_77f0_0000;
+  localparam logic [47:0] OTHER_ALIAS = 48'h0000_7700_0000;
+  localparam logic [47:0] NOWHERE = 48'h0000_7701_0000;
+  localparam logic [47:0] DISABLED = 48'h0000_9900_0000;
+
+  function automatic request_t region_request(bit write, logic [47:0] base, int n);
+    logic [47:0] addr;
+    addr = base + 48'(n * 64);
+    if (write)
+      return stim.write_request(7'd52, 6'd3, addr, 3'd5, 1);
+    return stim.read_request(7'd52, 6'd3, addr, 3'd5, 1);
+  endfunction
+
+  int pair_count = 0;
+
+  // the younger of two Device requests of one stream goes out with the older still unanswered, or waits for it
+  task automatic region_pair(bit write, logic [47:0] first, logic [47:0] second, bit back_to_back, string what);
+    int a, b;
+    logic [4:0] q;
+    q = queue_of(7'd52, 6'd3);
+    if (write)
+      fabric.b_release[q] = NEVER;
+    else
+      fabric.r_release[q] = NEVER;
+    a = send(region_request(write, first, pair_count));
+    b = send(region_request(write, second, pair_count + 1));
+    pair_count += 2;
+    if (back_to_back) begin
+      wait_for(UNTIL_ISSUED, b, 60, what);
+      if (sb.records[a].done)
+        fail($sformatf("%s: older request completed with its response held", what));
+    end else begin
+      wait_for(UNTIL_ISSUED, a, 60, what);
+      tick(40);
+      expect_waiting(b, what);
+    end
+    fabric.b_release[q] = 0;
+    fabric.r_release[q] = 0;
+    drain(1000);
+  endtask
+
+  task automatic region_pairs(bit regions_on, string what);
+    logic [47:0] bases[6];
+    bases[0] = INNER;
+    bases[1] = OUTER;
+    bases[2] = OTHER;
+    bases[3] = OTHER_ALIAS;
+    bases[4] = NOWHERE;
+    bases[5] = DISABLED;
+    for (int w = 0; w < 2; w++) begin
+      region_pair(w == 1, INNER, INNER + 48'h1000, regions_on, {what, ", one region"});
+      region_pair(w == 1, OTHER, OTHER_ALIAS, regions_on, {what, ", one region under its mask"});
+      region_pair(w == 1, INNER, OUTER, 0, {what, ", the lower region inside the higher"});
+      region_pair(w == 1, OUTER, INNER, 0, {what, ", the higher region around the lower"});
+      region_pair(w == 1, INNER, OTHER, 0, {what, ", two regions"});
+      region_pair(w == 1, OTHER, INNER, 0, {what, ", two regions"});
+      region_pair(w == 1, NOWHERE, NOWHERE + 48'h1000, 0, {what, ", no region"});
+      region_pair(w == 1, OTHER, NOWHERE, 0, {what, ", a region and none"});
+      region_pair(w == 1, DISABLED, DISABLED + 48'h1000, 0, {what, ", a region not enabled"});
+    end
+
+    // one stream's writes and reads spread over the regions, with the fabric reordering across them
+    for (int i = 0; i < 48; i++) begin
+      request_t r;
+      r = region_request(stim.chance(50), bases[stim.range(0, 5)], pair_count + i);
+      void'(send(r, stim.chance(60) ? 0 : stim.range(1, 3)));
+    end
+    pair_count += 48;
+    drain(3000);
+  endtask
+
+  task automatic run_regions();
+    int offered_early, first;
+    random_fabric();
+    fabric.error_pct = 0;
+
+    // the fabric's peripherals, which it reorders across, are P over OUTER and INNER, Q over OTHER,
+    // and one over DISABLED. P is slow to accept and to act.
+    fabric.region_base[0] = 32'h0000_1200;
+    fabric.region_mask[0] = 32'hffff_ff00;
+    fabric.region_base[1] = 32'h0000_7700;
+    fabric.region_mask[1] = 32'hffff_ff0f;
+    fabric.region_base[2] = 32'h0000_9900;
+    fabric.region_mask[2] = 32'hffff_ff00;
+    fabric.region_enable = 4'b0111;
+    fabric.reorder = 1;
+    fabric.slow_region = 0;
+    fabric.slow_ready_pct = 40;
+    fabric.slow_delay_min = 10;
+    fabric.slow_delay_max = 50;
+
+    // after reset no region is enabled, so every pair of one stream waits for completion
+    region_pairs(0, "regions: after reset");
+
+    // region 0 lies inside region 2, region 1 masks address bits [23:20], region 3 is not enabled
+    set_region(0, 32'h0000_1234, 32'hffff_ffff);
+    set_region(1, 32'h0000_7700, 32'hffff_ff0f);
+    set_region(2, 32'h0000_1200, 32'hffff_ff00);
+    set_region(3, 32'h0000_9900, 32'hffff_ff00);
+    enable_regions(4'b0111);
+    ahb_access(0, 12'h018, '0, AHB_VALUE, 32'h7, "REGION_EN");
+    ahb_access(0, 12'h02c, '0, AHB_VALUE, 32'hffff_ff0f, "REGION_MASK_1");
+    region_pairs(1, "regions: with the map");
+
+    // random traffic of several cores over the regions
+    region_lines();
+    fabric.region_base[0] = 32'h1200_0000;
+    fabric.region_mask[0] = 32'hff00_0000;
+    fabric.region_base[1] = 32'h3400_0000;
+    fabric.region_mask[1] = 32'hff00_0000;
+    fabric.region_enable = 4'b0011;
+    fabric.slow_region = 1;
+    first = mesh.captured;
+    random_phase(300, 8, 3);
+    drain(4000);
+    offered_early = 0;
+    for (int s = first; s < sb.captured; s++)
+      for (int a = s - 1; a >= first && a > s - 40; a--)
+        if (sb.records[a].request.core == sb.records[s].request.core &&
+            sb.records[a].request.txn == sb.records[s].request.txn && sb.same_region_pair(a, s) &&
+            sb.records[s].offered && sb.records[a].done && sb.records[s].offer_edge <= sb.records[a].done_edge)
+          offered_early++;
+    if (offered_early == 0)
+      fail("regions: no Device request went out before the older one of its region completed");
+
+    // with the map cleared, pairs in one region wait for completion again
+    enable_regions(4'b0000);
+    region_pair(1, INNER, INNER + 48'h1000, 0, "regions: map cleared");
+    region_pair(0, OTHER, OTHER_ALIAS, 0, "regions: map cleared");
+  endtask
 
 endmodule

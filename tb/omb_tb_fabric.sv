@@ -27,6 +27,7 @@ module omb_tb_fabric
   input  logic [4:0]   arid,
   input  logic [47:0]  araddr,
   input  logic [2:0]   arsize,
+  input  logic [3:0]   arcache,
 
   output logic         rvalid,
   input  logic         rready,
@@ -39,7 +40,11 @@ module omb_tb_fabric
   typedef struct {
     logic [47:0] addr;
     logic [2:0] size;
+    bit device;
     int ready_at;
+    int handshake;
+    bit performed;
+    logic [255:0] data;
   } read_t;
 
   typedef struct {
@@ -49,13 +54,21 @@ module omb_tb_fabric
     logic [31:0] strb;
     int apply_at;
     bit applied;
+    int handshake;
   } write_t;
 
   typedef struct {
     logic [4:0] id;
     logic [47:0] addr;
     bit device;
+    int handshake;
   } address_t;
+
+  // the moment a transaction acts on its target, by its AR or AW handshake number
+  typedef struct {
+    bit write;
+    int handshake;
+  } effect_t;
 
   typedef struct {
     logic [255:0] data;
@@ -74,6 +87,21 @@ module omb_tb_fabric
   int bubble_pct;
   int r_release[QUEUES];
   int b_release[QUEUES];
+
+  // Device order of one ID is kept only within one peripheral region when reorder is set, and
+  // transactions to region slow_region (0 to 3) are accepted and performed late
+  bit reorder;
+  int slow_region;
+  int slow_ready_pct;
+  int slow_delay_min;
+  int slow_delay_max;
+  logic [3:0] region_enable;
+  logic [3:0][31:0] region_base;
+  logic [3:0][31:0] region_mask;
+
+  effect_t effects[$];
+  int ar_handshakes;
+  int aw_handshakes;
 
   read_t reads[QUEUES][$];
   write_t writes[QUEUES][$];
@@ -105,6 +133,17 @@ module omb_tb_fabric
     write_latency_max = 4;
     error_pct = 0;
     bubble_pct = 0;
+    reorder = 0;
+    slow_region = 0;
+    slow_ready_pct = 100;
+    slow_delay_min = 0;
+    slow_delay_max = 0;
+    region_enable = '0;
+    region_base = '0;
+    region_mask = '0;
+    effects.delete();
+    ar_handshakes = 0;
+    aw_handshakes = 0;
     for (int i = 0; i < QUEUES; i++) begin
       r_release[i] = 0;
       b_release[i] = 0;
@@ -150,6 +189,36 @@ module omb_tb_fabric
     return range(0, 99) < pct;
   endfunction
 
+  function automatic logic [3:0] region(logic [47:0] addr);
+    return region_of(addr, region_enable, region_base, region_mask);
+  endfunction
+
+  function automatic bit slow(logic [47:0] addr);
+    return reorder && region(addr) == 4'(1 << slow_region);
+  endfunction
+
+  // whether a transaction must act after an older one of its ID and direction
+  function automatic bit keeps_order(logic [47:0] older_addr, bit older_device, logic [47:0] addr, bit device);
+    if (older_addr[47:5] == addr[47:5])
+      return 1;
+    if (!reorder)
+      return older_device || device;
+    return older_device && device && region(addr) != 4'h0 && region(addr) == region(older_addr);
+  endfunction
+
+  function automatic logic [255:0] read_beat(read_t r);
+    logic [255:0] mask;
+    mask = lane_mask(size_lanes(r.addr, r.size));
+    return (line_of(r.addr) & mask) | (noise256() & ~mask);
+  endfunction
+
+  function automatic void note_effect(bit write, int handshake);
+    effect_t e;
+    e.write = write;
+    e.handshake = handshake;
+    effects.push_back(e);
+  endfunction
+
   function automatic logic [255:0] line_of(logic [47:0] addr);
     if (memory.exists(addr[47:5]))
       return memory[addr[47:5]];
@@ -193,16 +262,37 @@ module omb_tb_fabric
     b_busy = 0;
   endfunction
 
-  // a write of one ID that must reach memory after an earlier one (Device, or same line)
+  // a write of one ID that must reach memory after an earlier one
   function automatic int apply_edge(logic [4:0] id, logic [47:0] addr, bit device, int proposed);
     int at;
     at = proposed;
     for (int k = 0; k < writes[id].size(); k++) begin
-      if (!writes[id][k].applied && (device || writes[id][k].device || writes[id][k].addr[47:5] == addr[47:5]))
+      if (!writes[id][k].applied && keeps_order(writes[id][k].addr, writes[id][k].device, addr, device))
         if (at <= writes[id][k].apply_at)
           at = writes[id][k].apply_at + 1;
     end
     return at;
+  endfunction
+
+  // with reorder set, reads act at their ready time, after every older read of the ID they keep order with
+  function automatic void perform_reads(int upcoming);
+    for (int i = 0; i < QUEUES; i++) begin
+      for (int k = 0; k < reads[i].size(); k++) begin
+        bit blocked;
+        if (reads[i][k].performed || reads[i][k].ready_at > upcoming)
+          continue;
+        blocked = 0;
+        for (int m = 0; m < k; m++)
+          if (!reads[i][m].performed &&
+              keeps_order(reads[i][m].addr, reads[i][m].device, reads[i][k].addr, reads[i][k].device))
+            blocked = 1;
+        if (!blocked) begin
+          reads[i][k].data = read_beat(reads[i][k]);
+          reads[i][k].performed = 1;
+          note_effect(0, reads[i][k].handshake);
+        end
+      end
+    end
   endfunction
 
   // drive for the coming edge
@@ -235,6 +325,12 @@ module omb_tb_fabric
       b_start = range(0, QUEUES - 1);
       idle_payload = noise256();
       idle_fields = rnd();
+      if (reorder) begin
+        if (awvalid === 1'b1 && slow(awaddr) && !chance(slow_ready_pct))
+          aw_go = 0;
+        if (arvalid === 1'b1 && slow(araddr) && !chance(slow_ready_pct))
+          ar_go = 0;
+      end
       awready <= rst_n && aw_go;
       wready <= rst_n && w_go;
       arready <= rst_n && ar_go;
@@ -243,12 +339,18 @@ module omb_tb_fabric
       if (rst_n && !r_busy && !r_pause) begin
         for (int n = 0; n < QUEUES && !r_busy; n++) begin
           id = (r_start + n) % QUEUES;
-          if (reads[id].size() != 0 && reads[id][0].ready_at <= upcoming && r_release[id] <= upcoming) begin
+          if (reads[id].size() != 0 && reads[id][0].ready_at <= upcoming && r_release[id] <= upcoming &&
+              (!reorder || reads[id][0].performed)) begin
             r_busy = 1;
             r_id = id[4:0];
-            lanes = size_lanes(reads[id][0].addr, reads[id][0].size);
-            mask = lane_mask(lanes);
-            r_data = (line_of(reads[id][0].addr) & mask) | (noise256() & ~mask);
+            if (reads[id][0].performed) begin
+              r_data = reads[id][0].data;
+            end else begin
+              lanes = size_lanes(reads[id][0].addr, reads[id][0].size);
+              mask = lane_mask(lanes);
+              r_data = (line_of(reads[id][0].addr) & mask) | (noise256() & ~mask);
+              note_effect(0, reads[id][0].handshake);
+            end
             r_resp = pick_resp();
           end
         end
@@ -299,13 +401,22 @@ module omb_tb_fabric
       if (arvalid === 1'b1 && arready) begin
         r.addr = araddr;
         r.size = arsize;
+        r.device = is_device(arcache);
         r.ready_at = upcoming + range(read_latency_min, read_latency_max);
+        if (slow(araddr))
+          r.ready_at += range(slow_delay_min, slow_delay_max);
+        r.handshake = ar_handshakes;
+        r.performed = 0;
+        r.data = '0;
+        ar_handshakes++;
         reads[arid].push_back(r);
       end
       if (awvalid === 1'b1 && awready) begin
         a.id = awid;
         a.addr = awaddr;
         a.device = is_device(awcache);
+        a.handshake = aw_handshakes;
+        aw_handshakes++;
         aw_wait.push_back(a);
       end
       if (wvalid === 1'b1 && wready) begin
@@ -323,9 +434,16 @@ module omb_tb_fabric
         w.data = b.data;
         w.strb = b.strb;
         w.applied = 0;
-        w.apply_at = apply_edge(a.id, a.addr, a.device, upcoming + range(write_latency_min, write_latency_max));
+        w.handshake = a.handshake;
+        w.apply_at = upcoming + range(write_latency_min, write_latency_max);
+        if (slow(a.addr))
+          w.apply_at += range(slow_delay_min, slow_delay_max);
+        w.apply_at = apply_edge(a.id, a.addr, a.device, w.apply_at);
         writes[a.id].push_back(w);
       end
+
+      if (reorder)
+        perform_reads(upcoming);
 
       // memory takes writes in any order that the AXI ordering model allows
       for (int i = 0; i < QUEUES; i++) begin
@@ -337,6 +455,7 @@ module omb_tb_fabric
             mask = lane_mask(writes[i][k].strb);
             memory[writes[i][k].addr[47:5]] = (old & ~mask) | (writes[i][k].data & mask);
             writes[i][k].applied = 1;
+            note_effect(1, writes[i][k].handshake);
           end
         end
       end

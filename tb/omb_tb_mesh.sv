@@ -21,8 +21,14 @@ module omb_tb_mesh
   input  logic         req_credit,
 
   input  logic         rsp_valid,
-  output logic         rsp_credit
+  output logic         rsp_credit,
+
+  // RSP_CREDITS as the register model holds it after each edge
+  input  logic [7:0]   rsp_limit
 );
+
+  // cycles from the edge that writes RSP_CREDITS to the first flit that the new value governs
+  localparam int RSP_LIMIT_LAG = 4;
 
   flit_t pending[$];
   int credits;
@@ -38,6 +44,7 @@ module omb_tb_mesh
   bit rsp_withhold;
   int rsp_delay_min;
   int rsp_delay_max;
+  logic [7:0] limit_history [RSP_LIMIT_LAG];
 
   initial begin
     int seed;
@@ -55,6 +62,8 @@ module omb_tb_mesh
     rsp_withhold = 0;
     rsp_delay_min = 1;
     rsp_delay_max = 1;
+    for (int i = 0; i < RSP_LIMIT_LAG; i++)
+      limit_history[i] = 8'd16;
     req_valid = 0;
     rsp_credit = 0;
     req_opcode = '0;
@@ -87,6 +96,12 @@ module omb_tb_mesh
     for (int k = 0; k < 4; k++)
       n[64*k +: 64] = rnd();
     return n;
+  endfunction
+
+  function automatic void fail_limit(int upcoming);
+    $display("BENCH FAIL mesh model took a response at edge %0d with %0d unanswered and RSP_CREDITS %0d",
+             upcoming, rsp_owed, limit_history[RSP_LIMIT_LAG - 1]);
+    $fatal(1, "mesh");
   endfunction
 
   function automatic bit ready_to_send(int upcoming);
@@ -153,6 +168,13 @@ module omb_tb_mesh
     end
   end
 
+  // the register model changes at the sampling edge, so its value is taken half a cycle later
+  always @(negedge sample_clk) begin
+    for (int i = RSP_LIMIT_LAG - 1; i > 0; i--)
+      limit_history[i] = limit_history[i - 1];
+    limit_history[0] = rsp_limit;
+  end
+
   // what the coming edge does
   always @(posedge sample_clk) begin
     int upcoming;
@@ -184,6 +206,8 @@ module omb_tb_mesh
         credits = 0;
 
       if (rsp_valid === 1'b1) begin
+        if (rsp_owed >= int'(limit_history[RSP_LIMIT_LAG - 1]))
+          fail_limit(upcoming);
         rsp_owed++;
         rsp_due.push_back(upcoming + range(rsp_delay_min, rsp_delay_max));
       end

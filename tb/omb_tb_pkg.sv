@@ -44,6 +44,15 @@ package omb_tb_pkg;
     return !cache[1];
   endfunction
 
+  // one-hot region of an address, the lowest enabled match, 0 for none
+  function automatic logic [3:0] region_of(logic [47:0] addr, logic [3:0] enable, logic [3:0][31:0] base,
+                                           logic [3:0][31:0] mask);
+    for (int n = 0; n < 4; n++)
+      if (enable[n] && ((addr[47:16] ^ base[n]) & mask[n]) == 32'h0)
+        return 4'(1 << n);
+    return 4'h0;
+  endfunction
+
   // byte lanes covered by an aligned access
   function automatic logic [31:0] size_lanes(logic [47:0] addr, logic [2:0] size);
     logic [31:0] ones;
@@ -78,6 +87,7 @@ package omb_tb_pkg;
     bit write;
     bit device;
     bit serialize;
+    logic [3:0] region;
     int capture_edge;
     bit offered;
     int offer_edge;
@@ -90,6 +100,8 @@ package omb_tb_pkg;
     logic [255:0] rdata;
     bit answered;
     int answer_edge;
+    bit effect_seen;
+    int effect_order;
   } record_t;
 
   function automatic string describe_record(int seq, record_t r);
@@ -100,6 +112,8 @@ package omb_tb_pkg;
       kind = "Device";
     if (r.serialize)
       kind = {kind, " serialized"};
+    if (r.region != 4'h0)
+      kind = $sformatf("%s region %b", kind, r.region);
     return $sformatf("#%0d (op %0d core %0d txn %0d queue %0d addr %h %s captured at %0d)", seq,
                      r.request.opcode, r.request.core, r.request.txn, r.queue, r.request.addr, kind, r.capture_edge);
   endfunction
@@ -204,6 +218,10 @@ package omb_tb_pkg;
       core_pool[5] = core_pool[0] ^ 7'h01;
       for (int i = 0; i < 6; i++)
         line_pool[i] = {43'(rnd()), 5'b0};
+    endfunction
+
+    function void set_line(int n, logic [47:0] line);
+      line_pool[n] = {line[47:5], 5'b0};
     endfunction
 
     // two streams of one queue with equal AXI fields could not be told apart at the port

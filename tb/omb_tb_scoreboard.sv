@@ -91,6 +91,10 @@ module omb_tb_scoreboard
   int aw_order[$];
   beat_t w_early[$];
 
+  // requests by the order of their AR or AW handshakes, over the whole run
+  int read_by_handshake[$];
+  int write_by_handshake[$];
+
   // AXI offers in progress
   bit ar_busy;
   int ar_seq;
@@ -111,6 +115,10 @@ module omb_tb_scoreboard
   logic [7:0] rsp_credits;
   logic [7:0] rsp_limit_history [4];
   logic [31:0] scratch;
+  logic [3:0] region_enable;
+  logic [3:0][31:0] region_base;
+  logic [3:0][31:0] region_mask;
+  int just_captured;
   int err_count;
   int err_history [16];
   bit ahb_data_phase;
@@ -125,6 +133,8 @@ module omb_tb_scoreboard
   int reset_edges;
   int since_release;
   int since_power_up;
+  bit power_up_started;
+  int since_drop;
   bit running;
   logic pwr_ack_last;
   bit isolated_now;
@@ -149,6 +159,8 @@ module omb_tb_scoreboard
     end
     aw_order.delete();
     w_early.delete();
+    read_by_handshake.delete();
+    write_by_handshake.delete();
     ar_busy = 0;
     aw_busy = 0;
     w_busy = 0;
@@ -165,6 +177,10 @@ module omb_tb_scoreboard
     for (int i = 0; i < 4; i++)
       rsp_limit_history[i] = 8'd16;
     scratch = '0;
+    region_enable = '0;
+    region_base = '0;
+    region_mask = '0;
+    just_captured = -1;
     err_count = 0;
     for (int i = 0; i < 16; i++)
       err_history[i] = 0;
@@ -179,6 +195,8 @@ module omb_tb_scoreboard
     reset_edges = 0;
     since_release = 0;
     since_power_up = 1000;
+    power_up_started = 0;
+    since_drop = 0;
     running = 0;
     pwr_ack_last = 0;
     isolated_now = 0;
@@ -225,6 +243,12 @@ module omb_tb_scoreboard
       end
   endfunction
 
+  // two Device requests of one direction in one region, which rule 1 lets issue back to back
+  function automatic bit same_region_pair(int a, int b);
+    return records[a].device && records[b].device && records[a].write == records[b].write &&
+           records[a].region != 4'h0 && records[a].region == records[b].region;
+  endfunction
+
   // ordering rules 1 to 4, judged at the cycle in which the valid of B rises
   function automatic void check_order(int b, int valid_edge);
     record_t rb;
@@ -242,7 +266,7 @@ module omb_tb_scoreboard
         continue;
       end
       if (records[a].request.txn == rb.request.txn) begin
-        if (records[a].device && rb.device && records[a].write == rb.write) begin
+        if (same_region_pair(a, b)) begin
           if (!(records[a].issued && records[a].issue_edge < valid_edge))
             fail($sformatf("rule 1: %s offered before older %s of its stream was issued", describe(b), describe(a)));
         end else if (!(records[a].done && records[a].done_edge < valid_edge)) begin
@@ -352,8 +376,9 @@ module omb_tb_scoreboard
     responses++;
   endfunction
 
-  // entries that the bridge must hold: reads and writes not complete, fences still blocked
-  function automatic int entries_in_use();
+  // entries that the bridge must hold, reads and writes not complete and fences still blocked, of the
+  // requests captured by the given edge
+  function automatic int entries_in_use(int captured_by = 32'h7fff_ffff);
     int oldest_open [128];
     int count;
     for (int c = 0; c < 128; c++)
@@ -363,7 +388,8 @@ module omb_tb_scoreboard
       int s;
       s = live[i];
       if (!records[s].fence && !records[s].done) begin
-        count++;
+        if (records[s].capture_edge <= captured_by)
+          count++;
         if (s < oldest_open[records[s].request.core])
           oldest_open[records[s].request.core] = s;
       end
@@ -371,7 +397,7 @@ module omb_tb_scoreboard
     foreach (live[i]) begin
       int s;
       s = live[i];
-      if (records[s].fence && oldest_open[records[s].request.core] < s)
+      if (records[s].fence && oldest_open[records[s].request.core] < s && records[s].capture_edge <= captured_by)
         count++;
     end
     return count;
@@ -440,7 +466,9 @@ module omb_tb_scoreboard
     history_t h;
     int low;
     int high;
-    low = entries_in_use();
+    // STATUS counts a request from two edges after its capture, but a completion from the edge
+    // after it, so the lower bound leaves out the last three captures
+    low = entries_in_use(upcoming - 3);
     high = 0;
     foreach (live[i])
       if (records[live[i]].fence || !records[live[i]].done)
@@ -540,16 +568,24 @@ module omb_tb_scoreboard
                 err_history[i] = 0;
             end
             12'h014: scratch = ahb_hwdata;
+            12'h018: region_enable = ahb_hwdata[3:0];
+            12'h020, 12'h028, 12'h030, 12'h038: region_base[ahb_data_addr[4:3]] = ahb_hwdata;
+            12'h024, 12'h02c, 12'h034, 12'h03c: region_mask[ahb_data_addr[4:3]] = ahb_hwdata;
             default: ;
           endcase
+          if (ahb_data_addr >= 12'h018)
+            map_written();
         end else begin
           check_value = 1;
           expected = '0;
           case (ahb_data_addr)
-            12'h000: expected = {8'd1, 8'd32, 8'd128, 8'(WINDOW)};
+            12'h000: expected = {8'd2, 8'd32, 8'd128, 8'(WINDOW)};
             12'h004: expected = {31'b0, gate_en};
             12'h008: expected = {24'b0, rsp_credits};
             12'h014: expected = scratch;
+            12'h018: expected = {28'b0, region_enable};
+            12'h020, 12'h028, 12'h030, 12'h038: expected = region_base[ahb_data_addr[4:3]];
+            12'h024, 12'h02c, 12'h034, 12'h03c: expected = region_mask[ahb_data_addr[4:3]];
             12'h00c: begin
               check_value = 0;
               check_status(ahb_hrdata);
@@ -575,12 +611,19 @@ module omb_tb_scoreboard
     bit decoded;
     if (!(ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1))
       return;
-    decoded = ahb_haddr[1:0] == 2'b00 && ahb_haddr <= 12'h014;
+    decoded = ahb_haddr[1:0] == 2'b00 && ahb_haddr <= 12'h03c && ahb_haddr != 12'h01c;
     ahb_data_phase = 1;
     ahb_data_write = ahb_hwrite;
     ahb_data_addr = ahb_haddr;
     ahb_data_error = !decoded || ahb_hsize != 3'd2;
     ahb_error_second = 0;
+  endfunction
+
+  // software changes the map only with no Device request in the window
+  function automatic void map_written();
+    foreach (live[i])
+      if (records[live[i]].device && !records[live[i]].fence && !records[live[i]].done)
+        fail($sformatf("bench error: region map written while %s is in the window", describe(live[i])));
   endfunction
 
   function automatic void reset_registers();
@@ -589,6 +632,9 @@ module omb_tb_scoreboard
     for (int i = 0; i < 4; i++)
       rsp_limit_history[i] = 8'd16;
     scratch = '0;
+    region_enable = '0;
+    region_base = '0;
+    region_mask = '0;
     err_count = 0;
     for (int i = 0; i < 16; i++)
       err_history[i] = 0;
@@ -627,6 +673,7 @@ module omb_tb_scoreboard
         records[ar_seq].issued = 1;
         records[ar_seq].issue_edge = upcoming;
         read_issue[records[ar_seq].queue].push_back(ar_seq);
+        read_by_handshake.push_back(ar_seq);
         ar_busy = 0;
         ar_handshakes++;
       end
@@ -663,6 +710,7 @@ module omb_tb_scoreboard
         records[aw_seq].issued = 1;
         records[aw_seq].issue_edge = upcoming;
         write_issue[records[aw_seq].queue].push_back(aw_seq);
+        write_by_handshake.push_back(aw_seq);
         aw_busy = 0;
         aw_handshakes++;
         if (w_early.size() != 0)
@@ -758,8 +806,15 @@ module omb_tb_scoreboard
       if (pwr_ack !== 1'b0 && pwr_ack !== 1'b1)
         fail("pwr_ack unknown");
 
-      // isolation after rst_n rises, while powered down and 16 cycles into a power-up
-      if (pwr_ack === 1'b1 && (pwr_req === 1'b1 || pwr_good === 1'b0))
+      // isolation after rst_n rises, while powered down and 16 cycles into a power-up. Isolation may
+      // be released before pwr_ack falls, so a supply fault late in a power-up isolates again only
+      // within 8 clk_aon cycles.
+      if (pwr_ack === 1'b1 && pwr_ack_last !== 1'b1)
+        power_up_started = 0;
+      else if (pwr_ack === 1'b1 && pwr_req === 1'b0 && pwr_good === 1'b1)
+        power_up_started = 1;
+      since_drop = pwr_good === 1'b0 ? since_drop + 1 : 0;
+      if (pwr_ack === 1'b1 && (pwr_req === 1'b1 || (pwr_good === 1'b0 && (!power_up_started || since_drop > 70))))
         since_power_up = 0;
       else if (since_power_up < 1000)
         since_power_up++;
@@ -794,6 +849,7 @@ module omb_tb_scoreboard
         r.write = mesh_req_opcode == OP_WRITE;
         r.device = is_device(mesh_req_cache);
         r.serialize = !r.fence && mesh_req_serialize;
+        r.region = 4'h0;
         r.capture_edge = upcoming;
         r.offered = 0;
         r.offer_edge = 0;
@@ -806,9 +862,12 @@ module omb_tb_scoreboard
         r.rdata = '0;
         r.answered = 0;
         r.answer_edge = 0;
+        r.effect_seen = 0;
+        r.effect_order = 0;
         records[captured] = r;
         live.push_back(captured);
         queue_order[r.queue].push_back(captured);
+        just_captured = captured;
         captured++;
       end
 
@@ -860,6 +919,12 @@ module omb_tb_scoreboard
 
       check_ahb();
       take_ahb_address();
+
+      // the region comes from the map of the cycle after capture, which a write ending now has set
+      if (just_captured >= 0 && !records[just_captured].fence)
+        records[just_captured].region = region_of(records[just_captured].request.addr, region_enable, region_base,
+                                                  region_mask);
+      just_captured = -1;
 
       record_history();
       for (int i = 3; i > 0; i--)

@@ -107,7 +107,7 @@ module isolation_tb;
     pwr_good <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b0;
-    repeat (3) @(posedge clk_aon);
+    repeat (4) @(posedge clk_aon);
     aon_rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     rst_n <= 1'b1;

@@ -52,8 +52,8 @@ module reset_tb;
   end
 
   // Every input is unknown at first, with the state, and the payloads stay unknown. Both
-  // resets are then asserted and each held for the shortest time that the specification
-  // allows, 2 clk and 3 clk_aon cycles. By default aon_rst_n is released first, and
+  // resets are then asserted and held low together for the shortest time that the
+  // specification allows, 4 clk_aon cycles. By default aon_rst_n is released first, and
   // +rst_first releases rst_n while aon_rst_n is still low.
   initial begin
     {rst_n, aon_rst_n, scan_en, scan_mode, scan_in} = 'x;
@@ -76,13 +76,12 @@ module reset_tb;
     pwr_good <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b0;
+    repeat (4) @(posedge clk_aon);
     if (rst_first) begin
-      repeat (2) @(posedge clk);
       rst_n <= 1'b1;
       repeat (3) @(posedge clk_aon);
       aon_rst_n <= 1'b1;
     end else begin
-      repeat (3) @(posedge clk_aon);
       aon_rst_n <= 1'b1;
       repeat (2) @(posedge clk);
       rst_n <= 1'b1;

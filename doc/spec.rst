@@ -928,6 +928,34 @@ count from the mean arrival, and timing is repaired at the SS and FF corners.
 Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on
 M2, 0.25 on M3 and 0.2 on M4 to M7.
 
+The routed tree must meet the limits below, which ``make clock-report`` checks
+with parasitics extracted from the routes by the platform's RC rules and
+without the OCV derates. Insertion delay is the late arrival of the rising
+edge at a clock pin, counted from the clock port, and skew is the spread of
+insertion delay over the registers of one clock.
+
+=======  ======  ===============
+corner   skew    insertion delay
+=======  ======  ===============
+SS       60 ps   450 ps
+FF       40 ps   300 ps
+=======  ======  ===============
+
+The skew limit is about 5% of the period. Port budgets count from the mean
+arrival, so the clock of a port register differs from that reference by at
+most the skew. The derates cost a path up to 10% of the insertion delay on the
+branches that its launch and capture clocks do not share, so at 450 ps skew
+and derates together take at most 105 ps, about 9% of the period. The FF
+limits are the SS limits scaled by the ratio of FF to SS cell delay in the
+libraries, about 0.6, and rounded up for wire delay, which does not change
+with the corner. The skew limit holds for the registers of each clock and for
+the always-on registers of ``clk`` alone, and the insertion limit for every
+register and SRAM clock pin. An SRAM clock pin must also lie within the skew
+limit of its clock's register mean, on a buffer fed from a branch that also
+clocks registers. Every cell between ``clk`` and an always-on register and
+every cell of the ``clk_aon`` tree must stand in an always-on strip on
+VDD_AON, and the root clock gate in the switched rows on VDD_SW.
+
 Test
 ----
 
@@ -1006,15 +1034,19 @@ unknown throughout, applies both resets for their minimum times, and requires
 every valid, ready and credit output, ``pwr_ack``, ``ahb_hreadyout`` and
 ``ahb_hresp`` to be known afterwards.
 
-The isolation simulation runs a power-down handshake, forces the 736 outputs
-of the switched region unknown, drops and restores ``pwr_good`` and powers the
-region up again. While isolated every block output and every always-on
+The isolation simulation takes each cell's supply from its power pin in the
+layout database of the stage it checks, and counts every cell on VDD_SW as
+unpowered, tree and repair buffers included. It runs a power-down handshake,
+forces unknown every output of a VDD_SW cell that an always-on cell or an
+output port reads, drops and restores ``pwr_good`` and powers the region up
+again. Cells whose name and supply disagree are reported. While isolated every block output and every always-on
 register must be known. The payload outputs whose registers have no reset are
 unknown after any reset until a transfer loads them, so after the power-up the
 check requires every register and control output to be known and every other
 output that was known before the power-down. The simulation forces only the
-outputs of the switched region and keeps its internal state, so the loss of
-that state is not simulated, and the supply-fault path is not run.
+outputs of VDD_SW cells that cross to VDD_AON and keeps the internal state of
+the switched region, so the loss of that state is not simulated, and the
+supply-fault path is not run.
 
 Protocol models
 ---------------

@@ -59,7 +59,7 @@ define stage
 	  --inputs $(2) flow/$(1).tcl $(STAGE_INPUTS) --outputs $(3) -- $(or $(4),$(PNR_COMMAND)) flow/$(1).tcl
 endef
 
-.PHONY: all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
+.PHONY: signoff all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
   views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
@@ -215,6 +215,20 @@ check-abstract:
 test-check-abstract:
 	@$(ABSTRACT_CHECK) tests/cases/abstract_one_supply.lef | tee /dev/stderr | grep -q 'no POWER pin VDD_AON' \
 	  && echo "abstract check: the missing VDD_AON pin was found"
+
+# The whole sign-off, outside CI: every stage to GDS and the hand-off views, then the sign-off
+# command and the own checks on the routed layout. Each part runs even when one before it
+# failed, and the target fails if any did.
+ROUTED_CHECKS = CHECKS_NETLIST=$(OUT)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
+  POWER_NETLIST=$(OUT)/8_route.v POWER_DEF=$(OUT)/8_route.def POWER_STAGE=
+SIGNOFF_OPTIONS ?=
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	for check in own-checks clock-report idle-power check-floorplan check-upf; do \
+	  $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || { echo "$$check: failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci-flow: gpl
 

@@ -846,11 +846,21 @@ goes to the strip of the edge whose port it drives, and every other cell
 outside ``omb_core`` goes to the south strip. An always-on net thus never
 crosses switched rows, where repair would buffer it on VDD_SW.
 
+Every port but the two clock inputs, whose trees start with a buffer at the
+pin, gets a buffer at its pin before repair. Output buffers behind clamps, and
+input buffers with always-on loads, go on VDD_AON in the strip of their pin.
+Input buffers with only switched loads go on VDD_SW in the nearest switched
+rows. The port nets are kept from repair, which may still resize the buffers.
+
 Before repair, an always-on net whose loads lie in more than one
 strip, such as the isolation enable, gets a buffer of its own in each strip
-but the driver's. A cell that repair adds goes on VDD_AON when it drives an
-always-on cell or an output port and nothing switched feeds it, and on VDD_SW
-otherwise.
+but the driver's. An always-on net that also feeds switched cells, such as
+``scan_en`` or a configuration register read by the core, hands the switched
+loads to a VDD_SW buffer of its own. A later repair then never finds
+always-on and switched loads on one net, and cannot hang an always-on load
+below a switched buffer. A cell that repair adds goes on VDD_AON when it
+drives an always-on cell or an output port and nothing switched feeds it, and
+on VDD_SW otherwise.
 
 Power grid
 ~~~~~~~~~~

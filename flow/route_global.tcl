@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 report_corner_slack $out/reports/8_2_grt_before_repair.txt
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 assign_new_cells $netlist
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/8_2_congestion.rpt

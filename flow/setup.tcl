@@ -544,6 +544,62 @@ proc split_always_on_nets {master} {
   puts "always-on nets across strips: $split, given $added strip buffers"
 }
 
+# An always-on net that also feeds switched cells hands them to a buffer of their own, so that
+# its always-on loads never come to hang below a switched buffer, in this repair or a later
+# one. Clock pins are left to the tree. The buffer starts at the driver and is moved out of
+# the strip by assign_new_cells.
+proc split_switched_loads {master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![always_on [$driver getInst]]} {
+      continue
+    }
+    set switched {}
+    set always_on_loads 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+        break
+      }
+      if {[always_on [$iterm getInst]]} {
+        incr always_on_loads
+      } else {
+        lappend switched $iterm
+      }
+    }
+    if {$clock || $always_on_loads == 0 || [llength $switched] == 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set pins [lmap iterm $switched {
+      format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    set name switched_split_$split
+    set kept [lmap iterm $switched {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins [get_pins $pins] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    incr split
+  }
+  puts "always-on nets with switched loads: $split, given a switched buffer each"
+}
+
 # worst and total negative slack of setup and hold at each corner, to the log and a report
 proc report_corner_slack {report} {
   set lines {}

@@ -260,12 +260,16 @@ def check_pins(check, design):
 
 
 def check_clamps(check, design, lef):
-    # every west or east output is driven from the always-on strip of its edge, so that no
-    # always-on net crosses switched rows
+    # every west or east output is driven from the always-on strip of its edge, its port buffer
+    # and the clamp behind it alike, so that no always-on net crosses switched rows
     drivers = {}
+    pin_nets = {}
     for net, (connections, _) in design.nets.items():
         for component, pin in connections:
-            if component != "PIN" and pin in lef.outputs.get(design.components[component][0], ()):
+            if component == "PIN":
+                continue
+            pin_nets[(component, pin)] = net
+            if pin in lef.outputs.get(design.components[component][0], ()):
                 drivers[net] = component
     for name, info in design.pins.items():
         edge, _ = pin_group(name)
@@ -275,10 +279,17 @@ def check_clamps(check, design, lef):
         driver = drivers.get(info["net"])
         if region is None or not check.expect(driver is not None, f"output {name} has no driving cell"):
             continue
-        x, y = design.components[driver][1][:2]
-        check.expect(region[0] - 0.5 <= x <= region[2] and region[1] - 0.5 <= y <= region[3],
-                     f"output {name} is driven by {driver} at ({x:.2f}, {y:.2f}), outside the {edge} "
-                     f"always-on strip")
+        path = [driver]
+        while REPEATER.match(design.components[path[-1]][0]) and len(path) < 8:
+            source = drivers.get(pin_nets.get((path[-1], "A")))
+            if source is None:
+                break
+            path.append(source)
+        for cell in path:
+            x, y = design.components[cell][1][:2]
+            check.expect(region[0] - 0.5 <= x <= region[2] and region[1] - 0.5 <= y <= region[3],
+                         f"output {name} is driven through {cell} at ({x:.2f}, {y:.2f}), outside the {edge} "
+                         f"always-on strip")
 
 
 def check_supply_regions(check, design, lef):

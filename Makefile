@@ -257,7 +257,7 @@ model:
 	$(MAKE) -C model model mutants BUILD=$(abspath $(OUT))/models
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 

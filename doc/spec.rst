@@ -754,13 +754,18 @@ netlist at W = 58 it gives the following.
 ==============================  ==================
 quantity                        W = 58
 ==============================  ==================
-standard cells                  51,140
-standard-cell area              8,066 um2
+standard cells                  53,624
+standard-cell area              8,418 um2
 macro area                      13,011 um2
-core (west-east x south-north)  162.00 x 241.92 um
-die                             166.32 x 246.24 um
-utilization                     53.8%
+core (west-east x south-north)  164.16 x 246.24 um
+core area                       40,423 um2
+die (west-east x south-north)   168.48 x 250.56 um
+die area                        42,214 um2
+utilization                     53.0%
 ==============================  ==================
+
+These are the figures of the RTL frozen at commit a0d10af, so the outline no
+longer changes.
 
 ::
 
@@ -833,12 +838,12 @@ The always-on region has three parts, each an exclusive region of its own:
 
 - a south strip of 37 rows (9.99 um) across the core, which holds the AHB
   slave, the power controller and sequencer, the synchronizers and the status
-  clamps (523 cells at W = 58),
+  clamps (2,221 cells after routing in run R2),
 - a west strip, 2.16 um (40 sites) wide, which runs 46 um up the west edge
   beside the response link and request credit pins and holds their clamps
-  (275 cells),
+  (560 cells),
 - an east strip of the same width, which runs 79 um up the east edge beside
-  the AW, W, AR and ready pins and holds their clamps (442 cells).
+  the AW, W, AR and ready pins and holds their clamps (898 cells).
 
 One empty row separates the south strip from the switched rows, and each side
 strip ends one row and 20 sites short of them, so no rail is shared. A clamp
@@ -924,15 +929,18 @@ own beside the register leaves, one level higher where the SRAM would
 otherwise be clocked more than 15 ps after the registers' mean. The
 ``clk_aon`` tree lies in the south strip.
 
-=============  ========  ===================  ==========
-clock          sinks     insertion at SS      skew at SS
-=============  ========  ===================  ==========
-``clk``        15,364    320 to 342 ps        22.6 ps
-``clk_aon``    17        61 ps                0.4 ps
-=============  ========  ===================  ==========
+=============  =========================  ===================  ==========
+clock          sinks                      insertion at SS      skew at SS
+=============  =========================  ===================  ==========
+``clk``        15,867 registers, 12 SRAM  313 to 399 ps        86.2 ps
+``clk_aon``    19 registers               77 to 78 ps          1.5 ps
+=============  =========================  ===================  ==========
 
-The figures are the tree builder's from run R1, without derates. The SRAMs lie
-between 23 ps before and 11 ps after the registers' mean. After the tree the
+The figures are from ``make clock-report`` on the routed layout of run R2,
+extracted and without derates. The SRAM pins lie between 35 ps before and 16
+ps after the registers' mean. The skew of ``clk`` misses the limit below, and
+the cause has not yet been found: run R1, with 111 always-on registers
+against the 380 of R2 and without port buffers, had 57.8 ps. After the tree the
 constraints are read again with propagated clocks, so that the port budgets
 count from the mean arrival, and timing is repaired at the SS and FF corners.
 Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on

@@ -74,5 +74,9 @@ clock report           fail: ``clk`` skew 86.2 ps at SS (limit 60), 46.8 ps at F
 
 The skew miss is open in ``signoff/pending``. R1's tree, on the same script,
 had 57.8 ps with 111 always-on registers; R2 has 380 and the port buffers, and
-the cause of the wider spread has not yet been found. The other own checks and
+the cause of the wider spread has not yet been found. The arrivals at SS
+form two groups: 15,415 registers between 313 and 370 ps around a mean of 335
+ps, and 452 between 380 and 400 ps, among them the AXI skid buffers and
+retire registers near the east edge behind the gated branch and part of the
+always-on registers. The other own checks and
 sign-off on this layout are in ``signoff_f2.rst``.

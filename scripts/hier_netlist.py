@@ -778,20 +778,30 @@ def split(args):
             port_texts = {text_of(bit) for bit in group.ports}
             wires = [group.inner[net][0] for net in sorted(used[path], key=design.first.get)
                      if text_of(group.inner[net]) not in port_texts]
+        # A bit of a child's vector port that nothing outside it connects gets a wire of its own,
+        # since a concatenation cannot leave a bit open.
+        instances = []
+        for child_path in group.children:
+            child = groups[child_path]
+            connections = []
+            for name, width, bits in child.declared:
+                nets = [None if child.outer[bit] is None else group.inner[child.outer[bit]] for bit in bits]
+                if len(nets) > 1:
+                    for position, net in enumerate(nets):
+                        if net is None:
+                            nets[position] = ("%s_%s_open_%d" % (child.name, name, position), None)
+                            wires.append(nets[position][0])
+                connections.append(".%s(%s)" % (identifier(name), expression(nets, vectors)))
+            instances.append(" %s %s (%s);" % (identifier(child.module), identifier(child.name),
+                                               ",\n    ".join(connections)))
+
         for name in wires:
             lines.append(" wire %s;" % identifier(name))
 
         for master, name, pins in group.leaves:
             lines += instance_lines(master, place[name][1], pins,
                                     lambda pin, bit: group.pin_port.get((name, pin)) or group.inner[bit])
-        for child_path in group.children:
-            child = groups[child_path]
-            connections = []
-            for name, width, bits in child.declared:
-                nets = [None if child.outer[bit] is None else group.inner[child.outer[bit]] for bit in bits]
-                connections.append(".%s(%s)" % (identifier(name), expression(nets, vectors)))
-            lines.append(" %s %s (%s);" % (identifier(child.module), identifier(child.name),
-                                           ",\n    ".join(connections)))
+        lines += instances
         lines += ["endmodule", ""]
 
     with open(args.out, "w") as handle:

@@ -732,11 +732,18 @@ The files name the RTL's hierarchy. Synthesis flattens the children of
 ``omb_aon``, so in the netlist the isolation enable is the output pin of
 ``u_aon/u_seq.u_iso_gate.g_bit[0].u_and`` and the clamps are
 ``u_aon/u_clamp_*.g_bit[N].u_and``, and the placed netlist is written flat.
-A hand-off netlist that keeps ``u_core`` and the clamp hierarchy, so that the
-UPF binds to it unchanged, is not yet written. OpenROAD reads only a subset of
-1801 (domains, isolation requirements and level-shifter exceptions), so the
-layout flow does not read these files, and no full 1801 checker was run on
-them.
+``make views`` also writes a hierarchical hand-off netlist to which the UPF
+binds unchanged. Every cell on VDD_SW goes into ``omb_core u_core``, whose
+ports take the RTL's names and widths, and the always-on cells named for
+``u_aon`` go into ``omb_aon u_aon`` with ``u_seq`` (output ``iso_en``) and the
+seven clamp instances, each AND cell as ``g_bit[N].u_and``. Always-on tree,
+repair and hold buffers that the layout added at the top stay there, in PD_AON.
+The netlist is proven equal to the flat one, and ``make check-upf`` resolves
+every element, isolation signal and clamp that the UPF names in it and checks
+each clamp's source. OpenROAD reads only a subset of 1801 (domains, isolation
+requirements and level-shifter exceptions), so the layout flow does not read
+these files, and no full 1801 checker was run on them. The scan-out clamps
+(``scan_out_clamp_*``) are not listed in the UPF.
 
 Floorplan
 ---------

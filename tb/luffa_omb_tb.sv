@@ -965,6 +965,105 @@ module luffa_omb_tb;
     ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h1, "smoke: STATUS when idle");
   endtask
 
+  // Pairs of one stream, the younger captured two edges after its elder so that it meets the elder
+  // in the window and not in stage 1. Kind 0 is a Device pair in one region, which goes out back to
+  // back. The younger waits for the elder's completion in the others: a Device pair of two
+  // directions in one region (1), a Normal elder in the region of a Device younger (2), a Device
+  // elder in no region before one in a region (3), and two Device requests in two regions (4).
+  localparam int PAIR_KINDS = 5;
+  localparam logic [6:0] PAIR_CORE = 7'd90;
+  localparam logic [6:0] PAIR_FILLER_CORE = 7'd91;
+
+  function automatic logic [47:0] pair_base(int region);
+    case (region)
+      0: return 48'h0000_000e_0000;
+      1: return 48'h0000_0110_0000;
+      2: return 48'h0000_0120_0000;
+      3: return 48'h0000_0130_0000;
+      default: return 48'h0000_0140_0000;
+    endcase
+  endfunction
+
+  function automatic request_t pair_request(int kind, int k, bit younger, int round);
+    bit write;
+    bit device;
+    int region;
+    logic [47:0] addr;
+    write = k % 2 == 1;
+    device = 1;
+    region = k % 4;
+    if (younger && kind == 1)
+      write = !write;
+    if (!younger && kind == 2)
+      device = 0;
+    if (!younger && kind == 3)
+      region = 4;
+    if (younger && kind == 4)
+      region = (k + 1) % 4;
+    addr = pair_base(region) + 48'((round * 128 + k * 2 + int'(younger)) * 64);
+    if (write)
+      return stim.write_request(PAIR_CORE, 6'(k), addr, 3'd5, device);
+    return stim.read_request(PAIR_CORE, 6'(k), addr, 3'd5, device);
+  endfunction
+
+  // From an empty window entries are taken lowest first, so with every response held the pairs fill
+  // the window in capture order, elders in the even entries. A shifted round puts a filler into
+  // entry 0 and the elders into the odd entries, and its last elder takes the top entry. Its younger
+  // comes in when the filler completes and leaves entry 0 free.
+  task automatic pair_round(int kind, bit shifted, int round);
+    int elders[32];
+    int youngers[32];
+    int pairs;
+    int filler;
+    logic [5:0] filler_txn;
+    string what;
+    what = $sformatf("window fill 3, pair kind %0d%s", kind, shifted ? ", elders in odd entries" : "");
+    pairs = window / 2;
+    filler_txn = 6'd0;
+    for (int t = 63; t >= 0; t--) begin
+      bit taken;
+      taken = 0;
+      for (int k = 0; k < pairs; k++)
+        if (queue_of(PAIR_FILLER_CORE, 6'(t)) == queue_of(PAIR_CORE, 6'(k)))
+          taken = 1;
+      if (!taken)
+        filler_txn = 6'(t);
+    end
+    default_fabric();
+    hold_returns();
+    filler = -1;
+    if (shifted)
+      filler = send(stim.read_request(PAIR_FILLER_CORE, filler_txn, pair_base(4) + 48'h8_0000 + 48'(round * 64), 3'd5, 0));
+    for (int k = 0; k < pairs; k++) begin
+      elders[k] = send(pair_request(kind, k, 0, round));
+      youngers[k] = send(pair_request(kind, k, 1, round), 1);
+    end
+    wait_for(UNTIL_LIVE, window, 300, what);
+    if (shifted) begin
+      tick(20);
+      fabric.r_release[queue_of(PAIR_FILLER_CORE, filler_txn)] = 0;
+      wait_for(UNTIL_ANSWERED, filler, 100, what);
+      wait_for(UNTIL_ROOM, 0, 100, what);
+    end
+    tick(20);
+    for (int k = 0; k < pairs; k++) begin
+      if (sb.records[youngers[k]].capture_edge < sb.records[elders[k]].capture_edge + 2)
+        fail($sformatf("bench error: %s: %s captured less than two edges after its elder", what,
+                       sb.describe(youngers[k])));
+      if (!sb.records[elders[k]].issued)
+        fail($sformatf("%s: %s not issued, though no rule holds it", what, sb.describe(elders[k])));
+      if (kind == 0) begin
+        wait_for(UNTIL_ISSUED, youngers[k], 60, {what, ", younger request with its elder's response held"});
+        if (sb.records[elders[k]].done)
+          fail($sformatf("%s: %s completed with its response held", what, sb.describe(elders[k])));
+      end else begin
+        expect_waiting(youngers[k], what);
+      end
+    end
+    default_fabric();
+    drain(1000);
+  endtask
+
   // ordering rules and the races found in review
   task automatic run_order();
     logic [6:0] core;
@@ -1298,6 +1397,17 @@ module luffa_omb_tb;
     release_scrambled(300);
     random_phase(120, 10, 8);
     drain(4000);
+
+    // window fill 3: every entry holds in turn the elder of each kind of pair
+    set_region(1, 32'h0000_0110, 32'hffff_fff0);
+    set_region(2, 32'h0000_0120, 32'hffff_fff0);
+    set_region(3, 32'h0000_0130, 32'hffff_fff0);
+    enable_regions(4'b1111);
+    if (window % 2 != 0)
+      fail($sformatf("bench error: window fill 3 needs an even window, OMB_ID gives %0d", window));
+    for (int kind = 0; kind < PAIR_KINDS; kind++)
+      for (int shifted = 0; shifted < 2; shifted++)
+        pair_round(kind, shifted == 1, 2 * kind + shifted);
   endtask
 
   // random traffic
@@ -1643,6 +1753,8 @@ module luffa_omb_tb;
 
   // supply faults
   task automatic run_supply_fault();
+    real reference;
+    real took;
     random_fabric();
     ahb_access(1, 12'h014, 32'h600d_f00d, AHB_OKAY, '0, "SCRATCH");
     random_phase(150, 10, 5);
@@ -1676,6 +1788,45 @@ module luffa_omb_tb;
     wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
     random_phase(100, 10, 5);
     drain(4000);
+
+    // OFF leaves only for RELEASE, so a power-up after a supply fault takes as long as one after a
+    // power-down, however many clk_aon cycles the supply stayed off. Each input changes 1 ns after
+    // a clk_aon edge, which leaves only the phase of clk to vary, by about one clk cycle. A state
+    // change lost in OFF would add a clk_aon cycle of 10 ns, so half of that is the bound.
+    power_down("supply_fault: power-down before a timed power-up");
+    aon_tick(1);
+    pwr_req = 0;
+    timed_power_up("supply_fault: power-up after a power-down", reference);
+    for (int i = 0; i < 2; i++) begin
+      pwr_good = 0;
+      wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault before a timed power-up");
+      aon_tick(10 + i);
+      pwr_good = 1;
+      timed_power_up("supply_fault: power-up after a supply fault", took);
+      if (took > reference + 5.0 || took < reference - 5.0)
+        fail($sformatf("supply_fault: first request credit %0.1f ns after pwr_good rose %0d clk_aon cycles into OFF, against %0.1f ns after pwr_req fell",
+                       took, 10 + i, reference));
+    end
+    random_phase(40, 10, 5);
+    drain(4000);
+  endtask
+
+  // time from the input change to the first request credit, then the end of the power-up
+  task automatic timed_power_up(string what, output real took);
+    real start;
+    int n;
+    start = $realtime;
+    n = 0;
+    while (mesh_req_credit !== 1'b1) begin
+      tick(1);
+      n++;
+      if (n > 600)
+        fail($sformatf("%s: no request credit within %0d cycles", what, n));
+    end
+    took = $realtime - start;
+    wait_for(UNTIL_ACK_LOW, 0, 100, what);
+    mesh.hold = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, what);
   endtask
 
   // sustained workload

@@ -14,11 +14,17 @@ P1     a534c54       detailed placement     -828.8    -1,864.5    n/a     n/a   
 P2     87f85c9       detailed placement     +74.0     0           n/a     n/a       n/a    9,533 um2 cells, 58.2% core   trial.rst
 R1     2510381       detailed routing       +59.8     0           +4.8    0         637    23,244 um2 cells and macros   route1.rst
 F1     2510381       sign-off               pass      pass        pass    0         16     23,244 um2 cells and macros   signoff_f1.rst
+R2     183188c       detailed routing       +18.7     0           +9.3    0         0      23,860 um2 cells and macros   route2.rst
+F2     183188c       sign-off               +30.3     0           +8.5    0         0      23,860 um2 cells and macros   signoff_f2.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
-The commit is the one whose committed files rebuild the run. P1 is the flow
-of commit a534c54, which had no repair step. Hold is the worst of the SS and FF
-corners. R1 ran on the RTL of commit d8f965c, from a placement at +58.5 ps.
-F1 is the sign-off command's whole run on the layout of R1, where pass means
-that its slack check passed in every mode and corner, and DRC counts the
-deck's markers (the router's 637 stand in row R1).
+The commit is the one whose committed files rebuild the run. P1 is the flow of
+commit a534c54, which had no repair step. Hold is the worst of the SS and FF
+corners. R1 ran on the RTL of commit d8f965c, from a placement at +58.5 ps. F1
+is the sign-off command's whole run on the layout of R1, where pass means that
+its slack check passed in every mode and corner, and DRC counts the deck's
+markers (the router's 637 stand in row R1). R2 is the frozen RTL (commit
+a0d10af) through the flow of commit 183188c, rebuilt by ``make signoff`` from a
+clean checkout, and F2 the sign-off run that it started. F2's slack is the
+sign-off command's worst over all modes and corners, and its hold the worst at
+FF.

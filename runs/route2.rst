@@ -2,7 +2,7 @@ Run R2, the frozen RTL routed clean
 ===================================
 
 The RTL frozen at commit a0d10af (power-on reset of the controller, peripheral
-regions) through the whole flow of commit 79b4aec on 8 threads, with the
+regions) through the whole flow of commit 183188c on 8 threads, with the
 changes below from run R1. Timing is the functional mode at the flow's own
 extraction, in ps. The picture is ``route2/route.png``, from ``make
 route-picture`` scaled to 460 pixels wide.

@@ -5,55 +5,60 @@ stop and one I/O stack of a many-core server CPU. It takes uncached reads,
 writes and fences from the cores, keeps only the order that the ordering rules
 require, issues each read and write as a single-beat AXI4 transaction, and
 returns read data and acknowledgements to the mesh. It is built in ASAP7 for
-850 MHz with about 51,000 cells and ten SRAM macros, on a switched supply
+850 MHz with about 54,000 cells and ten SRAM macros, on a switched supply
 (VDD_SW) with an always-on region (VDD_AON) along its south edge.
 
-![placed layout](runs/trial/place.png)
+![routed layout](runs/route2/route.png)
 
 ## Targets and results
 
-Each figure names the run or check that made it; the run table in
-[runs/README.rst](runs/README.rst) gives the commit of each run.
-Timing is at the SS corner (0.63 V, 100 C) in mode `func`, with 5% derates
-and 25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
-timing views are estimates.
+Each figure names the run or check that made it. The run table in
+[runs/README.rst](runs/README.rst) gives the commit of each run: R2 and F2 are
+the routed layout of the frozen RTL and its whole sign-off run, both rebuilt
+by `make signoff` from a clean checkout of commit 183188c. Timing is at the SS
+corner (0.63 V, 100 C) in mode `func`, with 5% derates and 25 ps of setup
+uncertainty. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check | runs/signoff_f1.rst |
-| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +59.8 ps after routing and extraction (flow's timing); hold +24.8 ps at SS, +4.8 ps at FF | runs/route1.rst |
-| placed worst slack, ideal clocks | at least -0.059 ns | +74 ps, TNS 0 | runs/trial.rst |
+| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check | F2, runs/signoff_f2.rst |
+| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +18.7 ps after routing (flow's extraction); hold +26.9 ps at SS, +9.3 ps at FF | R2, runs/route2.rst |
 | capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | bench `+test=workload` |
 | requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | 32-byte returns per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
-| cells | about 50,000 planned, 100,000 bound | 51,140 after synthesis at W = 58 | runs/sizing.rst |
-| SLVT share | at most 32% of cells | 2.3% after synthesis, 4.8% after placement | `make vt-mix` |
-| outline | about 1.5:1, 53% starting utilization | core 162.0 x 241.9 um, 53.8% | runs/trial.rst |
-| routing | clean, signals M1 to M7, power M8 and M9 | 637 router violations at the header register files' pins; DRC 16 markers at the M9 bump pins | runs/signoff_f1.rst |
-| isolation simulation | no unknown block output or always-on flip-flop | pass on the placed netlist | `make isolation-sim` |
-| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,379 flip-flops | `make scan-shift` |
-| reset, four-state | no control output unknown | pass | `make reset-sim` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | `make function` |
-| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | VDD_SW 4.91%, VSS 4.69%, fails | runs/signoff_f1.rst |
-| idle power | at most 15% of full load | 1.5% (0.299 mW against 20.27 mW, routed netlist, typical corner, macros apart; estimate) | `make idle-power` with POWER_NETLIST and POWER_DEF set to the routed stage |
+| cells | about 50,000 planned, 1.5 times as a bound | 53,624 after synthesis at W = 58; 65,347 after routing, fill and taps apart | R2 |
+| SLVT share | at most 32% of cells | 2.3% after routing | R2, `make vt-mix` |
+| outline | about 1.5:1, 53% starting utilization | core 164.16 x 246.24 um, die 168.48 x 250.56 um (42,214 um2), 53.0% | R2, doc/spec.rst |
+| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R2, F2 |
+| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.59% (estimate: SRAM power from the 2.5 mW each) | F2 |
+| idle power | at most 15% of full load | 2.6% (0.538 mW against 20.987 mW, routed netlist, typical corner, macros apart; estimate) | R2, `make idle-power` |
+| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist, every VDD_SW cell unpowered | R2, `make isolation-sim` |
+| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | R2, `make scan-shift` |
+| reset, four-state | no control output unknown | pass, routed netlist | R2, `make reset-sim` |
+| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 86.2 ps at SS and 46.8 ps at FF, fails; insertion 313 to 399 ps at SS | R2, `make clock-report` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at commit fa22bca (F2, on the testbench before it: 28 and 16) | `make function` |
+| coverage of lines and branches | 90% | pass | F2 |
 
-The design is not signed off: the sign-off run F1 failed on routing, LVS
-shorts, port buffers, IR drop and DRC at the bump pins. Each miss stands in
+The design is not signed off. Sign-off run F2 SIGNOFF_VERDICT. The
+project's clock report misses its skew limit, which stands in
 `signoff/pending` with its figure.
 
 ## Status
 
-Closed: the specification and interface, the design review with its covering
-runs, the protocol models, the reference model, the full RTL at W = 58, the
-testbench (twelve runs, mutants and coverage above their bars), constraints
-for the three modes, the flow from synthesis through detailed placement with
-its floorplan, power grid, scan swap and stitching, the UPF, and the own
-checks of scan shift, reset, isolation and Vt mix.
+RTL freeze: the RTL is frozen at commit a0d10af. A change to `rtl/` after it
+needs a reason from a report, a review finding or a failing test, named in its
+commit. Coverage runs in CI from the freeze on.
 
-Open: clean detailed routing (637 router violations at the header register
-files' pin column), the full sign-off run and its pending list, IR drop, the
-hand-off views (LEF, Liberty, a hierarchical netlist matching the UPF, SPEF),
-and RTL freeze.
+Closed: the specification and interface, the design review with its covering
+runs (R1 to R18), the protocol models, the reference model, the full RTL at
+W = 58, the testbench (twelve runs), constraints for the three modes, the flow
+from synthesis through routing and the GDS with scan, the clock trees, port
+buffers, the power grid and bumps, the UPF, the hand-off views (`make views`),
+the own checks on the routed layout, and a whole sign-off run on it.
+
+Open: the clock skew of `clk` (86.2 ps against the specification's 60 ps at
+SS). OPEN_AUDITS
 
 ## Use
 
@@ -64,14 +69,17 @@ listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench on the RTL through the sign-off command, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and the early sign-off run |
+| `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run |
+| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout (outside CI, about 2 hours on 8 threads) |
 | `make dpl` | synthesis through detailed placement into `build/luffa_omb/` |
-| `make picture` | the placed layout as `build/luffa_omb/place.png` |
-| `make function` | testbench and mutants on the RTL through the sign-off command |
-| `make own-checks` | scan shift, reset, isolation and Vt mix on the placed netlist |
+| `make route`, `make gds` | clock trees, routing, fill and the GDS |
+| `make views` | GDS, LEF abstract with VDD_SW, VDD_AON and VSS, Liberty at SS and FF, flat and hierarchical netlists, SPEF, the SDC of each mode and the UPF, in `build/luffa_omb/views/` |
+| `make function` | testbench, coverage and mutants on the RTL through the sign-off command |
+| `make own-checks` | scan shift, reset, isolation and Vt mix (on the placed netlist unless `CHECKS_NETLIST` names another) |
+| `make clock-report` | skew and insertion delay of both clocks on the routed layout |
 | `make idle-power` | idle against full-load standard-cell power |
-| `make route`, `make gds` | clock tree, routing, fill and the GDS (outside CI; the route stage fails while router violations remain) |
-| `signoff run signoff/luffa_omb.toml` | the whole sign-off run on the routed layout |
+| `make check-upf` | every element that the UPF names, in the hierarchical netlist |
+| `make picture`, `make route-picture` | the placed and routed layout as PNG |
 | `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
 
 `build/` is made by the flow. Stages are rerun when the content of their

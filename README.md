@@ -40,9 +40,12 @@ estimates.
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at commit fa22bca (F2, on the testbench before it: 28 and 16) | `make function` |
 | coverage of lines and branches | 90% | pass | F2 |
 
-The design is not signed off. Sign-off run F2 SIGNOFF_VERDICT. The
-project's clock report misses its skew limit, which stands in
-`signoff/pending` with its figure.
+The design is not signed off. Sign-off run F2 passed every check that ended,
+but its constraint audits (sdc, constrained, exceptions, clocks, and goals and
+record after them) need about four hours on this design and had no verdict
+when the run was stopped, so F2 has no verdict line. The project's clock
+report misses its skew limit, which stands in `signoff/pending` with its
+figure.
 
 ## Status
 
@@ -58,7 +61,8 @@ buffers, the power grid and bumps, the UPF, the hand-off views (`make views`),
 the own checks on the routed layout, and a whole sign-off run on it.
 
 Open: the clock skew of `clk` (86.2 ps against the specification's 60 ps at
-SS). OPEN_AUDITS
+SS), and a whole sign-off run left to finish its constraint audits, which
+gives the verdict and the record of figures (`runs/signoff.csv`).
 
 ## Use
 

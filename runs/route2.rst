@@ -78,5 +78,11 @@ the cause of the wider spread has not yet been found. The arrivals at SS
 form two groups: 15,415 registers between 313 and 370 ps around a mean of 335
 ps, and 452 between 380 and 400 ps, among them the AXI skid buffers and
 retire registers near the east edge behind the gated branch and part of the
-always-on registers. The other own checks and
+always-on registers. 430 of the late ones hang below one branch of the gated
+tree (``clkbuf_4_4__f`` to ``clkbuf_7_3__f``), which crosses both SRAM columns
+from x = 66 to 152 um and then runs 36 um south. The net that feeds its last
+buffer also feeds the clock buffer of ``u_cpl_bank2``, which the flow hangs on
+the tree after it is built, so that load was not in the tree builder's
+balance. The always-on registers sit up to eleven buffers deep in the south
+strip. These are the candidates for the next run, which is not yet made. The other own checks and
 sign-off on this layout are in ``signoff_f2.rst``.

@@ -74,7 +74,7 @@ listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run |
-| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout (outside CI, about 2 hours on 8 threads) |
+| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout (outside CI; about 5 hours on 8 threads, 4 of them in the constraint audits) |
 | `make dpl` | synthesis through detailed placement into `build/luffa_omb/` |
 | `make route`, `make gds` | clock trees, routing, fill and the GDS |
 | `make views` | GDS, LEF abstract with VDD_SW, VDD_AON and VSS, Liberty at SS and FF, flat and hierarchical netlists, SPEF, the SDC of each mode and the UPF, in `build/luffa_omb/views/` |

@@ -78,11 +78,17 @@ the cause of the wider spread has not yet been found. The arrivals at SS
 form two groups: 15,415 registers between 313 and 370 ps around a mean of 335
 ps, and 452 between 380 and 400 ps, among them the AXI skid buffers and
 retire registers near the east edge behind the gated branch and part of the
-always-on registers. 430 of the late ones hang below one branch of the gated
-tree (``clkbuf_4_4__f`` to ``clkbuf_7_3__f``), which crosses both SRAM columns
-from x = 66 to 152 um and then runs 36 um south. The net that feeds its last
-buffer also feeds the clock buffer of ``u_cpl_bank2``, which the flow hangs on
-the tree after it is built, so that load was not in the tree builder's
-balance. The always-on registers sit up to eleven buffers deep in the south
-strip. These are the candidates for the next run, which is not yet made. The other own checks and
+always-on registers. 430 of the late ones hang below one branch
+of the gated tree that crosses both SRAM columns to the south-east corner. A
+timing report of one of them (``u_issue.u_w_buffer.read_pointer[1]``, SS,
+extracted, no derates) shows why: below the root gate its clock passes nine
+buffers (``clkbuf_0``, ``2_0_0``, ``3_1_0``, ``4_4__f``, ``5_5_0``,
+``6_24_0``, ``7_3__f``, ``leaf_187``, ``leaf_465``) of 16 to 33 ps each and
+arrives at 227 ps after the edge, where a register behind a leaf clock gate
+on the neighbouring branch passes five buffers and the gate and arrives at
+172 ps. No stage is slow on its own: the branch is three levels deeper than
+its neighbours, and two leaf buffers stand in series at its end. The tree
+builder's balance did not hold it, and the next run must bound that branch
+(for example by building the tree with the gated and ungated sinks of that
+corner in one cluster) and check the figure again; it is not yet made. The other own checks and
 sign-off on this layout are in ``signoff_f2.rst``.

@@ -30,3 +30,8 @@ EARLY_COMMAND = $(SIGNOFF) run signoff/$(DESIGN).toml --early
 
 # progress lines of the tools that the stage logs keep but the console skips
 LOG_QUIET = ^(\[INFO|read |generated-by|\s+[0-9]+ \|)
+
+# extraction options of the layout tool: for the timer, with faults of the layout as warnings,
+# and for a SPEF that keeps a layout with faults
+export EXTRACT_TIMING_OPTIONS = -for_timing
+export EXTRACT_SPEF_OPTIONS = -allow_connection_faults

@@ -7,7 +7,7 @@ source $platform/setRC.tcl
 
 # The tree is measured as built, so the constraints' OCV derates are taken off.
 unset_timing_derate
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_TIMING_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set boxes [always_on_boxes]

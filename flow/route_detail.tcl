@@ -64,7 +64,7 @@ write_verilog $out/8_route.v
 
 # functional timing on extracted wires
 read_sdc $::env(FUNC_SDC_FILE)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_TIMING_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 report_corner_slack $out/reports/8_route_slack.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end

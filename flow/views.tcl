@@ -10,9 +10,9 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # parasitics
 # The rules hold one model, so one SPEF serves both corners. A full extraction keeps nothing of a
-# layout with shorts or opens unless told to, and the routed layout still has router violations,
-# which sign-off judges.
-extract_parasitics -allow_connection_faults -ext_model_file $platform/rcx_patterns.rules
+# layout with shorts or opens unless told to, and the views are also wanted from a layout that
+# sign-off has yet to judge.
+extract_parasitics {*}$::env(EXTRACT_SPEF_OPTIONS) -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$design.spef
 
 # netlist

@@ -81,14 +81,12 @@ retire registers near the east edge behind the gated branch and part of the
 always-on registers. 430 of the late ones hang below one branch
 of the gated tree that crosses both SRAM columns to the south-east corner. A
 timing report of one of them (``u_issue.u_w_buffer.read_pointer[1]``, SS,
-extracted, no derates) shows why: below the root gate its clock passes nine
-buffers (``clkbuf_0``, ``2_0_0``, ``3_1_0``, ``4_4__f``, ``5_5_0``,
-``6_24_0``, ``7_3__f``, ``leaf_187``, ``leaf_465``) of 16 to 33 ps each and
-arrives at 227 ps after the edge, where a register behind a leaf clock gate
-on the neighbouring branch passes five buffers and the gate and arrives at
-172 ps. No stage is slow on its own: the branch is three levels deeper than
-its neighbours, and two leaf buffers stand in series at its end. The tree
-builder's balance did not hold it, and the next run must bound that branch
-(for example by building the tree with the gated and ungated sinks of that
-corner in one cluster) and check the figure again; it is not yet made. The other own checks and
+extracted as in the clock report, no derates) shows why. Below the root gate
+its clock passes nine buffers and arrives at 377 ps, where the register that
+the port budgets take as the mean passes five buffers and a leaf clock gate
+and arrives at 316 ps. Two BUFx6f on the long run south (``clkbuf_5_5_0`` and
+``clkbuf_6_24_0``) drive 38.5 and 20.5 fF at 89 and 52 ps of slew and take 39
+and 43 ps, and two leaf buffers stand in series at the end of the branch. The
+next run must size and balance that branch and check the figure again; it is
+not yet made. The other own checks and
 sign-off on this layout are in ``signoff_f2.rst``.

@@ -35,3 +35,6 @@ LOG_QUIET = ^(\[INFO|read |generated-by|\s+[0-9]+ \|)
 # and for a SPEF that keeps a layout with faults
 export EXTRACT_TIMING_OPTIONS = -for_timing
 export EXTRACT_SPEF_OPTIONS = -allow_connection_faults
+
+# procedures that hold the layout tool's own commands, sourced by flow/setup.tcl
+export LAYOUT_HOOKS = tools/layout_hooks.tcl

@@ -52,7 +52,7 @@ export OUT_DIR = $(OUT)
 # The fifth argument of a stage adds settings that only it reads.
 STAMP = $(PYTHON) flow/stamp.py --quiet '$(LOG_QUIET)'
 SETTINGS = $(LEF_FILES) $(LIB_FILES) $(SDC_FILE) $(FUNC_SDC_FILE)
-STAGE_INPUTS = flow/setup.tcl flow/stamp.py $(CONSTRAINTS) $(REGFILE_LEF)
+STAGE_INPUTS = flow/setup.tcl flow/stamp.py $(LAYOUT_HOOKS) $(CONSTRAINTS) $(REGFILE_LEF)
 
 define stage
 	@$(STAMP) $(OUT)/stamps/$(1) --text "$(SETTINGS)$(if $(5), $(5))" --log $(OUT)/logs/$(1).log \

@@ -36,7 +36,7 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 # registers. Gates stay single, since copies of the root gate would end its equivalence.
 estimate_parasitics -placement
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -no_gate_clones
+build_clock_tree $buffers BUFx12f_ASAP7_75t_L 40
 
 # tree cells to the region of their supply
 # A buffer that reaches an always-on register and is fed by no switched cell is always-on and
@@ -129,7 +129,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
-repair_clock_tree -max_skew 40 -no_timing
+balance_clock_tree 40
 assign_new_cells $netlist
 detailed_placement
 

@@ -79,15 +79,15 @@ split_switched_loads BUFx4f_ASAP7_75t_R
 assign_new_cells $netlist
 
 # slew, capacitance and fanout
-# scan_mode is held by case analysis and would keep all its loads without -case_ports.
+# scan_mode is held by case analysis and would keep all its loads otherwise.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 assign_new_cells $netlist
 detailed_placement
 
 # A second pass mends the nets whose buffers moved into the strips.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 assign_new_cells $netlist
 
 # setup, with 20 ps in hand for the clock tree and routing
@@ -120,4 +120,4 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end
-report_failing_paths -format tsv -slack_max 150 -max_count 200 -file $out/reports/7_place_paths.tsv
+write_path_table $out/reports/7_place_paths.tsv 150 200

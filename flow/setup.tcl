@@ -1,4 +1,5 @@
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef

@@ -45,5 +45,5 @@ set ::clock_tree_built 1
 read_spef $views/$design.spef
 foreach mode {func sw_off shift} {
   read_sdc -mode $mode constraints/$mode.sdc
-  write_sdc -mode $mode $views/${design}_$mode.sdc
+  write_mode_sdc $mode $views/${design}_$mode.sdc
 }

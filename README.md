@@ -22,7 +22,7 @@ estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check | F2, runs/signoff_f2.rst |
+| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +30.3 ps (SS), worst hold +8.5 ps (FF) | F2, runs/signoff_f2.rst |
 | clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +18.7 ps after routing (flow's extraction); hold +26.9 ps at SS, +9.3 ps at FF | R2, runs/route2.rst |
 | capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | bench `+test=workload` |
 | requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |

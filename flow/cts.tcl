@@ -34,8 +34,10 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 # trees
 # clk feeds the always-on registers and the switched root gate; clk_aon only always-on
 # registers. Gates stay single, since copies of the root gate would end its equivalence.
+# The smaller buffers are left out: on the long branches across the SRAM columns BUFx6f drove
+# up to 38 fF at 89 ps of slew, and those branches arrived 50 ps after the rest.
 estimate_parasitics -placement
-set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 build_clock_tree $buffers BUFx12f_ASAP7_75t_L 40
 
 # tree cells to the region of their supply

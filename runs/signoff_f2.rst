@@ -49,10 +49,13 @@ after them, rest on one audit session a mode at SS. Each traces the paths
 from and to every port on its own, before and after the exceptions, and a
 trace searches the whole graph. At 1,472 ports and about 65,000 cells a
 trace took about 4 s, so each session needs about three hours on one
-thread. The three sessions started 26 minutes into the run. They had traced about
-400 ports of the first pass each when the run was stopped, with no verdict,
-so sdc, constrained, exceptions, clocks, goals and record have none from
-this run, and ``runs/signoff.csv`` was not written.
+thread. The three sessions started 26 minutes into the run. The run was stopped 98
+minutes in, to free the machine for run R3, when the first pass had traced
+1,080 (func), 1,120 (shift) and 626 (sw_off) of the ports and the second had
+not begun. So sdc, constrained, exceptions, clocks, goals and record have no
+verdict from this run, and ``runs/signoff.csv`` was not written. The own
+checks that ``make signoff`` runs after the command were run on the same
+layout in the working copy instead (``route2.rst``).
 
 The same audits pass in CI's early run on the placed layout, where the bits
 of each bus that the constraints name alike are traced together (sdc 30 of 30,

@@ -927,7 +927,9 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` tree is built after detailed placement with wire values of M5 and
-LVT buffers from BUFx4 to BUFx12f, with a skew bound of 40 ps. Its root
+LVT buffers BUFx8 and BUFx12f, with a skew bound of 40 ps. The smaller
+buffers are left out, because on the long branches across the SRAM columns
+they gave slow edges and late arrivals (run R2). Its root
 branch to the always-on registers (the AHB registers, the sequencer and the
 ``clk`` synchronizers) is built from buffers inside the always-on strips, and
 the core's root clock gate drives the switched tree. The SRAM clock pins are
@@ -939,15 +941,14 @@ otherwise be clocked more than 15 ps after the registers' mean. The
 =============  =========================  ===================  ==========
 clock          sinks                      insertion at SS      skew at SS
 =============  =========================  ===================  ==========
-``clk``        15,867 registers, 12 SRAM  313 to 399 ps        86.2 ps
-``clk_aon``    19 registers               77 to 78 ps          1.5 ps
+``clk``        15,867 registers, 12 SRAM  305 to 367 ps        61.5 ps
+``clk_aon``    19 registers               77 to 78 ps          1.0 ps
 =============  =========================  ===================  ==========
 
-The figures are from ``make clock-report`` on the routed layout of run R2,
-extracted and without derates. The SRAM pins lie between 35 ps before and 16
-ps after the registers' mean. The skew of ``clk`` misses the limit below, and
-the cause has not yet been found: run R1, with 111 always-on registers
-against the 380 of R2 and without port buffers, had 57.8 ps. After the tree the
+The figures are from ``make clock-report`` on the routed layout of run R3,
+extracted and without derates. The SRAM pins lie between 8 ps before and 13
+ps after the registers' mean. The skew of ``clk`` misses the limit below by
+1.5 ps. After the tree the
 constraints are read again with propagated clocks, so that the port budgets
 count from the mean arrival, and timing is repaired at the SS and FF corners.
 Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on

@@ -86,7 +86,6 @@ its clock passes nine buffers and arrives at 377 ps, where the register that
 the port budgets take as the mean passes five buffers and a leaf clock gate
 and arrives at 316 ps. Two BUFx6f on the long run south (``clkbuf_5_5_0`` and
 ``clkbuf_6_24_0``) drive 38.5 and 20.5 fF at 89 and 52 ps of slew and take 39
-and 43 ps, and two leaf buffers stand in series at the end of the branch. The
-next run must size and balance that branch and check the figure again; it is
-not yet made. The other own checks and
+and 43 ps, and two leaf buffers stand in series at the end of the branch. Run R3
+leaves the smaller buffers out of the tree (``route3.rst``). The other own checks and
 sign-off on this layout are in ``signoff_f2.rst``.

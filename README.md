@@ -8,44 +8,46 @@ returns read data and acknowledgements to the mesh. It is built in ASAP7 for
 850 MHz with about 54,000 cells and ten SRAM macros, on a switched supply
 (VDD_SW) with an always-on region (VDD_AON) along its south edge.
 
-![routed layout](runs/route2/route.png)
+![routed layout](runs/route3/route.png)
 
 ## Targets and results
 
 Each figure names the run or check that made it. The run table in
-[runs/README.rst](runs/README.rst) gives the commit of each run: R2 and F2 are
-the routed layout of the frozen RTL and its whole sign-off run, both rebuilt
-by `make signoff` from a clean checkout of commit 183188c. Timing is at the SS
-corner (0.63 V, 100 C) in mode `func`, with 5% derates and 25 ps of setup
-uncertainty. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+[runs/README.rst](runs/README.rst) gives the commit of each run. R2 is the
+routed layout of the frozen RTL, rebuilt by `make signoff` from a clean
+checkout of commit 183188c, and F2 the whole sign-off run that it started. R3
+is the current flow (commit 426d9cd), which differs from R2 only in the clock
+tree's buffers, with the sign-off command's layout and timing checks run on
+it. Timing is at the SS corner (0.63 V, 100 C) in mode `func`, with 5% derates
+and 25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
+timing views are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +30.3 ps (SS), worst hold +8.5 ps (FF) | F2, runs/signoff_f2.rst |
-| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +18.7 ps after routing (flow's extraction); hold +26.9 ps at SS, +9.3 ps at FF | R2, runs/route2.rst |
+| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +78.5 ps (SS), worst hold +7.6 ps (FF) | R3; F2 on R2: pass, +30.3 and +8.5 ps |
+| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +55.9 ps after routing (flow's extraction); hold +20.2 ps at SS, +6.0 ps at FF | R3, runs/route3.rst |
 | capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | bench `+test=workload` |
 | requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | 32-byte returns per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
-| cells | about 50,000 planned, 1.5 times as a bound | 53,624 after synthesis at W = 58; 65,347 after routing, fill and taps apart | R2 |
-| SLVT share | at most 32% of cells | 2.3% after routing | R2, `make vt-mix` |
+| cells | about 50,000 planned, 1.5 times as a bound | 53,624 after synthesis at W = 58; 64,761 after routing, fill and taps apart | R3 |
+| SLVT share | at most 32% of cells | 3.7% after routing | R3, `make vt-mix` |
 | outline | about 1.5:1, 53% starting utilization | core 164.16 x 246.24 um, die 168.48 x 250.56 um (42,214 um2), 53.0% | R2, doc/spec.rst |
-| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R2, F2 |
-| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.59% (estimate: SRAM power from the 2.5 mW each) | F2 |
-| idle power | at most 15% of full load | 2.6% (0.538 mW against 20.987 mW, routed netlist, typical corner, macros apart; estimate) | R2, `make idle-power` |
-| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist, every VDD_SW cell unpowered | R2, `make isolation-sim` |
-| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | R2, `make scan-shift` |
-| reset, four-state | no control output unknown | pass, routed netlist | R2, `make reset-sim` |
-| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 86.2 ps at SS and 46.8 ps at FF, fails; insertion 313 to 399 ps at SS | R2, `make clock-report` |
+| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R3 |
+| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | R3 |
+| idle power | at most 15% of full load | 2.8% (0.598 mW against 21.037 mW, routed netlist, typical corner, macros apart; estimate) | R3, `make idle-power` |
+| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist, every VDD_SW cell unpowered | R3, `make isolation-sim` |
+| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | R3, `make scan-shift` |
+| reset, four-state | no control output unknown | pass, routed netlist | R3, `make reset-sim` |
+| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 61.5 ps at SS, fails by 1.5 ps; 33.7 ps at FF; insertion 305 to 367 ps at SS | R3, `make clock-report` (R2: 86.2 ps) |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at commit fa22bca (F2, on the testbench before it: 28 and 16) | `make function` |
 | coverage of lines and branches | 90% | pass | F2 |
 
-The design is not signed off. Sign-off run F2 passed every check that ended,
-but its constraint audits (sdc, constrained, exceptions, clocks, and goals and
-record after them) need about four hours on this design and had no verdict
-when the run was stopped, so F2 has no verdict line. The project's clock
-report misses its skew limit, which stands in `signoff/pending` with its
-figure.
+The design is not signed off. F2 passed every check that ended, but its
+constraint audits (sdc, constrained, exceptions, clocks, and goals and record
+after them) need about four hours on this design, and the run was stopped
+before they ended, so it has no verdict line. R3 has had only the layout and
+timing checks listed above. The project's clock report misses its skew limit
+by 1.5 ps, which stands in `signoff/pending` with its figure.
 
 ## Status
 
@@ -60,9 +62,10 @@ from synthesis through routing and the GDS with scan, the clock trees, port
 buffers, the power grid and bumps, the UPF, the hand-off views (`make views`),
 the own checks on the routed layout, and a whole sign-off run on it.
 
-Open: the clock skew of `clk` (86.2 ps against the specification's 60 ps at
-SS), and a whole sign-off run left to finish its constraint audits, which
-gives the verdict and the record of figures (`runs/signoff.csv`).
+Open: the clock skew of `clk` (61.5 ps against the specification's 60 ps at
+SS), and a whole sign-off run of the current flow, left to finish its
+constraint audits, which gives the verdict and the record of figures
+(`runs/signoff.csv`).
 
 ## Use
 

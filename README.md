@@ -60,7 +60,9 @@ runs (R1 to R18), the protocol models, the reference model, the full RTL at
 W = 58, the testbench (twelve runs), constraints for the three modes, the flow
 from synthesis through routing and the GDS with scan, the clock trees, port
 buffers, the power grid and bumps, the UPF, the hand-off views (`make views`),
-the own checks on the routed layout, and a whole sign-off run on it.
+and the own checks on the routed layout. The synthesized netlist grew to
+53,624 cells with the region registers; W stays at 58, the depth chosen after
+the first synthesis.
 
 Open: the clock skew of `clk` (61.5 ps against the specification's 60 ps at
 SS), and a whole sign-off run of the current flow, left to finish its

@@ -59,7 +59,7 @@ define stage
 	  --inputs $(2) flow/$(1).tcl $(STAGE_INPUTS) --outputs $(3) -- $(or $(4),$(PNR_COMMAND)) flow/$(1).tcl
 endef
 
-.PHONY: signoff all synth floorplan pdn scan gpl stitch dpl place picture cts grt route route-picture gds \
+.PHONY: signoff all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
   views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
@@ -107,8 +107,11 @@ picture: dpl
 cts: dpl
 	$(call stage,cts,$(OUT)/7_place.odb,$(OUT)/8_1_cts.odb,,$(FAST_LIB_FILES))
 
-grt: cts
-	$(call stage,route_global,$(OUT)/8_1_cts.odb,$(OUT)/8_2_grt.odb,,$(FAST_LIB_FILES))
+trim: cts
+	$(call stage,clock_trim,$(OUT)/8_1_cts.odb,$(OUT)/8_1_trim.odb,,$(FAST_LIB_FILES))
+
+grt: trim
+	$(call stage,route_global,$(OUT)/8_1_trim.odb,$(OUT)/8_2_grt.odb,,$(FAST_LIB_FILES))
 
 route: grt
 	$(call stage,route_detail,$(OUT)/8_2_grt.odb,$(OUT)/8_route.odb $(OUT)/8_route.def $(OUT)/8_route.v,,\

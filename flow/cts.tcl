@@ -137,23 +137,16 @@ detailed_placement
 
 # A macro buffer whose clock comes later than the registers' mean at the slow corner is fed
 # from one level further up, since the macro pins' load makes it slower than a leaf buffer.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set moved_up [dict create]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
+  set mean [mean_arrival [leaf_arrivals [clock_tree clk] clk slow mid]]
   set moved 0
   foreach {iterm net} $macro_clocks {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    set late [expr {[clock_arrival $pin slow] - $mean}]
+    lassign [clock_arrival $pin clk slow] early late
+    set late [expr {($early + $late) / 2 - $mean}]
     puts [format "round %d: %s clocked %.1f ps after the registers' mean" $round $pin $late]
     if {$round == 3 || $late < 15 || [dict exists $moved_up $round,[$buffer getName]]} {
       continue

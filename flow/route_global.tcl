@@ -1,20 +1,13 @@
 set corners {slow fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 8_1_cts
+open_stage 8_1_trim
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set netlist [names_of_cells]
 
-# Signals stay on M2 to M7, since M1 carries the cells' pins and rails, and M8 and M9 only
-# power. Clock trunks keep to M4 and up, where the tree's wire values were taken.
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# M2 loses most to the cells' pins and the followpin rails.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.2
+set_routing_resources
 
 file mkdir $out/reports
 global_route

@@ -617,3 +617,102 @@ proc report_corner_slack {report} {
   close $channel
   puts [join $lines \n]
 }
+
+# routing layers and the global router's capacity, for the trial routes and the final one
+# Signals stay on M2 to M7, since M1 carries the cells' pins and rails, and M8 and M9 only
+# power. Clock trunks keep to M4 and up, where the tree's wire values were taken. M2 loses most
+# to the cells' pins and the followpin rails.
+proc set_routing_resources {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.2
+}
+
+# The registers of a clock port's tree, found by walking down from the port through buffers
+# and clock gates; macros are left out. Returns a dict with
+#   leaves: net -> register clock pins on it
+#   parent: tree cell -> tree cell that drives its input ("" at the port)
+#   driver: net -> tree cell that drives it ("" at the port)
+proc clock_tree {port} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set parent [dict create]
+  set driver [dict create]
+  set start [[$block findBTerm $port] getNet]
+  dict set driver [$start getName] ""
+  set nets [list $start]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set above [dict get $driver [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set output ""
+      if {[string match BUF* [$master getName]]} {
+        set output Y
+      } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+        set output GCLK
+      }
+      if {$output ne ""} {
+        set next [[$inst findITerm $output] getNet]
+        dict set parent [$inst getName] $above
+        if {$next ne "NULL"} {
+          dict set driver [$next getName] [$inst getName]
+          lappend nets $next
+        }
+      } elseif {$pin eq "CLK"} {
+        dict lappend leaves [$net getName] [$inst getName]/$pin
+      }
+    }
+  }
+  return [dict create leaves $leaves parent $parent driver $driver]
+}
+
+# early and late arrival of a clock's rising edge at a pin, in ps; empty where it doesn't reach
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# Arrival at each leaf net of a clock tree, taken at its first register, as a dict of
+# net -> {arrival registers}; which is early, late or their mean (mid).
+proc leaf_arrivals {tree clock scene which} {
+  set arrivals [dict create]
+  dict for {net pins} [dict get $tree leaves] {
+    set pair [clock_arrival [lindex $pins 0] $clock $scene]
+    if {$pair eq ""} {
+      continue
+    }
+    lassign $pair early late
+    set value [dict get [list early $early late $late mid [expr {($early + $late) / 2}]] $which]
+    dict set arrivals $net [list $value [llength $pins]]
+  }
+  return $arrivals
+}
+
+# mean of leaf arrivals, weighted by their registers
+proc mean_arrival {arrivals} {
+  set sum 0.0
+  set count 0
+  dict for {net pair} $arrivals {
+    lassign $pair value registers
+    set sum [expr {$sum + $value * $registers}]
+    incr count $registers
+  }
+  if {$count == 0} {
+    error "no registers with an arrival"
+  }
+  return [expr {$sum / $count}]
+}

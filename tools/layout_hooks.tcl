@@ -24,3 +24,8 @@ proc write_path_table {file slack count} {
 proc write_mode_sdc {mode file} {
   write_sdc -mode $mode $file
 }
+
+# open or broken wires on the routed design, as a count
+proc count_wiring_faults {} {
+  return [check_wiring]
+}

@@ -44,7 +44,7 @@ if {[check_regions]} {
 }
 check_placement -verbose
 puts "antenna violations: [check_antennas]"
-set opens [check_wiring]
+set opens [count_wiring_faults]
 puts "wiring faults: $opens"
 set violations 0
 if {[file exists $out/reports/8_route_drc.rpt]} {

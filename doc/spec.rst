@@ -938,17 +938,25 @@ own beside the register leaves, one level higher where the SRAM would
 otherwise be clocked more than 15 ps after the registers' mean. The
 ``clk_aon`` tree lies in the south strip.
 
+The tree builder balances on placement estimates, which differ from the
+extracted routes by up to 25 ps on some branches. A trim stage therefore
+routes the placed tree on trial, extracts it, and sizes up to BUFx12f each
+BUFx8 of the ``clk`` tree whose registers arrive on average more than 18 ps
+after the mean of all registers at SS; the trial routes are then dropped.
+On run R4 it sized up 25 buffers, and the spread on its trial routes went
+from 66.8 to 47.5 ps.
+
 =============  =========================  ===================  ==========
 clock          sinks                      insertion at SS      skew at SS
 =============  =========================  ===================  ==========
-``clk``        15,867 registers, 12 SRAM  305 to 367 ps        61.5 ps
+``clk``        15,867 registers, 12 SRAM  305 to 352 ps        47.3 ps
 ``clk_aon``    19 registers               77 to 78 ps          1.0 ps
 =============  =========================  ===================  ==========
 
-The figures are from ``make clock-report`` on the routed layout of run R3,
-extracted and without derates. The SRAM pins lie between 8 ps before and 13
-ps after the registers' mean. The skew of ``clk`` misses the limit below by
-1.5 ps. After the tree the
+The figures are from ``make clock-report`` on the routed layout of run R4,
+extracted and without derates. The SRAM pins lie between 9 ps before and 11
+ps after the registers' mean, and the skew of ``clk`` at FF is 25.1 ps. After
+the tree the
 constraints are read again with propagated clocks, so that the port budgets
 count from the mean arrival, and timing is repaired at the SS and FF corners.
 Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on

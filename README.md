@@ -8,7 +8,7 @@ returns read data and acknowledgements to the mesh. It is built in ASAP7 for
 850 MHz with about 54,000 cells and ten SRAM macros, on a switched supply
 (VDD_SW) with an always-on region (VDD_AON) along its south edge.
 
-![routed layout](runs/route3/route.png)
+![routed layout](runs/route4/route.png)
 
 ## Targets and results
 
@@ -25,20 +25,20 @@ timing views are estimates.
 | target | limit | result | source |
 |---|---|---|---|
 | setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +78.5 ps (SS), worst hold +7.6 ps (FF) | R3; F2 on R2: pass, +30.3 and +8.5 ps |
-| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +55.9 ps after routing (flow's extraction); hold +20.2 ps at SS, +6.0 ps at FF | R3, runs/route3.rst |
+| clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +43.1 ps after routing (flow's extraction); hold +22.0 ps at SS, +7.2 ps at FF | R4, runs/route4.rst |
 | capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | bench `+test=workload` |
 | requests issued per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | 32-byte returns per cycle | at least 1.0 | 1.0 | bench `+test=workload` |
 | cells | about 50,000 planned, 1.5 times as a bound | 53,624 after synthesis at W = 58; 64,761 after routing, fill and taps apart | R3 |
-| SLVT share | at most 32% of cells | 3.7% after routing | R3, `make vt-mix` |
+| SLVT share | at most 32% of cells | 3.3% of 64,885 cells after routing | R4, `make vt-mix` |
 | outline | about 1.5:1, 53% starting utilization | core 164.16 x 246.24 um, die 168.48 x 250.56 um (42,214 um2), 53.0% | R2, doc/spec.rst |
 | routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R3 |
 | static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | R3 |
-| idle power | at most 15% of full load | 2.8% (0.598 mW against 21.037 mW, routed netlist, typical corner, macros apart; estimate) | R3, `make idle-power` |
-| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist, every VDD_SW cell unpowered | R3, `make isolation-sim` |
-| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | R3, `make scan-shift` |
-| reset, four-state | no control output unknown | pass, routed netlist | R3, `make reset-sim` |
-| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 61.5 ps at SS, fails by 1.5 ps; 33.7 ps at FF; insertion 305 to 367 ps at SS | R3, `make clock-report` (R2: 86.2 ps) |
+| idle power | at most 15% of full load | 2.8% (0.593 mW against 21.078 mW, routed netlist, typical corner, macros apart; estimate) | R4, `make idle-power` |
+| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist, every VDD_SW cell unpowered | R4, `make isolation-sim` |
+| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | R4, `make scan-shift` |
+| reset, four-state | no control output unknown | pass, routed netlist | R4, `make reset-sim` |
+| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | R4, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at commit fa22bca (F2, on the testbench before it: 28 and 16) | `make function` |
 | coverage of lines and branches | 90% | pass | F2 |
 

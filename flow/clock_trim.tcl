@@ -4,22 +4,17 @@ set ::clock_tree_built 1
 open_stage 8_1_cts
 source $platform/setRC.tcl
 
-# Clock tree trim on trial routes
-# The tree builder balances on placement estimates, which put some branches 25 ps early or late
-# against the extracted routes. Each round here routes the placed design, extracts it, and
-# reads the arrival of clk at the registers at SS, measured as the clock report measures it
-# (the functional constraints, no derates). A BUFx8 of the tree whose registers arrive on
-# average more than late_margin ps after the mean of all registers becomes a BUFx12f. The
-# routes are then dropped, so that the flow routes the trimmed tree from its global route on.
-# One round sizes and a second only measures. A second round of sizing gained nothing in run
-# R4's trials: on its trial routes the spread went from 47.5 to 50.3 ps, since larger buffers
-# load the nets above them, and the clock report then read 46.0 ps against 47.3 with one round.
+# The tree builder balances on placement estimates, which miss the routed arrival of some
+# branches by 25 ps. So the tree is routed on trial and extracted, and each BUFx8 whose
+# registers arrive more than late_margin after their mean at SS becomes a BUFx12f. A second
+# round of sizing gained nothing on R4, so the second round only measures.
 set late_margin 18
 set small BUFx8_ASAP7_75t_L
 set large [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set rounds 2
 
 set block [ord::get_db_block]
+# arrivals as the clock report takes them
 read_sdc $::env(FUNC_SDC_FILE)
 unset_timing_derate
 set_routing_resources

@@ -618,10 +618,9 @@ proc report_corner_slack {report} {
   puts [join $lines \n]
 }
 
-# routing layers and the global router's capacity, for the trial routes and the final one
-# Signals stay on M2 to M7, since M1 carries the cells' pins and rails, and M8 and M9 only
-# power. Clock trunks keep to M4 and up, where the tree's wire values were taken. M2 loses most
-# to the cells' pins and the followpin rails.
+# routing layers and capacity
+# M1 holds the cells' pins and rails and M8 and M9 only power. Clock trunks keep to M4 and up,
+# where the tree's wire values were taken, and M2 loses most to pins and followpin rails.
 proc set_routing_resources {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.3
@@ -629,11 +628,7 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment M4-M7 0.2
 }
 
-# The registers of a clock port's tree, found by walking down from the port through buffers
-# and clock gates; macros are left out. Returns a dict with
-#   leaves: net -> register clock pins on it
-#   parent: tree cell -> tree cell that drives its input ("" at the port)
-#   driver: net -> tree cell that drives it ("" at the port)
+# registers of a clock tree, by leaf net, with each tree cell's parent and each net's driver
 proc clock_tree {port} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -677,7 +672,7 @@ proc clock_tree {port} {
   return [dict create leaves $leaves parent $parent driver $driver]
 }
 
-# early and late arrival of a clock's rising edge at a pin, in ps; empty where it doesn't reach
+# early and late rising arrival at a pin
 proc clock_arrival {pin clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -686,8 +681,7 @@ proc clock_arrival {pin clock scene} {
   return [list $early $late]
 }
 
-# Arrival at each leaf net of a clock tree, taken at its first register, as a dict of
-# net -> {arrival registers}; which is early, late or their mean (mid).
+# arrival and register count of each leaf net, taken at its first register
 proc leaf_arrivals {tree clock scene which} {
   set arrivals [dict create]
   dict for {net pins} [dict get $tree leaves] {
@@ -702,7 +696,7 @@ proc leaf_arrivals {tree clock scene which} {
   return $arrivals
 }
 
-# mean of leaf arrivals, weighted by their registers
+# mean arrival over registers
 proc mean_arrival {arrivals} {
   set sum 0.0
   set count 0

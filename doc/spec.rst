@@ -1073,14 +1073,15 @@ layout database of the stage it checks, and counts every cell on VDD_SW as
 unpowered, tree and repair buffers included. It runs a power-down handshake,
 forces unknown every output of a VDD_SW cell that an always-on cell or an
 output port reads, drops and restores ``pwr_good`` and powers the region up
-again. Cells whose name and supply disagree are reported. While isolated every block output and every always-on
-register must be known. The payload outputs whose registers have no reset are
-unknown after any reset until a transfer loads them, so after the power-up the
-check requires every register and control output to be known and every other
-output that was known before the power-down. The simulation forces only the
-outputs of VDD_SW cells that cross to VDD_AON and keeps the internal state of
-the switched region, so the loss of that state is not simulated, and the
-supply-fault path is not run.
+again. At the power-down every VDD_SW register and clock gate loses its state
+(a change on the cell model's timing notifier sets it unknown), and every
+SRAM word is set unknown. Cells whose name and supply disagree are reported.
+While isolated every block output and every always-on register must be known.
+The payload outputs whose registers have no reset are unknown after any reset
+until a transfer loads them, so after the power-up the check requires every
+register and control output to be known and every other output that was
+known before the power-down. The supply-fault path, a drop of ``pwr_good``
+while running, is not simulated.
 
 Protocol models
 ---------------

@@ -94,5 +94,7 @@ test-clock-report: $(CLOCK_STAGE)
 test-isolation-sim: $(CHECKS_STAGE)
 	$(call expect_failure,isolation_moved_buffer,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-supply \
 	  CHECKS_WORK=$(CHECKS_WORK)/damaged,[0-9] unknown signals)
+	$(call expect_failure,isolation_state_kept,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-state \
+	  CHECKS_WORK=$(CHECKS_WORK)/state_kept,switched state kept at power-down)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -27,6 +27,7 @@ class CellLibrary:
         self.outputs = {}
         self.widths = {}
         self.sequential = set()
+        self.memories = {}
         for path in model_files:
             if not os.path.isfile(path):
                 fail(f"simulation model {path} not found")
@@ -48,6 +49,9 @@ class CellLibrary:
                 self.widths[name] = widths
                 if re.search(r"\baltos_(dff|latch)", body):
                     self.sequential.add(name)
+                memory = re.search(r"\breg\s*\[[^]]*\]\s*(\w+)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", body)
+                if memory:
+                    self.memories[name] = (memory.group(1), int(memory.group(2)), int(memory.group(3)))
 
     def knows(self, cell):
         return to_rvt(cell) in self.outputs
@@ -245,6 +249,11 @@ def read_supplies(path):
 
 def reference(net):
     return f"dut.{net}"
+
+
+# a name inside an instance of the netlist, which the netlist writes as an escaped identifier
+def instance_reference(instance, name):
+    return f"dut.\\{instance} .{name}"
 
 
 # The kit has simulation models of its RVT cells only, so LVT and SLVT cells are renamed to

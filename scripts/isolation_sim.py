@@ -60,6 +60,20 @@ def always_on_state(netlist, switched):
     return sorted(outputs)
 
 
+# Switched registers, clock gates and memories lose their state with the supply. A change on a
+# cell model's timing notifier sets its state unknown; a memory model's array is cleared to X.
+def switched_state(netlist, switched):
+    cells = []
+    memories = []
+    for name in sorted(switched):
+        cell = netlist.instances[name].cell
+        if netlist.library.is_sequential(cell):
+            cells.append(name)
+        elif cell in netlist.library.memories:
+            memories.append((name, netlist.library.memories[cell]))
+    return cells, memories
+
+
 def first_enable_buffer(netlist, switched):
     net = netlist.net(ISOLATION_ENABLE, "Y") if ISOLATION_ENABLE in netlist.instances else None
     for load, _pin in sorted(netlist.loads.get(net, [])):
@@ -70,7 +84,7 @@ def first_enable_buffer(netlist, switched):
     return None
 
 
-def write_probes(path, forced, state):
+def write_probes(path, forced, state, lost_cells, lost_memories, samples, keep_state):
     references = [gate_netlist.reference(net) for net in forced]
     with open(path, "w") as handle:
         handle.write(f"localparam int FORCED_NETS = {len(forced)};\n")
@@ -80,6 +94,19 @@ def write_probes(path, forced, state):
         handle.write("endtask\n\n")
         handle.write("task automatic release_switched_outputs();\n")
         handle.writelines(f"  release {reference};\n" for reference in references)
+        handle.write("endtask\n\n")
+        handle.write(f"localparam int LOST_SAMPLES = {len(samples)};\n")
+        handle.write("wire [LOST_SAMPLES-1:0] lost_sample = {\n  ")
+        handle.write(",\n  ".join(gate_netlist.reference(net) for net in samples))
+        handle.write("\n};\n\n")
+        handle.write("task automatic lose_switched_state();\n")
+        for name in [] if keep_state else lost_cells:
+            notifier = gate_netlist.instance_reference(name, "notifier")
+            handle.write(f"  {notifier} = {notifier} === 1'b0;\n")
+        for name, (array, first, last) in [] if keep_state else lost_memories:
+            element = gate_netlist.instance_reference(name, f"{array}[word]")
+            handle.write(f"  for (int word = {min(first, last)}; word <= {max(first, last)}; word++) "
+                         f"{element} = 'x;\n")
         handle.write("endtask\n\n")
         handle.write("wire [AON_FLOPS-1:0] aon_state = {\n  ")
         handle.write(",\n  ".join(gate_netlist.reference(net) for _, net in reversed(state)))
@@ -102,6 +129,8 @@ def main():
     parser.add_argument("--break-supply", dest="damage_supply", nargs="?", const="",
                         metavar="CELL", help="damage a copy of the supply list: put CELL on VDD_SW, by default "
                         "the first buffer on the isolation enable")
+    parser.add_argument("--break-state", dest="damage_state", action="store_true",
+                        help="damage the simulation: keep the switched state while VDD_SW is off")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -148,7 +177,17 @@ def main():
         gate_netlist.fail("isolation: FAIL, no switched outputs or no always-on registers found")
     for net, load in unclamped[:10]:
         print(f"  switched net {net.strip()} reaches {load} without a clamp")
-    write_probes(os.path.join(args.work, "isolation_probes.svh"), forced, state)
+    lost_cells, lost_memories = switched_state(netlist, switched)
+    boundary_nets = set(forced)
+    samples = [netlist.instances[name].pins["QN"][0] for name in lost_cells
+               if netlist.instances[name].pins.get("QN", [None])[0] not in (None, "")
+               and netlist.instances[name].pins["QN"][0] not in boundary_nets][:64]
+    if not samples:
+        gate_netlist.fail("isolation: FAIL, no switched register output to sample")
+    if args.damage_state:
+        print("damaged simulation: the switched state is kept while VDD_SW is off")
+    write_probes(os.path.join(args.work, "isolation_probes.svh"), forced, state, lost_cells, lost_memories,
+                 samples, args.damage_state)
 
     copy = os.path.join(args.work, "netlist_rvt.v")
     gate_netlist.write_rvt_copy(netlist.text, copy)
@@ -166,6 +205,8 @@ def main():
     summary = figures[-1].split(":", 1)[1].strip() if figures else "no result, FAIL"
     print(f"isolation: {len(switched):,} cells on VDD_SW, {len(netlist.instances) - len(switched):,} on VDD_AON, "
           f"{len(disagreements)} of them named for the other supply")
+    print(f"isolation: state of {len(lost_cells):,} switched registers and clock gates and "
+          f"{len(lost_memories)} memories lost while VDD_SW is off")
     print(f"isolation: {len(forced):,} switched outputs forced unknown, {len(unclamped)} reach always-on "
           f"logic unclamped, {summary}")
     sys.exit(1 if failed or unclamped else 0)

@@ -21,6 +21,7 @@ module isolation_tb;
   phase_t phase = RESET;
   int errors = 0;
   int isolated_cycles = 0;
+  int kept_samples = 0;
   bit [OUTPUT_BITS-1:0] known_before;
   bit [OUTPUT_BITS-1:0] unknown_after;
   bit [AON_FLOPS-1:0] flop_reported;
@@ -129,8 +130,18 @@ module isolation_tb;
     @(negedge clk);
     phase = ISOLATED;
 
-    // VDD_SW off, with every output of the switched region unknown
+    // VDD_SW off, with every output of the switched region unknown and its state lost
     force_switched_outputs();
+    lose_switched_state();
+    #0.001;
+    for (int k = 0; k < LOST_SAMPLES; k++) begin
+      kept_samples += !$isunknown(lost_sample[k]);
+    end
+    if (kept_samples != 0) begin
+      errors++;
+      $display("ERROR switched state kept at power-down: %0d of %0d sampled register outputs known",
+               kept_samples, LOST_SAMPLES);
+    end
     repeat (5) @(posedge clk_aon);
     pwr_good <= 1'b0;
     repeat (20) @(posedge clk_aon);

@@ -1073,15 +1073,18 @@ layout database of the stage it checks, and counts every cell on VDD_SW as
 unpowered, tree and repair buffers included. It runs a power-down handshake,
 forces unknown every output of a VDD_SW cell that an always-on cell or an
 output port reads, drops and restores ``pwr_good`` and powers the region up
-again. At the power-down every VDD_SW register and clock gate loses its state
+again. It then drops ``pwr_good`` while running, as a supply fault, requires
+``pwr_ack`` within 8 ``clk_aon`` cycles, takes VDD_SW off in the same way
+once it is acknowledged, and recovers when ``pwr_good`` returns. At each power-down every VDD_SW register and clock gate loses its state
 (a change on the cell model's timing notifier sets it unknown), and every
 SRAM word is set unknown. Cells whose name and supply disagree are reported.
 While isolated every block output and every always-on register must be known.
 The payload outputs whose registers have no reset are unknown after any reset
 until a transfer loads them, so after the power-up the check requires every
 register and control output to be known and every other output that was
-known before the power-down. The supply-fault path, a drop of ``pwr_good``
-while running, is not simulated.
+known before the power-down. The simulation assumes that the package
+controller keeps VDD_SW up until ``pwr_ack`` answers a fault, and it runs no
+traffic, so requests lost in a fault are not simulated.
 
 Protocol models
 ---------------

@@ -96,5 +96,7 @@ test-isolation-sim: $(CHECKS_STAGE)
 	  CHECKS_WORK=$(CHECKS_WORK)/damaged,[0-9] unknown signals)
 	$(call expect_failure,isolation_state_kept,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-state \
 	  CHECKS_WORK=$(CHECKS_WORK)/state_kept,switched state kept at power-down)
+	$(call expect_failure,isolation_fault_unseen,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-fault \
+	  CHECKS_WORK=$(CHECKS_WORK)/fault_unseen,pwr_ack not 1 within 9 clk_aon cycles)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -129,6 +129,8 @@ def main():
     parser.add_argument("--break-supply", dest="damage_supply", nargs="?", const="",
                         metavar="CELL", help="damage a copy of the supply list: put CELL on VDD_SW, by default "
                         "the first buffer on the isolation enable")
+    parser.add_argument("--break-fault", dest="damage_fault", action="store_true",
+                        help="damage a copy of the netlist: the bridge never sees pwr_good fall")
     parser.add_argument("--break-state", dest="damage_state", action="store_true",
                         help="damage the simulation: keep the switched state while VDD_SW is off")
     args = parser.parse_args()
@@ -147,6 +149,16 @@ def main():
         with open(damaged, "w") as handle:
             handle.write(text)
         print(f"damaged copy: clamp {args.damage} bypassed, its pin B tied high")
+        netlist = gate_netlist.Netlist(damaged, library)
+    if args.damage_fault:
+        readers = [(name, pin) for name, pin in netlist.loads.get("pwr_good", []) if name != "port"]
+        if not readers:
+            gate_netlist.fail("isolation: FAIL, nothing reads pwr_good")
+        text = gate_netlist.reconnect(netlist, [(name, pin, "1'b1") for name, pin in readers])
+        damaged = os.path.join(args.work, "damaged.v")
+        with open(damaged, "w") as handle:
+            handle.write(text)
+        print(f"damaged copy: {', '.join(name for name, _ in readers)} read pwr_good as 1")
         netlist = gate_netlist.Netlist(damaged, library)
     if args.damage_supply is not None:
         switched, _ = switched_by_supply(netlist, supplies)

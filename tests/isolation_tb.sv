@@ -8,10 +8,12 @@ module isolation_tb;
   localparam realtime CLK_HALF = 0.588;
   localparam realtime AON_HALF = 5.0;
   localparam int HANDSHAKE_LIMIT = 400;
+  localparam int FAULT_ACK_LIMIT = 8;
 
   typedef enum int {
     RESET,
     RUNNING,
+    FAULT,
     DRAINING,
     ISOLATED,
     POWER_UP,
@@ -80,15 +82,50 @@ module isolation_tb;
 
   always @(negedge clk_aon) check("clk_aon");
 
-  task automatic wait_ack(bit level);
-    for (int cycle = 0; cycle < HANDSHAKE_LIMIT; cycle++) begin
+  task automatic wait_ack(bit level, int limit);
+    for (int cycle = 0; cycle < limit; cycle++) begin
       @(posedge clk_aon);
       if (pwr_ack === level) begin
         return;
       end
     end
     errors++;
-    $display("ERROR pwr_ack not %b within %0d clk_aon cycles", level, HANDSHAKE_LIMIT);
+    $display("ERROR pwr_ack not %b within %0d clk_aon cycles", level, limit);
+  endtask
+
+  // VDD_SW off, with every output of the switched region unknown and its state lost, then back
+  // on and the power-up handshake
+  task automatic switched_supply_cycle();
+    force_switched_outputs();
+    lose_switched_state();
+    #0.001;
+    kept_samples = 0;
+    for (int k = 0; k < LOST_SAMPLES; k++) begin
+      kept_samples += !$isunknown(lost_sample[k]);
+    end
+    if (kept_samples != 0) begin
+      errors++;
+      $display("ERROR switched state kept at power-down: %0d of %0d sampled register outputs known",
+               kept_samples, LOST_SAMPLES);
+    end
+    repeat (5) @(posedge clk_aon);
+    pwr_good <= 1'b0;
+    repeat (20) @(posedge clk_aon);
+
+    // After a fault pwr_req is already low, so the power-up starts with pwr_good.
+    release_switched_outputs();
+    repeat (5) @(posedge clk_aon);
+    pwr_good <= 1'b1;
+    if (!pwr_req) begin
+      phase = POWER_UP;
+    end
+    repeat (5) @(posedge clk_aon);
+    pwr_req <= 1'b0;
+    phase = POWER_UP;
+    wait_ack(1'b0, HANDSHAKE_LIMIT);
+    phase = RESTORED;
+    repeat (50) @(posedge clk_aon);
+    @(negedge clk);
   endtask
 
   // payloads stay unknown throughout
@@ -126,37 +163,20 @@ module isolation_tb;
     @(posedge clk_aon);
     pwr_req <= 1'b1;
     phase = DRAINING;
-    wait_ack(1'b1);
+    wait_ack(1'b1, HANDSHAKE_LIMIT);
     @(negedge clk);
     phase = ISOLATED;
+    switched_supply_cycle();
 
-    // VDD_SW off, with every output of the switched region unknown and its state lost
-    force_switched_outputs();
-    lose_switched_state();
-    #0.001;
-    for (int k = 0; k < LOST_SAMPLES; k++) begin
-      kept_samples += !$isunknown(lost_sample[k]);
-    end
-    if (kept_samples != 0) begin
-      errors++;
-      $display("ERROR switched state kept at power-down: %0d of %0d sampled register outputs known",
-               kept_samples, LOST_SAMPLES);
-    end
-    repeat (5) @(posedge clk_aon);
-    pwr_good <= 1'b0;
-    repeat (20) @(posedge clk_aon);
-
-    // VDD_SW back, then the power-up handshake
-    pwr_good <= 1'b1;
-    repeat (5) @(posedge clk_aon);
-    release_switched_outputs();
+    // supply fault while running, with VDD_SW taken off once the fault is acknowledged
     @(posedge clk_aon);
-    pwr_req <= 1'b0;
-    phase = POWER_UP;
-    wait_ack(1'b0);
-    phase = RESTORED;
-    repeat (50) @(posedge clk_aon);
+    pwr_good <= 1'b0;
+    phase = FAULT;
+    // a level set at an edge is seen at the next one
+    wait_ack(1'b1, FAULT_ACK_LIMIT + 1);
     @(negedge clk);
+    phase = ISOLATED;
+    switched_supply_cycle();
 
     if (errors != 0) begin
       $display("isolation result: FAIL, %0d unknown signals", errors);

@@ -223,7 +223,8 @@ test-check-abstract:
 # command and the own checks on the routed layout. Each part runs even when one before it
 # failed, and the target fails if any did.
 ROUTED_CHECKS = CHECKS_NETLIST=$(OUT)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
-  POWER_NETLIST=$(OUT)/8_route.v POWER_DEF=$(OUT)/8_route.def POWER_STAGE=
+  POWER_NETLIST=$(OUT)/8_route.v POWER_DEF=$(OUT)/8_route.def POWER_STAGE= \
+  FLOORPLAN_DEF=$(OUT)/8_route.def FLOORPLAN_STAGE=
 SIGNOFF_OPTIONS ?=
 signoff: views
 	@status=0; \
@@ -238,8 +239,10 @@ ci-flow: gpl
 early: dpl
 	$(EARLY_COMMAND) $(OUT)/7_place.def
 
-check-floorplan: dpl
-	$(PYTHON) scripts/check_floorplan.py --def $(OUT)/7_place.def --floorplan-def $(OUT)/2_floorplan.def \
+FLOORPLAN_DEF ?= $(OUT)/7_place.def
+FLOORPLAN_STAGE ?= dpl
+check-floorplan: $(FLOORPLAN_STAGE)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --floorplan-def $(OUT)/2_floorplan.def \
 	  --lef $(LEF_FILES)
 
 test-check-floorplan: dpl

@@ -132,11 +132,14 @@ class Def:
             connections = []
             layers = set()
             index = 2
-            while index < len(words):
+            # connections come before the first option; a routed net's points look alike
+            while index < len(words) and words[index] != "+":
                 if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
                     connections.append((clean(words[index + 1]), words[index + 2]))
                     index += 4
                     continue
+                index += 1
+            while index < len(words):
                 if words[index] in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
                     layers.add(words[index + 1])
                 index += 1
@@ -504,7 +507,7 @@ def check_routing(check, design, flow_scripts):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the layout to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="placed", required=True, help="placed or routed DEF")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
@@ -516,7 +519,7 @@ def main():
     placed = Def(args.placed)
     check = Check()
     check_outline(check, floorplan, lef, "floorplan", True)
-    check_outline(check, placed, lef, "placed", False)
+    check_outline(check, placed, lef, "layout", False)
     check_pins(check, placed)
     check_clamps(check, placed, lef)
     check_supply_regions(check, placed, lef)

@@ -1054,9 +1054,9 @@ scan shift       a pattern through every chain of the final netlist   ``make sca
 reset            no control output unknown after reset (four-state)   ``make reset-sim``
 ===============  ===================================================  ==========================
 
-Each script takes the netlist of the last stage that the flow has built, which
-is the placed and stitched netlist until routing lands, and each was seen to
-fail on a damaged copy of its input.
+In CI each script checks the placed and stitched layout, and ``make
+signoff`` runs them on the routed layout. Each was seen to fail on a damaged
+copy of its input.
 
 The scan shift simulation shifts 0011 and a walking one through all ten chains
 at once with both clocks at 10 ns, and expects each pattern at its scan output

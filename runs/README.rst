@@ -18,6 +18,7 @@ R2     183188c       detailed routing       +18.7     0           +9.3    0     
 F2     183188c       sign-off               +30.3     0           +8.5    0         0      23,860 um2 cells and macros   signoff_f2.rst
 R3     426d9cd       detailed routing       +78.5     0           +7.6    0         0      23,838 um2 cells and macros   route3.rst
 R4     9fce551       detailed routing       +43.1     0           +7.2    0         0      23,851 um2 cells and macros   route4.rst
+F4     9fce551       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f4.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -32,4 +33,6 @@ sign-off command's worst over all modes and corners, and its hold the worst at
 FF. R3 changes only the clock tree's buffers, and its slack and hold are those
 of the sign-off command's slack check on it. R4 adds the clock tree trim on
 trial routes, and its slack and hold are the flow's own after detailed
-routing.
+routing. F4 is the whole sign-off run that ``make signoff`` started on R4 in a
+clean checkout; it ended ``SIGNOFF FAIL`` because its four constraint audits
+ran out of time, and every other check passed.

@@ -46,8 +46,8 @@ four could not finish. The constraint audits (sdc, constrained, exceptions and
 clocks) trace each of the 1,472 ports alone on the routed layout, and a mode
 needs about six hours on one thread, so each ran out of its 180 minutes. This
 is a limit of the sign-off command on a design of this size, not a miss found
-in the design, and the four stand in `signoff/pending` as tool rows, so the
-same run now ends `SIGNOFF OPEN`. The early run of the sign-off command on
+in the design. The four now stand in `signoff/pending` as tool rows, which
+no run has read yet. The early run of the sign-off command on
 R4's routed DEF, which traces the bits of a bus together, passes sdc,
 constrained and exceptions, and `make clock-report` stands in for clocks.
 The own checks pass on R4.

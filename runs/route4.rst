@@ -17,9 +17,8 @@ of the tree whose registers arrive on average more than 18 ps after the mean
 of all registers. A second trial route then only measures, and the routes
 are dropped before global routing. Everything else is R3: the frozen RTL, the
 placement and the repair steps. The flow is that of commit 9fce551 on 8
-threads, rebuilt by ``make signoff`` from a clean checkout, and the layout is
-the same with the later commits, which change only how the flow calls the
-layout tool. The picture is ``route4/route.png``, from ``make route-picture``
+threads, rebuilt by ``make signoff`` from a clean checkout. Commit 39197ee
+rebuilt the same routed DEF (SHA-256 b1f12914). The picture is ``route4/route.png``, from ``make route-picture``
 scaled to 460 pixels wide.
 
 Trim

@@ -15,7 +15,17 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# outline from the netlist
+# The die outline is fixed at the RTL freeze and no longer follows the netlist. It was sized then at 53%
+# starting utilization and an aspect of 1.5 on a grid of 2.16 um, which is a whole number of sites, rows and
+# M4 tracks; doc/spec.rst derives it.
+set site_width 0.054
+set row_height 0.270
+set grid 2.16
+set core_margin $grid
+set core_width 164.16
+set core_height 246.24
+
+# the netlist's area, reported against the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,17 +38,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.53
-set aspect 1.5
-set site_width 0.054
-set row_height 0.270
-# 2.16 um is a whole number of sites, rows and M4 tracks
-set grid 2.16
-set core_margin $grid
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $grid]
-set core_height [snap [expr {$core_width * $aspect}] $grid]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin

@@ -86,3 +86,9 @@ min = 1.0
 [[goal]]
 figure = "bench_return_per_cycle"
 min = 1.0
+
+# die outline at RTL freeze: 168.48 x 250.56 um, from 53% starting utilization at 1.5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 42215

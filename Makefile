@@ -170,14 +170,17 @@ views-timing: views-layout
 HIER_GROUPS = u_aon=omb_aon u_aon/u_seq=omb_pwr_seq 'u_aon/u_clamp_*=omb_iso_clamp_*'
 HIER_PORTS = 'omb_pwr_seq:iso_en=u_iso_gate.g_bit[0].u_and/Y' \
   'omb_iso_clamp_*:in[*]=g_bit[*].u_and/A' 'omb_iso_clamp_*:out[*]=g_bit[*].u_and/Y'
+# the switched scan chains leave u_core by ports named for the clamps that take them
+HIER_OUTER_PORTS = 'omb_core:scan_out[*]=scan_out_clamp_*/A'
 
 views-netlist: views-layout
-	@$(STAMP) $(OUT)/stamps/views_hier --text "$(LEF_FILES) $(HIER_GROUPS) $(HIER_PORTS)" \
+	@$(STAMP) $(OUT)/stamps/views_hier --text "$(LEF_FILES) $(HIER_GROUPS) $(HIER_PORTS) $(HIER_OUTER_PORTS)" \
 	  --log $(OUT)/logs/views_hier.log \
 	  --inputs $(VIEWS)/$(DESIGN).v $(VIEWS)/supplies.txt $(VIEWS)/$(DESIGN).spef $(NETLIST) \
 	  scripts/hier_netlist.py --outputs $(VIEWS)/$(DESIGN)_hier.v $(VIEWS)/$(DESIGN)_hier.spef -- \
 	  $(PYTHON) scripts/hier_netlist.py --netlist $(VIEWS)/$(DESIGN).v --supplies $(VIEWS)/supplies.txt \
 	  --lef $(LEF_FILES) --rtl-ports $(NETLIST) --group $(HIER_GROUPS) --port $(HIER_PORTS) \
+	  --outer-port $(HIER_OUTER_PORTS) \
 	  --out $(VIEWS)/$(DESIGN)_hier.v --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef
 	$(EQUIV_VIEWS_COMMAND)
 	@$(MAKE) --no-print-directory check-upf UPF_CHECK_STAGE=
@@ -186,19 +189,24 @@ views-netlist: views-layout
 UPF_FILES = upf/$(DESIGN).upf
 UPF_CHECK_STAGE ?= views-netlist
 UPF_CHECK_WORK ?= $(OUT)/upf_check
+UPF_NETLIST ?= $(VIEWS)/$(DESIGN)_hier.v
 
 check-upf: $(UPF_CHECK_STAGE)
 	@mkdir -p $(UPF_CHECK_WORK)
-	@UPF_NETLIST=$(VIEWS)/$(DESIGN)_hier.v UPF_FILES="$(UPF_FILES)" $(PNR_COMMAND) flow/upf_check.tcl \
+	@UPF_NETLIST=$(UPF_NETLIST) UPF_FILES="$(UPF_FILES)" $(PNR_COMMAND) flow/upf_check.tcl \
 	  > $(UPF_CHECK_WORK)/upf_check.log 2>&1 || { grep -E '^(Error|Warning)' $(UPF_CHECK_WORK)/upf_check.log \
 	  || tail -n 20 $(UPF_CHECK_WORK)/upf_check.log; exit 1; }
-	@grep -E '^(power intent|Warning|upf check)' $(UPF_CHECK_WORK)/upf_check.log
+	@grep -E '^(power intent|isolation cells|Warning|upf check)' $(UPF_CHECK_WORK)/upf_check.log
 
 test-check-upf: $(UPF_CHECK_STAGE)
 	$(call expect_failure,upf_renamed_clamp,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/renamed \
 	  UPF_FILES="$(UPF_FILES) tests/cases/upf_renamed_clamp.upf",names clamp u_aon/u_clamp_resp/g_bit)
 	$(call expect_failure,upf_swapped_source,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/swapped \
 	  UPF_FILES="$(UPF_FILES) tests/cases/upf_swapped_source.upf",does not take u_core/mesh_rsp_data)
+	@mkdir -p $(UPF_CHECK_WORK)/unnamed
+	@sed -f tests/cases/upf_unnamed_clamp.sed $(VIEWS)/$(DESIGN)_hier.v > $(UPF_CHECK_WORK)/unnamed/netlist.v
+	$(call expect_failure,upf_unnamed_clamp,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/unnamed \
+	  UPF_NETLIST=$(UPF_CHECK_WORK)/unnamed/netlist.v,isolation cell spare_clamp_3 takes a switched output)
 
 # the abstract needs both rails and ground with ports on M9, and signal pins
 ABSTRACT_CHECK = awk -v supplies='VDD_SW:POWER VDD_AON:POWER VSS:GROUND' \

@@ -719,8 +719,9 @@ requirement on every PD_SW output with a clamp value of 0, and the power states
 of the supplies, the domains and the block (ON and SW_OFF). PD_SW has no power
 switch on the die, because the package removes VDD_SW. The configuration layer
 binds the strategy to the 728 clamps of the RTL (``u_aon/u_clamp_*``, AND2
-cells) on ``u_aon/u_seq/iso_en``, active high, and requires that enable in
-SW_OFF. It also states that no signal is level shifted, because both supplies
+cells) and to the eight clamps that the scan stitch adds for the switched scan
+chains (``scan_out_clamp_0`` to ``7``, the same AND2), all on
+``u_aon/u_seq/iso_en``, active high, and requires that enable in SW_OFF. It also states that no signal is level shifted, because both supplies
 have the same voltage, and that nothing is retained. The implementation layer
 adds the supply ports and nets VDD_AON, VDD_SW and VSS and binds each domain's
 primary supply set to them. An integrator refines the intent by loading
@@ -737,13 +738,15 @@ binds unchanged. Every cell on VDD_SW goes into ``omb_core u_core``, whose
 ports take the RTL's names and widths, and the always-on cells named for
 ``u_aon`` go into ``omb_aon u_aon`` with ``u_seq`` (output ``iso_en``) and the
 seven clamp instances, each AND cell as ``g_bit[N].u_and``. Always-on tree,
-repair and hold buffers that the layout added at the top stay there, in PD_AON.
-The netlist is proven equal to the flat one, and ``make check-upf`` resolves
-every element, isolation signal and clamp that the UPF names in it and checks
-each clamp's source. OpenROAD reads only a subset of 1801 (domains, isolation
+repair and hold buffers that the layout added at the top stay there, in PD_AON,
+and so do the scan-out clamps. The u_core port that carries switched chain N to
+its clamp is named ``scan_out[N]``. The netlist is proven equal to the flat
+one, and ``make check-upf`` resolves every element, isolation signal and clamp
+that the UPF names in it and checks each clamp's source. It fails on an output
+of PD_SW that no named clamp takes, and on a cell of the interface cell's kind
+outside PD_SW that takes a switched output without being named. OpenROAD reads only a subset of 1801 (domains, isolation
 requirements and level-shifter exceptions), so the layout flow does not read
-these files, and no full 1801 checker was run on them. The scan-out clamps
-(``scan_out_clamp_*``) are not listed in the UPF.
+these files, and no full 1801 checker was run on them.
 
 Floorplan
 ---------
@@ -751,28 +754,31 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core area is the standard-cell area plus the macro area, divided by the
-starting utilization of 53%. The core is 1.5 times as tall (south to north) as
-it is wide (west to east). Both sides are snapped to 2.16 um, a whole number of
-sites, rows and M4 tracks, and the die adds 2.16 um on each side. The
-floorplan step computes the outline from each netlist. For the current
-netlist at W = 58 it gives the following.
+The outline was sized once, at the RTL freeze (commit a0d10af), and is fixed
+in the floorplan script as the core's width and height, so that a later
+netlist cannot move the die. The core area was then the standard-cell area
+plus the macro area, divided by the starting utilization of 53%. The core is
+1.5 times as tall (south to north) as it is wide (west to east). Both sides
+are snapped to 2.16 um, a whole number of sites (0.054 um), rows (0.270 um)
+and M4 tracks, and the die adds 2.16 um on each side.
 
-==============================  ==================
-quantity                        W = 58
-==============================  ==================
+==============================  ======================================
+quantity                        value
+==============================  ======================================
 standard cells                  53,624
 standard-cell area              8,418 um2
 macro area                      13,011 um2
-core (west-east x south-north)  164.16 x 246.24 um
-core area                       40,423 um2
+core area needed at 53%         (8,418 + 13,011) / 0.53 = 40,432 um2
+core width                      sqrt(40,432 / 1.5) = 164.2, so 164.16 um
+core height                     1.5 x 164.16 = 246.2, so 246.24 um
+core (west-east x south-north)  164.16 x 246.24 um = 40,423 um2
 die (west-east x south-north)   168.48 x 250.56 um
-die area                        42,214 um2
-utilization                     53.0%
-==============================  ==================
+die area                        42,214 um2 (limit 42,215 um2)
+utilization at the floorplan    53.0%
+==============================  ======================================
 
-These are the figures of the RTL frozen at commit a0d10af, so the outline no
-longer changes.
+The floorplan step still reports the netlist's cell area against the fixed
+core, so a change of the netlist shows as a change of utilization.
 
 ::
 

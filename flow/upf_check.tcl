@@ -220,11 +220,19 @@ foreach item $pairs {
   incr checked
 }
 
-# outputs of the switched domain that no clamp of the strategy takes
+# Outputs of the switched domain that no clamp of the strategy takes, and cells of the interface
+# cell's kind outside the domain that take a switched output but that the power intent does not
+# name. Either is an isolation that the chip's tools would not know of, and fails.
 set clamped [dict create]
+set named [dict create]
 foreach item $pairs {
   dict set clamped [lindex $item 1] 1
+  set cell [find_instance [lindex $item 0]]
+  if {$cell ne ""} {
+    dict set named [get_full_name $cell] 1
+  }
 }
+set switched {}
 foreach item $instances {
   lassign $item name command
   if {$command ne "create_power_domain" || $name eq "."} {
@@ -234,6 +242,7 @@ foreach item $instances {
   if {$cell eq ""} {
     continue
   }
+  lappend switched [get_full_name $cell]/
   set open {}
   foreach pin [get_pins -quiet [get_full_name $cell]/* -filter "direction == output"] {
     set port [string range [get_full_name $pin] [string length [get_full_name $cell]/] end]
@@ -242,8 +251,53 @@ foreach item $instances {
     }
   }
   if {[llength $open]} {
-    puts "Warning: [llength $open] outputs of $name have no clamp in the power intent: [lrange $open 0 19]"
+    puts "Error: [llength $open] outputs of $name have no clamp in the power intent: [lrange $open 0 19]"
+    incr missing
   }
+}
+
+proc in_switched {name} {
+  foreach prefix $::switched {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set isolation_cells 0
+set unnamed 0
+foreach master [lsort -unique $cells] {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    set name [get_full_name $cell]
+    if {[in_switched $name]} {
+      continue
+    }
+    set from_switched 0
+    foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
+      foreach other [leaf_pins $pin] {
+        if {[$other is_driver] && [in_switched [get_full_name $other]]} {
+          set from_switched 1
+        }
+      }
+    }
+    if {!$from_switched} {
+      continue
+    }
+    incr isolation_cells
+    if {![dict exists $named $name]} {
+      incr unnamed
+      incr missing
+      if {$unnamed <= 20} {
+        puts "Error: isolation cell $name takes a switched output, and the power intent does not name it"
+      }
+    }
+  }
+}
+puts "isolation cells: $isolation_cells take a switched output outside the domain, $unnamed of them unnamed"
+if {!$isolation_cells} {
+  puts "Error: no cell of [lsort -unique $cells] takes a switched output"
+  incr missing
 }
 
 puts "upf check: $checked clamps with their sources, [llength $signals] signals, [llength $instances]\

@@ -361,11 +361,13 @@ class PortRule:
             raise NetlistError("a port rule is MODULE:PORT=INSTANCE/PIN, not '%s'" % text)
         self.module = module
         instance, _, self.pin = pin.rpartition("/")
+        # '[*]' in the port is the number that '[*]' or '*' stands for in the instance
         self.indexed = "[*]" in port
-        if self.indexed != ("[*]" in instance):
-            raise NetlistError("'[*]' goes in both the port and the instance: '%s'" % text)
+        if self.indexed != ("*" in instance) or instance.count("*") > 1:
+            raise NetlistError("'[*]' in the port goes with one '[*]' or '*' in the instance: '%s'" % text)
         self.port = port.replace("[*]", "")
-        self.instance = re.compile(re.escape(instance).replace(r"\[\*\]", r"\[(\d+)\]") + "$")
+        pattern = re.escape(instance).replace(r"\[\*\]", r"\[(\d+)\]").replace(r"\*", r"(\d+)")
+        self.instance = re.compile(pattern + "$")
 
     def match(self, module, instance, pin):
         if pin != self.pin or not fnmatch.fnmatchcase(module, self.module):
@@ -712,6 +714,33 @@ def split(args):
                     group.pin_port[(name, pin)] = bit
                     break
 
+    # ports named by a pin outside the group, in its parent, that their net reaches
+    outer_rules = [PortRule(text) for text in args.outer_port]
+    for path, group in groups.items():
+        if path == "" or not outer_rules:
+            continue
+        for master, name, pins in groups[group.parent].leaves:
+            local_name = place[name][1]
+            for pin, bits in pins:
+                for rule in outer_rules:
+                    bit = rule.match(group.module, local_name, pin) if len(bits) == 1 else None
+                    if bit is None:
+                        continue
+                    net = bits[0]
+                    direction = crossing[path].get(net)
+                    if direction is None:
+                        raise NetlistError("net %s of %s/%s does not cross %s" % (text_of(net), name, pin, path))
+                    if bit in group.direction:
+                        raise NetlistError("port %s of %s is named twice" % (text_of(bit), path))
+                    if net in group.default:
+                        raise NetlistError("net %s already crosses %s as port %s" % (
+                            text_of(net), path, text_of(group.default[net])))
+                    group.ports.append(bit)
+                    group.direction[bit] = direction
+                    group.outer[bit] = net
+                    group.default[net] = bit
+                    break
+
     # every other name inside a group
     # a flat name loses each leading level of the group's path that it starts with
     def local(path, name):
@@ -866,6 +895,9 @@ def main():
     parser.add_argument("--port", nargs="*", default=[], metavar="MODULE:PORT=INSTANCE/PIN",
                         help="name of the port that carries the net of a pin, such as "
                              "omb_iso_clamp_*:in[*]=g_bit[*].u_and/A")
+    parser.add_argument("--outer-port", nargs="*", default=[], metavar="MODULE:PORT=INSTANCE/PIN",
+                        help="name of the port whose net reaches a pin in the module's parent, such as "
+                             "omb_core:scan_out[*]=scan_out_clamp_[*]/A")
     parser.add_argument("--rtl-ports", help="synthesized netlist, whose --module gives the names, order "
                                             "and widths of the ports of --instance")
     parser.add_argument("--out", required=True)

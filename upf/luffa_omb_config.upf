@@ -40,6 +40,13 @@ foreach {clamp fields} $clamp_fields {
   }
 }
 
+# The eight switched scan chains leave u_core through clamps that the scan stitch adds at the
+# top (scan_out_clamp_0 to 7), the same AND2 on a buffered copy of the same enable. The
+# hierarchical netlist names the u_core port of chain i scan_out[i].
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend clamp_instances [list scan_out_clamp_$chain u_core/scan_out\[$chain\]]
+}
+
 set_isolation iso_sw_outputs -domain PD_SW -update -instance $clamp_instances
 
 # The clamp is a plain AND2 of the kit without an isolation attribute in its Liberty view, so

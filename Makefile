@@ -208,24 +208,24 @@ test-check-upf: $(UPF_CHECK_STAGE)
 	$(call expect_failure,upf_unnamed_clamp,check-upf UPF_CHECK_STAGE= UPF_CHECK_WORK=$(UPF_CHECK_WORK)/unnamed \
 	  UPF_NETLIST=$(UPF_CHECK_WORK)/unnamed/netlist.v,isolation cell spare_clamp_3 takes a switched output)
 
-# the abstract needs both rails and ground with ports on M9, and signal pins
-ABSTRACT_CHECK = awk -v supplies='VDD_SW:POWER VDD_AON:POWER VSS:GROUND' \
-  '$$1 == "PIN" {pin = $$2} $$1 == "OBS" {pin = ""} \
-  pin != "" && $$1 == "USE" {use[pin] = $$2} pin != "" && $$1 == "LAYER" {layers[pin] = layers[pin] " " $$2} \
-  END {count = split(supplies, wanted, " "); \
-  for (i = 1; i <= count; i++) {split(wanted[i], part, ":"); \
-  if (use[part[1]] != part[2] || layers[part[1]] !~ / M9/) {print FILENAME ": no " part[2] " pin " part[1] " on M9"; failed = 1}} \
-  for (name in use) signals += use[name] == "SIGNAL"; \
-  if (!signals) {print FILENAME ": no signal pin"; failed = 1} \
-  if (!failed) print FILENAME ": " signals " signal pins, supply pins " supplies; \
-  exit failed}'
+# the abstract: supply pins on M8 and M9, which stay unobstructed, M1 to M7 obstructed, and
+# every signal pin on the edge of its interface
+ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py
 
 check-abstract:
 	@$(ABSTRACT_CHECK) $(ABSTRACT)
 
 test-check-abstract:
-	@$(ABSTRACT_CHECK) tests/cases/abstract_one_supply.lef | tee /dev/stderr | grep -q 'no POWER pin VDD_AON' \
-	  && echo "abstract check: the missing VDD_AON pin was found"
+	@mkdir -p $(CHECKS_WORK)/tests
+	@sed -f tests/cases/abstract_pin_side.sed $(ABSTRACT) > $(CHECKS_WORK)/tests/abstract_pin_side.lef
+	@for case in tests/cases/abstract_one_supply.lef:'no POWER pin VDD_AON' \
+	  $(CHECKS_WORK)/tests/abstract_pin_side.lef:'axi_req_valid (wanted on the east edge'; do \
+	  file=$${case%%:*}; message=$${case#*:}; \
+	  if $(ABSTRACT_CHECK) $$file > $(CHECKS_WORK)/tests/abstract.log; then \
+	    echo "abstract check: passed on $$file"; exit 1; fi; \
+	  grep -F "$$message" $(CHECKS_WORK)/tests/abstract.log || \
+	    { echo "abstract check: $$file failed without '$$message'"; exit 1; }; \
+	done
 
 # The whole sign-off, outside CI: every stage to GDS and the hand-off views, then the sign-off
 # command and the own checks on the routed layout. Each part runs even when one before it

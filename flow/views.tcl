@@ -8,6 +8,80 @@ set block [ord::get_db_block]
 # abstract
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+# M8 and M9 carry only the supplies, so the abstract gives their straps as supply pins and leaves
+# them unobstructed, so that the chip's tools can reach the straps and its bumps can land on them.
+# Signals stay below, and M1 to M7 remain obstructed over the whole outline.
+set power_layers {M8 M9}
+set dbu [$block getDbUnitsPerMicron]
+set ports [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $power_layers} {
+        continue
+      }
+      set rect [format "RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]]
+      dict lappend ports [$net getName] [list [[$box getTechLayer] getName] $rect]
+    }
+  }
+}
+
+set channel [open $views/$design.lef]
+set lef [read $channel]
+close $channel
+set lines {}
+set pin ""
+set skip 0
+foreach line [split $lef \n] {
+  if {[regexp {^  PIN (\S+)} $line -> name]} {
+    set pin $name
+  }
+  if {$pin ne "" && [dict exists $ports $pin]} {
+    # the supply pin's own ports are replaced by every strap on the power layers
+    if {[regexp {^    PORT} $line]} {
+      set skip 1
+    }
+    if {[regexp "^  END $pin\$" $line]} {
+      foreach layer $power_layers {
+        lappend lines "    PORT" "      LAYER $layer ;"
+        foreach shape [dict get $ports $pin] {
+          lassign $shape shape_layer rect
+          if {$shape_layer eq $layer} {
+            lappend lines "        $rect"
+          }
+        }
+        lappend lines "    END"
+      }
+      set skip 0
+      set pin ""
+    }
+    if {$skip} {
+      continue
+    }
+  }
+  if {[regexp {^    LAYER (\S+) ;} $line -> layer] && $layer in $power_layers} {
+    set skip_obs 1
+    continue
+  }
+  if {[info exists skip_obs] && $skip_obs} {
+    set skip_obs 0
+    if {[regexp {^     RECT} $line]} {
+      continue
+    }
+  }
+  lappend lines $line
+}
+set channel [open $views/$design.lef w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+dict for {net shapes} $ports {
+  puts "abstract: $net pins on $power_layers, [llength $shapes] shapes"
+}
+
 # parasitics
 # The rules hold one model, so one SPEF serves both corners. A full extraction keeps nothing of a
 # layout with shorts or opens unless told to, and the views are also wanted from a layout that

@@ -61,7 +61,7 @@ endef
 
 .PHONY: signoff all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
   views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
-  ci-flow early check-floorplan \
+  ci-flow early check-floorplan trace-cost \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
 all: picture
@@ -241,6 +241,26 @@ signoff: views
 	  $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || { echo "$$check: failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Cost of one port trace of the constraint audit, in a timing session of its own on the layout and
+# parasitics of a sign-off run: make trace-cost TRACE_MODE=sw_off TRACE_CLOCK_DERATE=unity
+TRACE_SIGNOFF ?= build/signoff/$(DESIGN)
+TRACE_MODE ?= func
+TRACE_CRPR ?= both
+TRACE_EXCEPTIONS ?= applied
+TRACE_CLOCK_DERATE ?= derated
+TRACE_HISTOGRAM ?= 0
+TRACE_PORTS ?= mesh_req_data[5] mesh_req_addr[3] mesh_rsp_data[7] axi_rdata[9] axi_wdata[3] ahb_hwdata[2] \
+  ahb_hrdata[2] pwr_req scan_in[0] scan_out[0]
+TRACE_WORK ?= $(OUT)/trace_cost
+trace-cost:
+	@mkdir -p $(TRACE_WORK)
+	TRACE_MODE=$(TRACE_MODE) TRACE_CRPR=$(TRACE_CRPR) TRACE_PORTS='$(TRACE_PORTS)' TRACE_LIBS='$(LIB_FILES)' \
+	  TRACE_EXCEPTIONS=$(TRACE_EXCEPTIONS) TRACE_CLOCK_DERATE=$(TRACE_CLOCK_DERATE) TRACE_HISTOGRAM=$(TRACE_HISTOGRAM) \
+	  TRACE_ODB=$(TRACE_SIGNOFF)/layout/final.odb TRACE_SPEF=$(TRACE_SIGNOFF)/parasitics/SS.spef \
+	  TRACE_OUT=$(TRACE_WORK)/$(TRACE_MODE).tsv openroad -no_splash -no_init -threads 1 -exit scripts/trace_cost.tcl \
+	  > $(TRACE_WORK)/$(TRACE_MODE).log 2>&1
+	@cat $(TRACE_WORK)/$(TRACE_MODE).tsv
 
 ci-flow: gpl
 

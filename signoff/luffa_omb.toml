@@ -1,6 +1,6 @@
 include = "signoff/luffa_omb.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/luffa_omb/1_synth.v"

@@ -12,6 +12,8 @@ connect_supply_net VDD_SW -ports {VDD_SW}
 connect_supply_net VSS -ports {VSS}
 
 # domain supplies
+# PD_AON fills three placement strips. Their cells take VDD_AON from PD_AON.primary, and so do the
+# buffers that repair adds on always-on nets and the eight scan-out clamps at the top.
 create_supply_set PD_AON.primary -update -function {power VDD_AON} -function {ground VSS}
 create_supply_set PD_SW.primary -update -function {power VDD_SW} -function {ground VSS}
 
@@ -19,8 +21,3 @@ create_supply_set PD_SW.primary -update -function {power VDD_SW} -function {grou
 add_supply_state VDD_AON -state {ON 0.70}
 add_supply_state VDD_SW -state {ON 0.70} -state {OFF off}
 add_supply_state VSS -state {ON 0.00}
-
-# always-on region
-# PD_AON fills three placement strips. Their cells take VDD_AON from PD_AON.primary, and so do
-# the buffers that repair adds on always-on nets and the eight scan output clamps that the
-# scan stitch adds (scan_out_clamp_0 to 7, the same AND2 on the same enable).

@@ -1,0 +1,664 @@
+Luffa-OMB integration notes
+===========================
+
+Luffa-OMB (block ``luffa_omb``) is a hard block of 168.48 by 250.56 um in
+ASAP7 with two supplies. The chip places one copy beside each of its eight I/O
+stacks, with the mesh stop at the west edge and the I/O fabric at the east
+edge. The switched supply VDD_SW feeds the datapath and the ten SRAMs, and the
+package power controller removes it when the stack idles. The always-on supply
+VDD_AON feeds the configuration registers, the power handshake and the
+isolation clamps, which sit in a strip along the south edge. Ground (VSS) is
+shared. The block is fed from package bumps that land on its M9, so the chip
+routes no power into it. The ports, registers and ordering rules are specified
+in *Luffa-OMB interface*, and the internal design in *Luffa-OMB
+specification*.
+
+Layout figures are from run R4, the routed layout of commit 9fce551 (routed DEF
+SHA-256 b1f12914), and sign-off figures from run F4, the whole sign-off run on
+R4. Figures read from the views are from ``make views`` on R4 at commit
+0d5bf96. The release run will replace the figures in the tables below. The
+block is not signed off. F4 ended ``SIGNOFF FAIL`` because four constraint
+audits ran out of time (see `Open items`_).
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. Positions
+in this document are in um from that corner, in orientation R0.
+
+=========================  ===========================================
+quantity                   value (R4)
+=========================  ===========================================
+die (west-east x           168.48 x 250.56 um, 42,214 um2
+south-north)
+core                       164.16 x 246.24 um, inset 2.16 um on each
+                           side
+signal pins                1,472 (west 639, east 718, south 115)
+supply pins                VDD_SW, VDD_AON, VSS on M9 (`Supplies and
+                           bumps`_)
+north edge                 no pins
+=========================  ===========================================
+
+Pins on the west and east edges use M4 and M6, and pins on the south edge M5
+and M7. An M4 pin is 0.084 um deep and 0.024 um wide, an M6 pin 0.069 by
+0.032 um, and the south pins the same on M5 and M7. Pins stand at least two
+tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), and the west and
+east groups are packed at that step. The abstract gives the position of each
+pin.
+
+West edge, mesh stop:
+
+=======  =================  ===============================================  =====
+part     span (um from      ports                                            pins
+         the south)
+=======  =================  ===============================================  =====
+south    14.61 to 56.22     ``mesh_req_credit`` and ``mesh_rsp_*`` outputs,  276
+                            ``mesh_rsp_credit`` input
+north    60.25 to 226.52    ``mesh_req_*`` inputs                            363
+=======  =================  ===============================================  =====
+
+East edge, I/O fabric:
+
+=======  =================  ===============================================  =====
+part     span (um from      ports                                            pins
+         the south)
+=======  =================  ===============================================  =====
+south    29.44 to 88.67     ``axi_aw*``, ``axi_w*`` and ``axi_ar*``,         445
+                            ``axi_rready``, ``axi_bready``
+north    92.69 to 167.77    ``axi_r*`` and ``axi_b*`` inputs                 272
+north    248.32             ``axi_rlast`` (not used by the block)            1
+=======  =================  ===============================================  =====
+
+The switched outputs of each edge, and the ready inputs that control the AW, W
+and AR channels, sit at the south end of the edge beside the always-on strips
+that hold their clamps.
+
+South edge, chip control:
+
+=================================================  =====  ================
+ports                                              pins   x (um)
+=================================================  =====  ================
+``ahb_htrans[0]`` (not used by the block)          1      12.18
+``scan_in[9:0]``                                   10     12.25 to 12.73
+``ahb_hwdata``, ``ahb_hrdata``                     64     30.68 to 62.74
+``rst_n``                                          1      43.16
+``clk``                                            1      47.25
+``ahb_haddr``                                      12     52.28 to 53.01
+``ahb_hwrite``, ``ahb_hready``, ``ahb_hsel``,      7      60.44 to 61.07
+``ahb_htrans[1]``, ``ahb_hsize``
+``ahb_hreadyout``, ``scan_en``, ``ahb_hresp``      3      64.00 to 65.05
+``pwr_req``, ``clk_aon``, ``pwr_ack``,             5      66.06 to 67.16
+``pwr_good``, ``aon_rst_n``
+``scan_mode``                                      1      72.35
+``scan_out[9:0]``                                  10     89.62 to 90.11
+=================================================  =====  ================
+
+Placement
+---------
+
+Orientation
+~~~~~~~~~~~
+
+Each copy must keep the mesh pins on the west and the AXI pins on the east,
+which leaves two orientations.
+
+================  ==========  ==========  =======================  =========
+orientation       mesh pins   AXI pins    control pins, always-on  use
+(DEF)                                     strip, VDD_AON bumps
+================  ==========  ==========  =======================  =========
+R0 (N)            west        east        south                    yes
+MX (FS)           west        east        north                    see below
+MY (FN)           east        west        south                    no
+R180 (S)          east        west        north                    no
+R90, R270 and     north or    south or                             no
+their mirrors     south       north
+================  ==========  ==========  =======================  =========
+
+The rotated orientations would also turn the M4 and M6 edge pins onto edges
+where those horizontal layers cannot leave the block. The abstract declares no
+symmetry, so the chip's floorplan sets the orientation of each copy
+explicitly.
+
+R0 is the preferred orientation. With its origin on a multiple of 0.192 um in
+x and y, the pins lie on the platform's routing tracks (M4 and M5 at 0.048
+um, M6 and M7 at 0.064 um), as it does inside the block. MX moves the control
+pins, the always-on strip and the VDD_AON bumps to the north edge and reverses
+the order of the parts along the west and east edges. In MX no origin keeps
+both the M4 and the M6 edge pins on their tracks, because the two layers need
+origins that differ by half a track. One of the two layers then needs
+off-track access or local tracks. Neither orientation has been
+tried in a chip run.
+
+Halo and blockages
+~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M7 and the threshold-voltage layers over the
+whole outline, so no chip wire may cross the block below M8. Signals reach it
+only at the edge pins. M8 and M9 carry only the block's supplies, and the
+abstract gives every one of its straps on them as a shape of the supply pin
+(``make check-abstract`` holds this), with no obstruction on those layers.
+
+=========  ===================================================  ==============
+layer      block's shapes                                       chip may
+=========  ===================================================  ==============
+M1 to M7   cells, signal wiring, grid up to M7                  not cross
+M8         horizontal straps of VDD_SW and VSS, 1.6 um wide     add nothing
+           and 1.0 um apart, a pair every 5.2 um over the       over the block
+           switched region, across the core from x = 2.16 to
+           166.32 um, and VDD_AON straps in the south strip
+M9         bump landings, 16 x 16 um of 2 um straps             land bumps
+=========  ===================================================  ==============
+
+The chip's M8 and M9 grids stop at the outline. The block is fed only through
+its bump landings, so the chip's grid need not join the block's in metal. A
+chip strap that does run onto the block must lie on one of the block's strap
+shapes of the same supply, because the M8 pitch leaves no free track for
+another net. The block's grid runs M1 to M9 inside it (*Luffa-OMB
+specification, Power grid*).
+
+The block's rows already stop 2.16 um inside its outline. The chip should keep
+a placement halo of 2.16 um around each copy, the same step that the block
+keeps around its macros, so that the chip's cells leave the pin ends free
+for the router. This halo is a proposal that no chip floorplan has tried.
+
+The 1,357 west and east pins are packed at two tracks, so the chip needs
+routing room beside those edges for the mesh and AXI buses.
+
+Supplies and bumps
+------------------
+
+Each supply pin is a set of bump landings on M9. A landing is 16 by 16 um, made
+of five M9 straps 2 um wide with 1.5 um slots, and the package bump lands on
+it. Bumps of one rail stand at 50 um pitch.
+
+=========  ======  ========  =================================================
+pin        use     landings  centres in R0 (um)
+=========  ======  ========  =================================================
+VDD_SW     POWER   20        x = 9.24, 59.24, 109.24, 159.24 and
+                             y = 30.34, 80.34, 130.34, 180.34, 230.34
+VSS        GROUND  15        x = 34.24, 84.24, 134.24 and the same five y
+VDD_AON    POWER   4         x = 9.24, 59.24, 109.24, 159.24 and y = 10.16
+=========  ======  ========  =================================================
+
+In MX a centre at y moves to 250.56 - y, so the VDD_SW and VSS rows lie at
+20.22 to 220.22 um and the VDD_AON row at 240.40 um. The VDD_SW and VSS
+columns alternate 25 um apart, which leaves 9 um between neighbouring
+landings. The VDD_AON landings sit 20.18 um below the lowest VDD_SW landings
+of the same columns, 4.18 um apart edge to edge. The outer landings lie 1.24
+um inside the west and east edges, 2.16 um inside the south edge and 12.22 um
+inside the north edge. The chip's bumps beside the block must keep the
+package's bump spacing from them.
+
+Each copy's VDD_SW must be a package supply of its own, because the package
+power controller removes it for one I/O stack at a time. VDD_AON and VSS may
+be shared between the copies and with the chip.
+
+Each rail may drop at most 3% (21.0 mV of 0.70 V) at 1.25 times the power of
+the sustained workload. Static drop is proportional to current, so the block's
+drop at 1.25 times the measured power is its measured drop times 1.25, and the
+rest of the 3% is left to the chip's bumps and the package. Sign-off
+analyses the block with ideal supplies at its M9 pin shapes.
+
+=========  ===========  ==================  ===============================  ============  ===============
+rail       power (mW)   worst drop          place of the worst drop          at 1.25 x     left to bumps
+                                                                             power         and package
+=========  ===========  ==================  ===============================  ============  ===============
+VDD_SW     68.2         8.48 mV (1.21%)     header register file             10.6 mV       10.4 mV
+                                            ``u_core/u_hdr_lo`` (21.1,       (1.51%)       (1.49%)
+                                            191.9)
+VSS        68.8         8.79 mV (1.26%)     header register file             11.0 mV       10.0 mV
+                                            ``u_core/u_hdr_hi`` (21.1,       (1.57%)       (1.43%)
+                                            230.4)
+VDD_AON    0.54         3.20 mV (0.46%)     clock buffer at the top of the   4.0 mV        17.0 mV
+                                            west strip (3.6, 58.1)           (0.57%)       (2.43%)
+=========  ===========  ==================  ===============================  ============  ===============
+
+The figures are from the sign-off command's ir and power checks in F4, at the
+TT corner on the
+sustained workload (bench ``+test=workload``, total 68.76 mW). They are
+estimates, because the SRAMs count 2.5 mW each on top of their typical-only
+Liberty power, and the SRAMs carry 51.40 mW of the total.
+
+Power sequence
+--------------
+
+The package power controller and the block talk over a four-phase handshake.
+The block takes ``pwr_req`` and ``pwr_good`` as asynchronous levels through
+two-flip-flop synchronizers on ``clk_aon``, and ``pwr_ack`` comes from a
+``clk_aon`` register. Both clocks must run through each handshake, because the
+power controller steps on ``clk_aon`` and the drain and the core reset count on
+``clk``.
+
+=============  =====  ==============================================================
+port           dir    meaning
+=============  =====  ==============================================================
+``pwr_req``    in     power-down request, held high until VDD_SW is back
+``pwr_good``   in     VDD_SW is within its range
+``pwr_ack``    out    high: isolated, core held in reset, VDD_SW may be removed
+=============  =====  ==============================================================
+
+Power-down:
+
+1. The mesh stop stops sending to the bridge, and the package controller then
+   raises ``pwr_req``.
+2. The bridge stops returning request credits. Each request already captured,
+   and any flit still on its way, is issued, completed and answered, and every
+   response credit comes back.
+3. The bridge raises isolation, which forces the outputs of the switched
+   region to 0, holds the switched region in reset and raises ``pwr_ack``.
+   From the rise of ``pwr_ack`` the mesh stop treats its request credits as
+   void.
+4. The package controller may then remove VDD_SW.
+
+Before VDD_SW is removed, ``pwr_ack`` must be high and ``pwr_req`` must stay
+high. The AHB slave, the configuration registers and ``STATUS`` stay on VDD_AON
+and answer while VDD_SW is off, with the switched fields of ``STATUS`` at 0.
+If ``pwr_req`` falls before isolation has been raised, the drain ends and
+request credits are returned again. Once isolation is raised the power-down
+completes, and ``pwr_ack`` rises before the power-up begins.
+
+Power-up:
+
+1. The package controller restores VDD_SW, sees it within range with
+   ``pwr_good`` high, and then drops ``pwr_req``.
+2. The bridge holds the switched region in reset for at least 16 ``clk``
+   cycles (18.8 ns) after it sees ``pwr_good`` and then releases isolation.
+   ``axi_rready`` and ``axi_bready`` rise in the next cycle. The bridge then
+   drops ``pwr_ack``.
+3. The bridge returns request credits anew, one per cycle.
+
+``pwr_req`` must not rise again before ``pwr_ack`` has fallen. The response
+credit count restarts at 0 after the power-up, which is correct because the
+drain waited until all response credits had returned.
+
+A drop of ``pwr_good`` before ``pwr_ack`` has risen, or during a power-up, is a
+supply fault. The bridge then isolates the switched region and holds it in
+reset without a drain, and raises ``pwr_ack`` within 8 ``clk_aon`` cycles
+(80 ns) of the drop. Requests in flight are lost, and the mesh stop gets no
+response for them. The block recovers by the power-up steps once ``pwr_good``
+returns with ``pwr_req`` low. The clamps close within those 8 cycles, and the
+isolation simulation assumes that VDD_SW stays up until ``pwr_ack`` has
+risen.
+
+=====================================================  ===================================
+step                                                   length
+=====================================================  ===================================
+``pwr_req``, ``pwr_good`` to the power controller      2 ``clk_aon`` cycles (synchronizer)
+supply fault or power-on with ``pwr_good`` low to      at most 8 ``clk_aon`` cycles
+``pwr_ack`` high
+core reset at power-up                                 at least 16 ``clk`` cycles
+drain at power-down                                    set by the traffic in flight and
+                                                       the return of response credits,
+                                                       no bound
+power-down and power-up with no traffic                not measured (the isolation
+                                                       simulation allows 400 ``clk_aon``
+                                                       cycles for each edge of
+                                                       ``pwr_ack`` and passed on R4)
+=====================================================  ===================================
+
+The package controller should wait for each edge of ``pwr_ack`` rather than
+for a fixed time.
+
+Resets
+------
+
+Both resets are active low and synchronous to their clocks, and come from
+the chip's reset controller. There is no reset synchronizer inside the block
+on the ``clk`` side.
+
+=============  ===========  =================================================================
+reset          clock        requirement
+=============  ===========  =================================================================
+``rst_n``      ``clk``      asserted and released on a ``clk`` edge, low for at least 2
+                            cycles. The mesh stop, the AXI interconnect and the AHB manager
+                            share it, because it drops the requests in flight.
+``aon_rst_n``  ``clk_aon``  asserted and released on a ``clk_aon`` edge. Alone it changes
+                            nothing and has no minimum length.
+power-on       both         ``rst_n`` and ``aon_rst_n`` low together for at least 4
+                            ``clk_aon`` cycles
+=============  ===========  =================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after each reset is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - first access
+   * - ``rst_n`` rises
+     - An AHB transfer whose address phase is in the first ``clk`` cycle after
+       the rise is served. If the power controller is in its on state, the
+       switched region stays in reset for at least 16 more cycles, then raises
+       ``axi_rready`` and ``axi_bready`` and returns request credits. The mesh
+       stop sends its first request only against a credit.
+   * - ``aon_rst_n`` rises alone
+     - A power handshake can start in the first ``clk_aon`` cycle after the
+       rise. Traffic, AHB transfers and a handshake in progress went on
+       through the reset.
+   * - power-on reset ends, ``pwr_good`` high, ``pwr_req`` low
+     - The switched region comes up as after ``rst_n``, and ``pwr_ack`` stays 0
+       throughout.
+   * - power-on reset ends, ``pwr_good`` low
+     - ``pwr_ack`` rises within 8 ``clk_aon`` cycles, as after a supply fault.
+   * - power-on reset ends, ``pwr_good`` and ``pwr_req`` high
+     - ``pwr_ack`` rises and the block is powered down.
+   * - ``pwr_ack`` falls at a power-up
+     - Request credits are returned anew. Credits held from before the
+       power-down are void.
+
+``RSP_CREDITS`` resets to 16 at each ``rst_n``. A mesh stop that buffers fewer
+than 16 responses needs it written over AHB before its first request reaches
+the bridge. The configuration registers keep their values across a power cycle
+of VDD_SW.
+
+Clocks
+------
+
+===========  ===============================  ==============  ===============  ==================
+clock        period                           pin (R0)        capacitance      registers
+                                                              SS / FF (fF)
+===========  ===============================  ==============  ===============  ==================
+``clk``      1.176 ns (850 MHz), 10 ns in     south, x 47.25  5.45 / 5.90      15,867 and 12 SRAM
+             scan shift                       on M7                            clock pins
+``clk_aon``  10 ns (100 MHz)                  south, x 66.19  6.97 / 7.43      19
+                                              on M7
+===========  ===============================  ==============  ===============  ==================
+
+The two clocks are asynchronous and meet only at two-flip-flop synchronizers
+inside the block, so the chip need not relate them. ``clk`` also clocks the
+always-on AHB slave and sequencer (380 registers), so it must run whenever the
+AHB slave is used. The core clock is gated at its root when the core is idle,
+which changes nothing at the ports.
+
+Each tree starts at its pin inside the block. The figures below are from
+``make clock-report`` on R4, extracted and without derates, counted from the
+clock port through the driving cell of the constraints (``BUFx2_ASAP7_75t_R``).
+
+===========  ======  =====================  ======  =======  ======  ======
+clock        corner  sinks                  min ps  mean ps  max ps  skew
+                                                                     ps
+===========  ======  =====================  ======  =======  ======  ======
+``clk``      SS      15,867 registers       304.8   329.5    352.1   47.3
+``clk``      SS      12 SRAM clock pins     321.0   331.9    340.4   19.4
+``clk``      SS      380 always-on          315.6   329.0    344.2   28.7
+``clk``      FF      15,867 registers       182.0   192.4    207.1   25.1
+``clk``      FF      12 SRAM clock pins     186.3   196.2    210.3   24.1
+``clk_aon``  SS      19 registers           76.9    77.5     77.8    1.0
+``clk_aon``  FF      19 registers           41.2    41.9     42.3    1.1
+===========  ======  =====================  ======  =======  ======  ======
+
+The limits are 450 ps insertion and 60 ps skew at SS, and 300 ps and 40 ps at
+FF. All are met.
+
+The timing models carry the tree in two ways. Their setup, hold and
+clock-to-output arcs are measured from the clock pin, so they include the
+block's insertion delay. Each clock pin also has ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, indexed by the transition at the pin, which the
+chip's tree builder takes as the insertion of the block's clock pin. The models
+start at the pin without a driving cell and lie below the clock report (see
+`Open items`_).
+
+===========  ======  ===========================  ===========================
+clock        corner  max_clock_tree_path, rise    min_clock_tree_path, rise
+                     (0 to 316 ps transition)     (0 to 316 ps transition)
+===========  ======  ===========================  ===========================
+``clk``      SS      323.1 to 354.4 ps            263.0 to 294.4 ps
+``clk``      FF      198.4 to 211.9 ps            161.8 to 175.4 ps
+``clk_aon``  SS      43.2 to 72.9 ps              39.8 to 69.8 ps
+``clk_aon``  FF      28.5 to 41.2 ps              26.3 to 38.9 ps
+===========  ======  ===========================  ===========================
+
+The chip's tree should deliver ``clk`` to the block's pin earlier than to the
+chip's other sinks by the block's insertion delay. The port budgets below count from
+the mean clock arrival at the block's registers (the hand-off constraints
+reference a register near that mean), so they hold for the chip only with the
+block's pin balanced that way. Without it the input hold arcs of the models
+ask for up to 212 ps at SS with ideal edges.
+
+=================================  ===========  ===============  ===============
+interface                          clock        chip's share     block's share
+                                                (input and       of the cycle
+                                                output delay)
+=================================  ===========  ===============  ===============
+mesh links (west)                  ``clk``      470 ps           681 ps
+AXI4 (east)                        ``clk``      590 ps           561 ps
+AHB-Lite, ``rst_n``, scan (south)  ``clk``      530 ps           621 ps
+``pwr_*``, ``aon_rst_n`` (south)   ``clk_aon``  530 ps           9,445 ps
+=================================  ===========  ===============  ===============
+
+The block's share is the period less the chip's share and 25 ps of setup
+uncertainty. In sign-off the inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+the outputs drive 10 fF. The models are written in mode ``func``
+with 5% OCV derates and leave out the block's crossing exceptions, which only
+cover paths between the two clocks inside the block.
+
+Scan
+----
+
+Every flip-flop of the block is on one of ten chains, and no chain crosses a
+supply or a clock. The scan flip-flops have only an inverted output, so a
+chain of odd length inverts.
+
+=====  =====================  ===========  ==========  ==========  ============
+chain  ports                  clock        registers   flip-flops  polarity
+=====  =====================  ===========  ==========  ==========  ============
+0      ``scan_in[0]``,        ``clk``      switched    1,935       inverted
+       ``scan_out[0]``
+1-7    ``scan_in[1:7]``,      ``clk``      switched    1,936 each  not inverted
+       ``scan_out[1:7]``
+8      ``scan_in[8]``,        ``clk``      always-on   380         not inverted
+       ``scan_out[8]``
+9      ``scan_in[9]``,        ``clk_aon``  always-on   19          inverted
+       ``scan_out[9]``
+=====  =====================  ===========  ==========  ==========  ============
+
+Lengths and polarities are from ``make scan-shift`` on R4 in F4, which shifted
+0011 and a walking one through all ten chains at once and passed (15,886
+flip-flops).
+
+During the whole test ``scan_mode`` must be high. It holds the isolation enable
+low, so the clamps on the switched chains' outputs stay open. ``scan_en`` high
+shifts, and it also drives the test enable of the clock gates. Shift runs with
+both clocks at 10 ns (100 MHz), so the tester drives ``clk_aon`` as well as
+``clk``, and VDD_SW must be on. In functional operation ``scan_en`` and
+``scan_mode`` are held low. The scan ports keep a 530 ps budget in mode
+``shift``. The chains are stitched in layout, so in the RTL the scan outputs
+are driven low.
+
+Power intent
+------------
+
+The power intent is IEEE 1801 UPF in three layers, which ``luffa_omb.upf``
+loads in order. It names the hierarchy of the hierarchical netlist
+``luffa_omb_hier.v``, in which the switched cells are in ``u_core``.
+
+================================  ==================================================================
+file                              contents
+================================  ==================================================================
+``luffa_omb_constraint.upf``      domains PD_AON (the top) and PD_SW (``u_core`` with the SRAMs),
+                                  isolation of every PD_SW output to 0, block outputs driven from
+                                  PD_AON, power states of the supply sets, the domains and the block
+                                  (ON and SW_OFF)
+``luffa_omb_config.upf``          the isolation strategy on ``u_aon/u_seq/iso_en``, active high,
+                                  bound to the 736 AND2 clamps (728 in the RTL and 8 on the scan
+                                  outputs), no level shifting, no retention, SW_OFF only with
+                                  isolation raised
+``luffa_omb_impl.upf``            supply ports and nets VDD_AON, VDD_SW and VSS, the supply sets of
+                                  the domains, supply states at 0.70 V and VDD_SW off
+================================  ==================================================================
+
+PD_SW has no power switch, because the package removes VDD_SW. The chip
+refines the intent by loading further files after these, with ``-update``
+where a command adds to an existing object, and never edits the block's
+files. At the chip level the block's files are loaded in the scope of each
+copy, and the chip connects its nets to the supply ports VDD_SW, VDD_AON and
+VSS of that copy, with a separate VDD_SW net for each copy.
+
+The example layer below (``doc/examples/chip_refine.upf``) states the supply
+range of the sign-off corners (0.63 V at SS, 0.70 V nominal, 0.77 V at FF) and
+ties the south-edge inputs that the always-on region reads to the always-on
+supply set, so that the chip's power-aware checks know that their drivers stay
+powered while VDD_SW is off.
+
+::
+
+   # supply range of the sign-off corners
+   add_power_state PD_AON.primary -supply -update \
+     -state {ON -supply_expr {power == `{FULL_ON, 0.63, 0.70, 0.77} && ground == `{FULL_ON, 0.00}}}
+
+   add_power_state PD_SW.primary -supply -update \
+     -state {ON -supply_expr {power == `{FULL_ON, 0.63, 0.70, 0.77} && ground == `{FULL_ON, 0.00}}}
+
+   # south-edge inputs read by the always-on region
+   # Their drivers on the chip stay powered while the package removes VDD_SW, so they are tied to the
+   # always-on supply set, which lets the chip's power-aware checks follow them.
+   set_port_attributes -ports {clk clk_aon rst_n aon_rst_n pwr_req pwr_good scan_en scan_mode
+     ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready} \
+     -driver_supply PD_AON.primary
+
+``make check-upf`` resolves the names of a set of UPF files in the
+hierarchical netlist and checks each clamp's source. With the example layer
+added, at commit 0d5bf96 on the views of R4, it accepts the set:
+
+::
+
+   $ make check-upf UPF_CHECK_STAGE= UPF_FILES="upf/luffa_omb.upf doc/examples/chip_refine.upf"
+   power intent: 3 instances, 2 signals, 736 clamps with their sources, 15 ports, 1 library cells
+   isolation cells: 736 take a switched output outside the domain, 0 of them unnamed
+   upf check: 736 clamps with their sources, 2 signals, 3 instances, 15 ports; 0 errors
+
+A copy of the layer with ``pwr_good`` misspelled fails the check, which names
+the port that the netlist does not have. The check reads only the names in the
+files. The layout flow does not read the UPF, and no full 1801 checker has
+been run on it.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/luffa_omb/views/``. Each part can also be built alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 36
+
+   * - view
+     - file
+     - command
+     - notes
+   * - layout
+     - ``luffa_omb.gds``
+     - ``make gds``, copied by ``make views``
+     - The SRAM cells are empty, because the kit has no layout for them.
+   * - abstract
+     - ``luffa_omb.lef``
+     - ``make views-layout``
+     - Signal pins, the three supply pins with every M8 and M9 strap, and
+       the obstruction of M1 to M7. ``make check-abstract`` checks them.
+   * - timing models
+     - ``luffa_omb_ss.lib``, ``luffa_omb_ff.lib``
+     - ``make views-timing``
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), mode ``func``, from the
+       routed layout and its parasitics
+   * - netlist
+     - ``luffa_omb.v``
+     - ``make views-layout``
+     - flat, as routed
+   * - hierarchical netlist
+     - ``luffa_omb_hier.v``
+     - ``make views-netlist``
+     - ``u_core`` (PD_SW) and ``u_aon`` (PD_AON), proven equal to the flat
+       netlist, the netlist that the UPF names
+   * - parasitics
+     - ``luffa_omb.spef``, ``luffa_omb_hier.spef``
+     - ``make views-layout``, ``make views-netlist``
+     - One extraction serves both corners, because the platform's rules hold
+       one model.
+   * - constraints
+     - ``luffa_omb_func.sdc``, ``luffa_omb_sw_off.sdc``,
+       ``luffa_omb_shift.sdc``
+     - ``make views-layout``
+     - one file for each mode, with propagated clocks
+   * - supply list
+     - ``supplies.txt``
+     - ``make views-layout``
+     - the supply net of every instance
+   * - power intent
+     - ``upf/``
+     - ``make views``, ``make check-upf``
+     - the three layers and the file that loads them
+   * - IR drop and power
+     - run F4
+     - ``make signoff``
+     - estimate (`Supplies and bumps`_)
+   * - idle power
+     - run R4
+     - ``make idle-power``
+     - 2.8% of full load (0.593 mW against 21.078 mW, standard cells at the
+       TT corner, routed netlist), estimate
+   * - isolation
+     - run R4
+     - ``make isolation-sim``
+     - pass on the routed netlist through a power-down handshake and a supply
+       fault, at commit 1567805
+   * - scan shift, reset
+     - run R4
+     - ``make scan-shift``, ``make reset-sim``
+     - pass on the routed netlist in F4
+   * - clock tree
+     - run R4
+     - ``make clock-report``
+     - `Clocks`_
+
+The SRAMs have typical timing and power views only. The figures that rest on
+them are estimates: the SRAM paths inside the block, which carry a 10%
+derate, the power and IR drop, and the idle power share. The models' port arcs
+pass through no SRAM, because each port is registered directly behind its
+pin.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - effect on integration
+   * - The block is not signed off. F4 ended ``SIGNOFF FAIL`` because the
+       constraint audits (sdc, constrained, exceptions and clocks) ran out of
+       time, about six hours a mode against three.
+     - The early sign-off run on R4 passes the three constraint audits and
+       ``make clock-report`` stands in for the clock audit. Every other check
+       of F4 passed (*Sign-off run F4, Constraint audits*).
+   * - SRAM views are typical only.
+     - SRAM paths, power, IR drop and idle power are estimates.
+   * - The isolation simulation runs no traffic, and it assumes VDD_SW stays
+       up until ``pwr_ack`` answers a supply fault.
+     - Requests lost in a fault are not simulated. A rail that collapses
+       within the 8 ``clk_aon`` cycles can send unknown values to the mesh
+       stop and the fabric before the clamps close.
+   * - The recovery of the AXI side from a supply fault is not specified.
+     - A fault clamps an AXI valid that may not have had its handshake, and an
+       R or B that the fabric still owes can arrive after the power-up and be
+       matched to a new request of its ID. Until this is specified, a fault
+       should be followed by a ``rst_n`` of the bridge, its mesh stop and its
+       AXI interconnect together.
+   * - The power-down and power-up handshakes have no measured length.
+     - The package controller waits on ``pwr_ack`` without a timeout taken
+       from the block.
+   * - The clock tree arcs of the models and the clock report differ by 29
+       ps (``clk``) and 35 ps (``clk_aon``) at the latest register at SS, and
+       the models' min arc lies 42 ps below the earliest ``clk`` register.
+     - The clock report counts through the driving cell of the constraints and
+       the models do not, which accounts for part of it. Until the two are
+       reconciled, the chip balances to the models and takes the report's skew
+       as the spread inside the block.
+   * - The halo, the MX orientation and the bump spacing (4.18 um between
+       the VDD_AON and VDD_SW landings) have not been tried in a chip
+       floorplan or against a package rule.
+     - A chip run and the package rules decide them.
+   * - Only scan shift is constrained and simulated.
+     - There is no capture mode and no test pattern in the hand-off.

@@ -1,5 +1,5 @@
 Hand-off views: abstract and hierarchical netlist
-================================================
+=================================================
 
 The views were built by ``make views`` from the routed layout R4 (routed DEF
 SHA-256 b1f12914) at commit 5a847b8, and checked there. The timing models are

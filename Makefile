@@ -299,4 +299,5 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_omb_ref.py
 
 # what CI runs on every landing
-ci: function test-model dpl equiv-place check-floorplan test-check-floorplan own-checks early
+ci: function gating-check test-gating-check test-model dpl equiv-place check-floorplan test-check-floorplan \
+  own-checks early

@@ -36,7 +36,8 @@ CLOCK_DATABASE ?= $(OUT)/8_route.odb
 CLOCK_DAMAGE ?=
 CLOCK_REPORT_OPTIONS ?=
 
-.PHONY: scan-shift reset-sim isolation-sim vt-mix own-checks clock-report test-clock-report test-isolation-sim
+.PHONY: scan-shift reset-sim isolation-sim vt-mix own-checks clock-report test-clock-report test-isolation-sim \
+  gating-check test-gating-check
 
 scan-shift: $(CHECKS_STAGE)
 	$(PYTHON) scripts/scan_shift.py $(CHECKS_NETLIST) --chains $(OUT)/scan_chains.txt $(NETLIST_SIM) \
@@ -66,6 +67,26 @@ clock-report: $(CLOCK_STAGE)
 
 vt-mix: $(CHECKS_STAGE)
 	$(PYTHON) scripts/vt_mix.py $(VT_MIX_DESIGN) --max-slvt $(SLVT_MAX_PERCENT)
+
+# The core clock at the SRAM banks, through a probe bound to the macro type: with GATE_EN cleared
+# it must run at every edge, and with it set it must stop when the core is idle. The sign-off
+# bench may not reach inside the design, so this runs beside it, on the RTL.
+GATING_WORK ?= $(CHECKS_WORK)/gating
+GATING_RTL ?=
+gating-check:
+	@mkdir -p $(GATING_WORK)
+	@$(SIM_BENCH_COMMAND) -f tb/bench.f $(GATING_RTL) tests/clock_probe.sv +test=clock_gate +period_ns=1.176 \
+	  > $(GATING_WORK)/bench.log 2>&1 || { tail -n 5 $(GATING_WORK)/bench.log; exit 1; }
+	@grep -q '^BENCH PASS' $(GATING_WORK)/bench.log || { tail -n 5 $(GATING_WORK)/bench.log; exit 1; }
+	@grep -E '^(clock_gate|BENCH)' $(GATING_WORK)/bench.log
+
+# mutant 19 of the sign-off command's draw holds the gate's enable as if GATE_EN were set
+test-gating-check:
+	@mkdir -p $(GATING_WORK)/mutant
+	@sed 's/|| !gate_en ||/|| 0 ||/' rtl/omb_idle.sv > $(GATING_WORK)/mutant/omb_idle.sv
+	@! cmp -s rtl/omb_idle.sv $(GATING_WORK)/mutant/omb_idle.sv
+	$(call expect_failure,gating_forced,gating-check GATING_WORK=$(GATING_WORK)/mutant \
+	  GATING_RTL=$(GATING_WORK)/mutant/omb_idle.sv,of 8 bank clocks rose)
 
 # every check runs even when an earlier one fails
 own-checks: $(CHECKS_STAGE)

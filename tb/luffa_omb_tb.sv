@@ -766,6 +766,33 @@ module luffa_omb_tb;
       fail($sformatf("%s: outputs changed (%h, were %h)", output_what, outputs_now() ^ outputs_held, outputs_held));
   end
 
+  // bank clock edges at each edge, the last edge with any, and the last edge that loaded a valid or credit
+  int bank_edges_now = 0;
+  int unsigned bank_edges_seen = 0;
+  int bank_last_edge = 0;
+  int bank_start_edge = 0;
+  int output_last_edge = 0;
+
+  // with clock_watch set, the bank clocks must run at every edge (clock_running) or at none
+  bit clock_watch = 0;
+  bit clock_running;
+  string clock_what;
+
+  always @(posedge sample_clk) begin
+    bank_edges_now = int'(bank_clock_edges - bank_edges_seen);
+    bank_edges_seen = bank_clock_edges;
+    if (bank_edges_now != 0 && bank_last_edge != int'(edge_no) - 1)
+      bank_start_edge = int'(edge_no);
+    if (bank_edges_now != 0)
+      bank_last_edge = int'(edge_no);
+    if (mesh_req_credit === 1'b1 || mesh_rsp_valid === 1'b1 || axi_awvalid === 1'b1 || axi_wvalid === 1'b1 ||
+        axi_arvalid === 1'b1)
+      output_last_edge = int'(edge_no);
+    if (clock_watch && bank_edges_now != (clock_running ? bank_probes : 0))
+      fail($sformatf("%s: %0d of %0d bank clocks rose at edge %0d, expected %0s", clock_what, bank_edges_now,
+                     bank_probes, edge_no, clock_running ? "all" : "none"));
+  end
+
   // STATUS read in every cycle. Each value must match under the mask, ISO never clears while
   // CORE_RESET is set, and the first read that shows both clear is kept.
   bit status_poll = 0;
@@ -887,6 +914,7 @@ module luffa_omb_tb;
       "shared_queue": run_shared_queue();
       "credits": run_credits();
       "regions": run_regions();
+      "clock_gate": run_clock_gate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1993,6 +2021,82 @@ module luffa_omb_tb;
       fail("RSP_CREDITS 0 did not stop the response link");
     ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
     drain(500);
+  endtask
+
+  // A response or credit register stays busy until the edge after the one that loaded it, and the root
+  // gate may then stay open for two more edges.
+  localparam int GATE_HOLD = 3;
+
+  task automatic watch_clock(bit running, int cycles, string what);
+    clock_what = what;
+    clock_running = running;
+    clock_watch = 1;
+    tick(cycles);
+    clock_watch = 0;
+  endtask
+
+  task automatic expect_clock_stopped(string what);
+    if (bank_last_edge > output_last_edge + GATE_HOLD)
+      fail($sformatf("%s: bank clocks rose up to edge %0d, the last response or credit was loaded at edge %0d", what,
+                     bank_last_edge, output_last_edge));
+    watch_clock(0, 40, what);
+  endtask
+
+  task automatic gate_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 2 == 0)
+        void'(send(stim.write_request(7'(50 + i), 6'd1, 48'h0050_0000 + 48'(i * 64), 3'd5, 0), i % 3));
+      else
+        void'(send(stim.read_request(7'(50 + i), 6'd2, 48'h0050_0000 + 48'(i * 64), 3'd5, 1), i % 3));
+    end
+    drain(1000);
+  endtask
+
+  // the core clock at the bank macros, with GATE_EN at its reset value, cleared and set again
+  task automatic run_clock_gate();
+    int seq;
+    int write_edge;
+    if (bank_probes != GATED_BANKS)
+      fail($sformatf("clock gate: %0d bank clock probes bound, expected %0d", bank_probes, GATED_BANKS));
+
+    ahb_access(0, 12'h004, '0, AHB_VALUE, 32'h1, "clock gate: CTRL after reset");
+    expect_clock_stopped("clock gate: idle after power-on");
+    gate_traffic(12);
+    expect_clock_stopped("clock gate: idle after traffic");
+
+    // gating off: the edge after the write and every edge from then on reach the banks
+    ahb_access(1, 12'h004, 32'h0, AHB_OKAY, '0, "clock gate: CTRL");
+    write_edge = ahb.done_edge[ahb_id];
+    tick(1);
+    clock_what = "clock gate: GATE_EN 0";
+    clock_running = 1;
+    clock_watch = 1;
+    tick(2);
+    if (bank_start_edge != write_edge + 1)
+      fail($sformatf("clock gate: GATE_EN cleared at edge %0d, bank clocks started at edge %0d", write_edge,
+                     bank_start_edge));
+    gate_traffic(12);
+    tick(60);
+    clock_watch = 0;
+
+    // gating on again while idle stops the clock at once
+    ahb_access(1, 12'h004, 32'h1, AHB_OKAY, '0, "clock gate: CTRL");
+    write_edge = ahb.done_edge[ahb_id];
+    tick(1);
+    watch_clock(0, 40, "clock gate: GATE_EN set again");
+    if (bank_last_edge != write_edge)
+      fail($sformatf("clock gate: GATE_EN set at edge %0d, bank clocks last rose at edge %0d", write_edge,
+                     bank_last_edge));
+
+    // a flit captured while the clock is stopped starts it at the next edge
+    seq = send(stim.read_request(7'd60, 6'd3, 48'h0060_0000, 3'd5, 1));
+    wait_for(UNTIL_LIVE, 1, 20, "clock gate: flit while stopped");
+    tick(3);
+    if (bank_start_edge != sb.records[seq].capture_edge + 1)
+      fail($sformatf("clock gate: flit captured at edge %0d, bank clocks started at edge %0d",
+                     sb.records[seq].capture_edge, bank_start_edge));
+    drain(500);
+    expect_clock_stopped("clock gate: idle after the restart");
   endtask
 
   // 32 write streams and 32 read streams share the 32 queues in pairs

@@ -5,6 +5,13 @@ package omb_tb_pkg;
   localparam int QUEUES = 32;
   localparam int MAX_REQUESTS = 16384;
 
+  // the four write-data and four completion banks, all on the core's gated clock
+  localparam int GATED_BANKS = 8;
+
+  // clock edges at those banks, counted only where the gating check binds its probe to the macro
+  int unsigned bank_clock_edges = 0;
+  int bank_probes = 0;
+
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_FENCE = 2'd2;

@@ -110,5 +110,6 @@ inputs changes.
 - `doc/spec.rst`: the specification, floorplan and clocking
 - `doc/interface.rst`: ports, registers and ordering as seen at the ports
 - `doc/design_review.rst`: review findings and the runs that cover them
+- `doc/verification.rst`: the testbench, its runs, the gating check and the mutants
 - `doc/integration.rst`: notes for integrating the block into the chip
 - `runs/`: run table and run records

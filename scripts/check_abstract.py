@@ -19,6 +19,19 @@ def pin_side(name):
     return "south"
 
 
+def rectangles(text):
+    """(layer, (x0, y0, x1, y1)) for each RECT, under the LAYER before it."""
+    found = []
+    layer = None
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            found.append((layer, tuple(float(value) for value in words[1:5])))
+    return found
+
+
 def parse(text):
     macro = re.search(r"^MACRO (\S+)$(.*?)^END \1$", text, re.M | re.S)
     if not macro:
@@ -30,25 +43,9 @@ def parse(text):
     pins = {}
     for found in re.finditer(r"^  PIN (\S+)$(.*?)^  END \1$", body, re.M | re.S):
         use = re.search(r"USE (\w+)", found.group(2))
-        shapes = []
-        layer = None
-        for line in found.group(2).splitlines():
-            words = line.split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                shapes.append((layer, tuple(float(value) for value in words[1:5])))
-        pins[found.group(1)] = (use.group(1) if use else "", shapes)
-    obstructions = []
+        pins[found.group(1)] = (use.group(1) if use else "", rectangles(found.group(2)))
     block = re.search(r"^  OBS$(.*?)^  END$", body, re.M | re.S)
-    if block:
-        layer = None
-        for line in block.group(1).splitlines():
-            words = line.split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                obstructions.append((layer, tuple(float(value) for value in words[1:5])))
+    obstructions = rectangles(block.group(1)) if block else []
     return macro.group(1), (float(size.group(1)), float(size.group(2))), pins, obstructions
 
 

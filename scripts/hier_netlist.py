@@ -378,6 +378,20 @@ class PortRule:
         return (self.port, int(found.group(1))) if self.indexed else (self.port, None)
 
 
+def rule_matches(leaves, place, module, rules):
+    """(instance, pin, port bit, net) for each one-bit pin of the leaves that the first matching rule names."""
+    for master, name, pins in leaves:
+        local = place[name][1]
+        for pin, bits in pins:
+            if len(bits) != 1:
+                continue
+            for rule in rules:
+                bit = rule.match(module, local, pin)
+                if bit is not None:
+                    yield name, pin, bit, bits[0]
+                    break
+
+
 class Design:
     """The flat netlist with each net bit's pins, drivers and loads."""
 
@@ -691,55 +705,39 @@ def split(args):
     for path, group in groups.items():
         if path == "":
             continue
-        for master, name, pins in group.leaves:
-            local = place[name][1]
-            for pin, bits in pins:
-                for rule in port_rules:
-                    bit = rule.match(group.module, local, pin) if len(bits) == 1 else None
-                    if bit is None:
-                        continue
-                    net = bits[0]
-                    if bit in group.direction:
-                        raise NetlistError("port %s of %s is named twice" % (text_of(bit), path))
-                    direction = crossing[path].get(net)
-                    if direction is None:
-                        driver = design.driver(net)
-                        direction = "output" if driver and place[driver[0]][0] == path else "input"
-                    group.ports.append(bit)
-                    group.direction[bit] = direction
-                    group.outer[bit] = net if net in crossing[path] else None
-                    if direction == "output" and net in group.default:
-                        raise NetlistError("net %s leaves %s by two ports" % (text_of(net), path))
-                    group.default.setdefault(net, bit)
-                    group.pin_port[(name, pin)] = bit
-                    break
+        for name, pin, bit, net in rule_matches(group.leaves, place, group.module, port_rules):
+            if bit in group.direction:
+                raise NetlistError("port %s of %s is named twice" % (text_of(bit), path))
+            direction = crossing[path].get(net)
+            if direction is None:
+                driver = design.driver(net)
+                direction = "output" if driver and place[driver[0]][0] == path else "input"
+            group.ports.append(bit)
+            group.direction[bit] = direction
+            group.outer[bit] = net if net in crossing[path] else None
+            if direction == "output" and net in group.default:
+                raise NetlistError("net %s leaves %s by two ports" % (text_of(net), path))
+            group.default.setdefault(net, bit)
+            group.pin_port[(name, pin)] = bit
 
     # ports named by a pin outside the group, in its parent, that their net reaches
     outer_rules = [PortRule(text) for text in args.outer_port]
     for path, group in groups.items():
         if path == "" or not outer_rules:
             continue
-        for master, name, pins in groups[group.parent].leaves:
-            local_name = place[name][1]
-            for pin, bits in pins:
-                for rule in outer_rules:
-                    bit = rule.match(group.module, local_name, pin) if len(bits) == 1 else None
-                    if bit is None:
-                        continue
-                    net = bits[0]
-                    direction = crossing[path].get(net)
-                    if direction is None:
-                        raise NetlistError("net %s of %s/%s does not cross %s" % (text_of(net), name, pin, path))
-                    if bit in group.direction:
-                        raise NetlistError("port %s of %s is named twice" % (text_of(bit), path))
-                    if net in group.default:
-                        raise NetlistError("net %s already crosses %s as port %s" % (
-                            text_of(net), path, text_of(group.default[net])))
-                    group.ports.append(bit)
-                    group.direction[bit] = direction
-                    group.outer[bit] = net
-                    group.default[net] = bit
-                    break
+        for name, pin, bit, net in rule_matches(groups[group.parent].leaves, place, group.module, outer_rules):
+            direction = crossing[path].get(net)
+            if direction is None:
+                raise NetlistError("net %s of %s/%s does not cross %s" % (text_of(net), name, pin, path))
+            if bit in group.direction:
+                raise NetlistError("port %s of %s is named twice" % (text_of(bit), path))
+            if net in group.default:
+                raise NetlistError("net %s already crosses %s as port %s" % (
+                    text_of(net), path, text_of(group.default[net])))
+            group.ports.append(bit)
+            group.direction[bit] = direction
+            group.outer[bit] = net
+            group.default[net] = bit
 
     # every other name inside a group
     # a flat name loses each leading level of the group's path that it starts with

@@ -29,3 +29,8 @@ proc write_mode_sdc {mode file} {
 proc count_wiring_faults {} {
   return [check_wiring]
 }
+
+# each input of a gate timed on its own, as the sign-off timer does
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}

@@ -7,6 +7,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/power.mk
 
 # slow corner in three threshold voltages, macros last
@@ -150,7 +151,8 @@ views-layout: route
 	@$(ABSTRACT_CHECK) $(ABSTRACT)
 
 # The timing models read a run-time copy of the functional constraints without input drivers,
-# so that no arc carries the clock port's driving cell.
+# so that no arc carries the clock port's driving cell. The layout tool writes them into
+# MODEL_RAW, and the trim (scripts/views.mk) writes the hand-off models from them.
 views-timing: views-layout
 	@mkdir -p $(VIEW_CONSTRAINTS)
 	@cp $(CONSTRAINTS) $(VIEW_CONSTRAINTS)/
@@ -158,10 +160,12 @@ views-timing: views-layout
 	@! grep -n set_driving_cell $(VIEW_CONSTRAINTS)/*.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	  $(STAMP) $(OUT)/stamps/views_$$corner --text "$(SETTINGS) $(FAST_LIB_FILES)" --log $(OUT)/logs/views_$$corner.log \
-	    --inputs $(OUT)/8_route.odb $(VIEWS)/$(DESIGN).spef flow/views_timing.tcl $(VIEW_CONSTRAINTS)/*.sdc \
-	    --outputs $(VIEWS)/$(DESIGN)_$$corner.lib -- \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc $(PNR_COMMAND) flow/views_timing.tcl || exit 1; \
+	    --inputs $(OUT)/8_route.odb $(VIEWS)/$(DESIGN).spef flow/views_timing.tcl $(LAYOUT_HOOKS) \
+	    $(VIEW_CONSTRAINTS)/*.sdc --outputs $(MODEL_RAW)/$(DESIGN)_$$corner.lib -- \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LIB=$(MODEL_RAW)/$(DESIGN)_$$corner.lib \
+	    $(PNR_COMMAND) flow/views_timing.tcl || exit 1; \
 	done
+	@$(MAKE) --no-print-directory model-trim
 
 # The hierarchical netlist puts every switched cell into u_core, with the ports of the
 # synthesized omb_core first, and keeps the always-on instances that the power intent names.
@@ -232,12 +236,12 @@ test-check-abstract:
 # failed, and the target fails if any did.
 ROUTED_CHECKS = CHECKS_NETLIST=$(OUT)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
   POWER_NETLIST=$(OUT)/8_route.v POWER_DEF=$(OUT)/8_route.def POWER_STAGE= \
-  FLOORPLAN_DEF=$(OUT)/8_route.def FLOORPLAN_STAGE=
+  FLOORPLAN_DEF=$(OUT)/8_route.def FLOORPLAN_STAGE= MODEL_CHECK_STAGE=
 SIGNOFF_OPTIONS ?=
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for check in own-checks clock-report idle-power check-floorplan check-upf; do \
+	for check in own-checks clock-report idle-power check-floorplan check-upf model-check; do \
 	  $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || { echo "$$check: failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -396,9 +396,19 @@ The timing models carry the tree in two ways. Their setup, hold and
 clock-to-output arcs are measured from the clock pin, so they include the
 block's insertion delay. Each clock pin also has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, indexed by the transition at the pin, which the
-chip's tree builder takes as the insertion of the block's clock pin. The models
-start at the pin without a driving cell and lie below the clock report (see
-`Open items`_).
+chip's tree builder takes as the insertion of the block's clock pin. At zero
+transition they are the earliest and latest register arrivals without derates
+and without a driving cell, so they lie below the clock report, which counts
+through the driving cell (see `Open items`_).
+
+``make model-check`` compares each model with flat timing of the routed block
+under the same budgets, port by port, and fails on a difference over 5 ps. On
+R4 the largest is 1.6 ps at SS and 0.8 ps at FF (*Timing model against the
+block*). The models are trimmed where the layout tool's writer leaves out a
+cell's arc from one output to another (the AXI ready counters, up to 9.1 ps),
+and the check arcs of the reset synchronizer's first stage on ``clk_aon`` are
+left out of them, since ``rst_n`` reaches it across clocks under a maximum
+delay that Liberty can't state (+268 ps of slack at SS in the block).
 
 ===========  ======  ===========================  ===========================
 clock        corner  max_clock_tree_path, rise    min_clock_tree_path, rise
@@ -653,9 +663,10 @@ Open items
        ps (``clk``) and 35 ps (``clk_aon``) at the latest register at SS, and
        the models' min arc lies 42 ps below the earliest ``clk`` register.
      - The clock report counts through the driving cell of the constraints and
-       the models do not, which accounts for part of it. Until the two are
-       reconciled, the chip balances to the models and takes the report's skew
-       as the spread inside the block.
+       the models do not, which accounts for part of it. The difference
+       is not the same at both ends, so the rest is not reconciled. The chip
+       balances to the models and takes the report's skew as the spread inside
+       the block.
    * - The halo, the MX orientation and the bump spacing (4.18 um between
        the VDD_AON and VDD_SW landings) have not been tried in a chip
        floorplan or against a package rule.

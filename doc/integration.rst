@@ -17,8 +17,9 @@ Layout figures are from run R4, the routed layout of commit 9fce551 (routed DEF
 SHA-256 b1f12914), and sign-off figures from run F4, the whole sign-off run on
 R4. Figures read from the views are from ``make views`` on R4 at commit
 0d5bf96. The release run will replace the figures in the tables below. The
-block is not signed off. F4 ended ``SIGNOFF FAIL`` because four constraint
-audits ran out of time (see `Open items`_).
+block is not yet signed off by a whole run. F4 ended ``SIGNOFF FAIL`` because
+four constraint audits ran out of time, and run A1 then passed those four
+alone on the same layout (see `Open items`_).
 
 Outline and pins
 ----------------
@@ -637,12 +638,12 @@ Open items
 
    * - item
      - effect on integration
-   * - The block is not signed off. F4 ended ``SIGNOFF FAIL`` because the
-       constraint audits (sdc, constrained, exceptions and clocks) ran out of
-       time, about six hours a mode against three.
-     - The early sign-off run on R4 passes the three constraint audits and
-       ``make clock-report`` stands in for the clock audit. Every other check
-       of F4 passed (*Sign-off run F4, Constraint audits*).
+   * - The block is not yet signed off by a whole run. F4 ended ``SIGNOFF
+       FAIL`` because the constraint audits (sdc, constrained, exceptions and
+       clocks) ran out of their 180 minutes.
+     - Run A1 passed the four audits alone on R4 with more time (4 h 29 min),
+       and every other check of F4 passed (*Run A1: the constraint audits on
+       the routed layout*). A whole run of the closure commit is still to come.
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
    * - The isolation simulation runs no traffic, and it assumes VDD_SW stays

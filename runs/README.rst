@@ -19,6 +19,8 @@ F2     183188c       sign-off               +30.3     0           +8.5    0     
 R3     426d9cd       detailed routing       +78.5     0           +7.6    0         0      23,838 um2 cells and macros   route3.rst
 R4     9fce551       detailed routing       +43.1     0           +7.2    0         0      23,851 um2 cells and macros   route4.rst
 F4     9fce551       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f4.rst
+T1     5e41df2       audit trace probes     n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audit_cost.rst
+A1     5e41df2       constraint audits      n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audits_a1.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -36,3 +38,8 @@ trial routes, and its slack and hold are the flow's own after detailed
 routing. F4 is the whole sign-off run that ``make signoff`` started on R4 in a
 clean checkout; it ended ``SIGNOFF FAIL`` because its four constraint audits
 ran out of time, and every other check passed.
+
+T1 times single traces of the constraint audit in timing sessions of the
+project's own on the layout of R4. A1 is the sign-off command's four
+constraint audits (sdc, constrained, exceptions and clocks) alone on the
+routed layout of R4 with patience 6; all four passed in 4 h 29 min.

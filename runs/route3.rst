@@ -25,15 +25,15 @@ with free tracks.
 Clock report
 ------------
 
-=========  ======  ==================  =========  =========  ==========  =========
-clock      corner  sinks               min ps     mean ps    max ps      skew ps
-=========  ======  ==================  =========  =========  ==========  =========
-``clk``    SS      15,867 registers    305.3      330.3      366.8       61.5
-``clk``    SS      12 SRAM pins        322.6      332.9      342.8       20.2
-``clk``    SS      380 always-on       314.8      327.8      343.3       28.5
-``clk``    FF      15,867 registers    182.3      193.1      216.0       33.7
-``clk_aon`` SS     19 registers        76.6       77.3       77.6        1.0
-=========  ======  ==================  =========  =========  ==========  =========
+===========  ======  ==================  =========  =========  ==========  =========
+clock        corner  sinks               min ps     mean ps    max ps      skew ps
+===========  ======  ==================  =========  =========  ==========  =========
+``clk``      SS      15,867 registers    305.3      330.3      366.8       61.5
+``clk``      SS      12 SRAM pins        322.6      332.9      342.8       20.2
+``clk``      SS      380 always-on       314.8      327.8      343.3       28.5
+``clk``      FF      15,867 registers    182.3      193.1      216.0       33.7
+``clk_aon``  SS      19 registers        76.6       77.3       77.6        1.0
+===========  ======  ==================  =========  =========  ==========  =========
 
 The structure rules pass. The skew at SS still misses the limit, by 1.5 ps,
 and stays open in ``signoff/pending``. At FF it now passes (R2: 46.8 ps).

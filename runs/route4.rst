@@ -60,17 +60,17 @@ no violation.
 Clock report
 ------------
 
-=========  ======  ==================  =========  =========  ==========  =========
-clock      corner  sinks               min ps     mean ps    max ps      skew ps
-=========  ======  ==================  =========  =========  ==========  =========
-``clk``    SS      15,867 registers    304.8      329.5      352.1       47.3
-``clk``    SS      12 SRAM pins        321.0      331.9      340.4       19.4
-``clk``    SS      380 always-on       315.6      329.0      344.2       28.7
-``clk``    FF      15,867 registers    182.0      192.4      207.1       25.1
-``clk``    FF      12 SRAM pins        186.3      196.2      210.3       24.1
-``clk_aon`` SS     19 registers        76.9       77.5       77.8        1.0
-``clk_aon`` FF     19 registers        41.2       41.9       42.3        1.1
-=========  ======  ==================  =========  =========  ==========  =========
+===========  ======  ==================  =========  =========  ==========  =========
+clock        corner  sinks               min ps     mean ps    max ps      skew ps
+===========  ======  ==================  =========  =========  ==========  =========
+``clk``      SS      15,867 registers    304.8      329.5      352.1       47.3
+``clk``      SS      12 SRAM pins        321.0      331.9      340.4       19.4
+``clk``      SS      380 always-on       315.6      329.0      344.2       28.7
+``clk``      FF      15,867 registers    182.0      192.4      207.1       25.1
+``clk``      FF      12 SRAM pins        186.3      196.2      210.3       24.1
+``clk_aon``  SS      19 registers        76.9       77.5       77.8        1.0
+``clk_aon``  FF      19 registers        41.2       41.9       42.3        1.1
+===========  ======  ==================  =========  =========  ==========  =========
 
 Every limit and structure rule of the clock report passes, and its row leaves
 ``signoff/pending``. The earliest registers are now those of the ingress

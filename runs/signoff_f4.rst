@@ -80,19 +80,26 @@ DEF (ideal clocks, no parasitics, the bits of a bus traced together) passes
 sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3, and ``make
 clock-report`` on R4 passes (``route4.rst``).
 
+The counts above are rows, not ports. sw_off's 705 clamped outputs have no
+path and write no row, so its first census was complete, and by the inputs
+reached it was within 6% of func (*Constraint audit: the cost of one port
+trace*). Run A1 later finished the four audits on the same layout with
+patience 6, and all four passed (*Run A1: the constraint audits on the routed
+layout*).
+
 Worst paths
 -----------
 
-==========  =====  ===============================  ====================================  ========
-check       corner from                             to                                    slack ps
-==========  =====  ===============================  ====================================  ========
-setup       SS     ``mesh_rsp_credit`` (port)       ``u_core/u_resp.owed[7]``             +57.6
-setup       SS     ``u_core/u_window.pick_queue[0]``  ``u_core/u_resp.head_ready[17]``    +72.8
-setup       SS     ``axi_awready`` (port)           ``u_core/u_issue.write_ok``           +82.0
-hold        FF     ``pwr_good`` (port)              ``u_aon/u_sync_pwr.first_stage[0]``   +6.7
-hold        FF     ``u_core/u_resp.slot_stream[34][10]``  ``u_core/u_resp.slot_stream[58][1]``  +9.8
-hold        FF     ``u_core/u_retire.r_data[121]``  ``u_core/u_retire.r_data[79]``        +9.9
-==========  =====  ===============================  ====================================  ========
+=====  ======  =====================================  ====================================  ========
+check  corner  from                                   to                                    slack ps
+=====  ======  =====================================  ====================================  ========
+setup  SS      ``mesh_rsp_credit`` (port)             ``u_core/u_resp.owed[7]``             +57.6
+setup  SS      ``u_core/u_window.pick_queue[0]``      ``u_core/u_resp.head_ready[17]``      +72.8
+setup  SS      ``axi_awready`` (port)                 ``u_core/u_issue.write_ok``           +82.0
+hold   FF      ``pwr_good`` (port)                    ``u_aon/u_sync_pwr.first_stage[0]``   +6.7
+hold   FF      ``u_core/u_resp.slot_stream[34][10]``  ``u_core/u_resp.slot_stream[58][1]``  +9.8
+hold   FF      ``u_core/u_retire.r_data[121]``        ``u_core/u_retire.r_data[79]``        +9.9
+=====  ======  =====================================  ====================================  ========
 
 The paths are from the sign-off command's reports of mode ``func``. The
 worst setup path is a port budget: ``mesh_rsp_credit`` arrives 530 ps into

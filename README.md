@@ -75,10 +75,10 @@ integration notes, the own checks on the routed layout, and the cost of the
 constraint audits (runs/audit_cost.rst). The synthesized netlist has 53,624
 cells with the region registers (53,614 by the sign-off command's count).
 
-Open: a whole `make signoff` run of this closure commit with patience 6, started
-first in a session (about five hours, going by F4 and A1), and the release
-1.0 that it would judge. Known gaps,
-each written down where it belongs:
+Open: a whole `make signoff` run of this commit with patience 6, started first
+in a session (about five hours, going by F4 and A1), the record of the IR drop,
+idle power and isolation results from that run, and the release 1.0 that it
+would judge. Known gaps, each written down where it belongs:
 
 - The SRAMs have typical timing views only, so every SRAM path and their
   share of power and IR drop are estimates.

@@ -84,4 +84,50 @@ test-model-check: $(MODEL_CHECK_STAGE)
 	$(call expect_failure,model_untrimmed,model-check MODEL_CHECK_STAGE= MODEL_CHECK_CORNERS=ss \
 	  MODEL_CHECK_MODELS=$(MODEL_RAW) MODEL_CHECK_WORK=$(MODEL_CHECK_WORK)/untrimmed,input setup: .* ports differ by over)
 
+# Clock tree arcs of each corner's model against a session like the model's, without derates,
+# and against the clock report, which also times the clock ports' driving cell.
+CLOCK_ARCS_STAGE ?= views-timing
+CLOCK_ARCS_WORK ?= $(OUT)/clock_arcs
+CLOCK_ARCS_TABLES ?= $(CLOCK_ARCS_WORK)/tables
+CLOCK_ARCS_MODELS ?= $(VIEWS)
+CLOCK_ARCS_CORNERS ?= $(VIEW_CORNERS)
+# the constraints whose driving cell the views leave out
+CLOCK_ARCS_DRIVE = constraints/ports.sdc
+# largest difference of the model's arcs from the session's, ps
+CLOCK_ARCS_TOLERANCE = 0.5
+
+.PHONY: clock-arcs test-clock-arcs
+
+clock-arcs: $(CLOCK_ARCS_STAGE)
+	@$(STAMP) $(CLOCK_ARCS_TABLES)/stamps/report --quiet '$(LOG_QUIET)|^\[WARNING' \
+	  --text "$(SETTINGS) $(FAST_LIB_FILES)" --log $(CLOCK_ARCS_TABLES)/report.log \
+	  --inputs $(CLOCK_DATABASE) flow/clock_report.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) \
+	  --outputs $(CLOCK_ARCS_TABLES)/report.tsv -- \
+	  CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_ARRIVALS=$(CLOCK_ARCS_TABLES)/report.tsv CLOCK_DAMAGE= \
+	  $(PNR_COMMAND) flow/clock_report.tcl
+	@for corner in $(CLOCK_ARCS_CORNERS); do \
+	  $(STAMP) $(CLOCK_ARCS_TABLES)/stamps/probe_$$corner --quiet '$(LOG_QUIET)|^\[WARNING' \
+	    --text "$(SETTINGS) $(FAST_LIB_FILES)" --log $(CLOCK_ARCS_TABLES)/probe_$$corner.log \
+	    --inputs $(CLOCK_DATABASE) $(VIEWS)/$(DESIGN).spef $(VIEW_CONSTRAINTS)/*.sdc $(CLOCK_ARCS_DRIVE) \
+	    scripts/clock_arcs.tcl flow/setup.tcl $(LAYOUT_HOOKS) --outputs $(CLOCK_ARCS_TABLES)/probe_$$corner.tsv -- \
+	    CLOCK_ARCS_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_ARCS_SPEF=$(VIEWS)/$(DESIGN).spef \
+	    CLOCK_ARCS_SDC=$(VIEW_CONSTRAINTS)/func.sdc CLOCK_ARCS_DRIVE=$(CLOCK_ARCS_DRIVE) \
+	    CLOCK_ARCS_OUT=$(CLOCK_ARCS_TABLES)/probe_$$corner.tsv $(PNR_COMMAND) scripts/clock_arcs.tcl || exit 1; \
+	done
+	@mkdir -p $(CLOCK_ARCS_WORK)
+	@$(PYTHON) scripts/clock_arcs.py --report $(CLOCK_ARCS_TABLES)/report.tsv --tables $(CLOCK_ARCS_TABLES) \
+	  --models $(CLOCK_ARCS_MODELS) --design $(DESIGN) --corners $(CLOCK_ARCS_CORNERS) \
+	  --tolerance $(CLOCK_ARCS_TOLERANCE) --out $(CLOCK_ARCS_WORK)/clock_arcs.txt
+
+# The SS model's max arc at clk takes its second value, at 5 ps of transition, in place of the
+# first. The sessions' tables of the run above are used again.
+test-clock-arcs: $(CLOCK_ARCS_STAGE)
+	@mkdir -p $(CLOCK_ARCS_WORK)/shifted
+	@sed '/^ *pin("clk") {/,/^ *pin(/{/max_clock_tree_path/,/values/s/values("[0-9.]*,\([0-9.]*\)/values("\1,\1/}' \
+	  $(CLOCK_ARCS_MODELS)/$(DESIGN)_ss.lib > $(CLOCK_ARCS_WORK)/shifted/$(DESIGN)_ss.lib
+	@! cmp -s $(CLOCK_ARCS_MODELS)/$(DESIGN)_ss.lib $(CLOCK_ARCS_WORK)/shifted/$(DESIGN)_ss.lib
+	$(call expect_failure,clock_arcs_shifted,clock-arcs CLOCK_ARCS_STAGE= CLOCK_ARCS_CORNERS=ss \
+	  CLOCK_ARCS_MODELS=$(CLOCK_ARCS_WORK)/shifted CLOCK_ARCS_TABLES=$(CLOCK_ARCS_TABLES) \
+	  CLOCK_ARCS_WORK=$(CLOCK_ARCS_WORK)/shifted,clk ss max: model .* ps from the session)
+
 .DEFAULT_GOAL := $(VIEWS_DEFAULT_GOAL)

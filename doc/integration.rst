@@ -398,9 +398,39 @@ clock-to-output arcs are measured from the clock pin, so they include the
 block's insertion delay. Each clock pin also has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, indexed by the transition at the pin, which the
 chip's tree builder takes as the insertion of the block's clock pin. At zero
-transition they are the earliest and latest register arrivals without derates
-and without a driving cell, so they lie below the clock report, which counts
-through the driving cell (see `Open items`_).
+transition the max arc is the latest late arrival and the min arc the earliest
+early arrival over the register and SRAM clock pins, without derates and
+without a driving cell. The clock pins of the clock gates are not counted.
+
+The models' arcs therefore lie below the clock report. ``make clock-arcs``
+times the block as the models do, and again with the driving cell, and splits
+the difference. On R4 its session agrees with the models within 0.01 ps, and
+the differences are these, in ps:
+
+===========  ======  =====  =======  ======  ========  ==========  =====
+clock        corner  arc    clock    model   driving   early       sink
+                            report           cell      against     kind
+                                                       late
+===========  ======  =====  =======  ======  ========  ==========  =====
+``clk``      SS      min    304.8    263.0   29.0      12.9        0
+``clk``      SS      max    352.1    323.1   29.1      0           0
+``clk``      FF      min    182.0    161.8   12.0      8.3         0
+``clk``      FF      max    207.1    198.4   12.0      0           -3.2
+``clk_aon``  SS      min    76.9     39.8    34.6      2.4         0
+``clk_aon``  SS      max    77.8     43.2    34.6      0           0
+``clk_aon``  FF      min    41.2     26.3    13.7      1.2         0
+``clk_aon``  FF      max    42.3     28.5    13.7      0           0
+===========  ======  =====  =======  ======  ========  ==========  =====
+
+The driving cell (``BUFx2_ASAP7_75t_R`` of the constraints) adds its own delay
+and a slower edge at the pin. The clock report reads late arrivals only, and
+the early arrival lies below the late one even without derates, because the
+cell libraries give each input pin a range of capacitance. At FF the model's
+max arc ends at an SRAM clock pin (``u_core/u_cpl_bank0``), 3.2 ps after the
+latest register, and the clock report gives the SRAM pins a row of their own.
+Derates, the parasitics and clock reconvergence pessimism removal add
+nothing. The chip's tree builder should take the models' arcs, with the chip's
+own driver in place of the report's driving cell.
 
 ``make model-check`` compares each model with flat timing of the routed block
 under the same budgets, port by port, and fails on a difference over 5 ps. On
@@ -620,7 +650,7 @@ Hand-off views
      - pass on the routed netlist in F4
    * - clock tree
      - run R4
-     - ``make clock-report``
+     - ``make clock-report``, ``make clock-arcs``
      - `Clocks`_
 
 The SRAMs have typical timing and power views only. The figures that rest on
@@ -660,14 +690,6 @@ Open items
    * - The power-down and power-up handshakes have no measured length.
      - The package controller waits on ``pwr_ack`` without a timeout taken
        from the block.
-   * - The clock tree arcs of the models and the clock report differ by 29
-       ps (``clk``) and 35 ps (``clk_aon``) at the latest register at SS, and
-       the models' min arc lies 42 ps below the earliest ``clk`` register.
-     - The clock report counts through the driving cell of the constraints and
-       the models do not, which accounts for part of it. The difference
-       is not the same at both ends, so the rest is not reconciled. The chip
-       balances to the models and takes the report's skew as the spread inside
-       the block.
    * - The halo, the MX orientation and the bump spacing (4.18 um between
        the VDD_AON and VDD_SW landings) have not been tried in a chip
        floorplan or against a package rule.

@@ -115,6 +115,7 @@ listed in [tools/README.rst](tools/README.rst).
 | `make trace-cost` | the time of one constraint-audit trace on a sign-off run's layout |
 | `make own-checks` | scan shift, reset, isolation and Vt mix (on the placed netlist unless `CHECKS_NETLIST` names another) |
 | `make clock-report` | skew and insertion delay of both clocks on the routed layout |
+| `make clock-arcs` | the models' clock tree arcs against the block, and their difference from the clock report split by cause |
 | `make idle-power` | idle against full-load standard-cell power |
 | `make check-upf` | every element that the UPF names, in the hierarchical netlist |
 | `make picture`, `make route-picture` | the placed and routed layout as PNG |

@@ -21,6 +21,7 @@ R4     9fce551       detailed routing       +43.1     0           +7.2    0     
 F4     9fce551       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f4.rst
 T1     5e41df2       audit trace probes     n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audit_cost.rst
 A1     5e41df2       constraint audits      n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audits_a1.rst
+F5     df0dd6d       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f5.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -43,3 +44,10 @@ T1 times single traces of the constraint audit in timing sessions of the
 project's own on the layout of R4. A1 is the sign-off command's four
 constraint audits (sdc, constrained, exceptions and clocks) alone on the
 routed layout of R4 with patience 6; all four passed in 4 h 29 min.
+
+F5 is the sign-off command's whole run of commit df0dd6d on the layout of R4,
+with patience 6, in a clean checkout whose stages were all up to date. It
+ended ``SIGNOFF FAIL`` on its record check alone: every check that judges the
+design passed, the four constraint audits included, and four audit figures
+were missing from ``signoff.csv``, because the run was started without
+``--record``. The own checks passed on the same layout afterwards.

@@ -13,13 +13,14 @@ routes no power into it. The ports, registers and ordering rules are specified
 in *Luffa-OMB interface*, and the internal design in *Luffa-OMB
 specification*.
 
-Layout figures are from run R4, the routed layout of commit 9fce551 (routed DEF
-SHA-256 b1f12914), and sign-off figures from run F4, the whole sign-off run on
-R4. Figures read from the views are from ``make views`` on R4 at commit
-0d5bf96. The release run will replace the figures in the tables below. The
-block is not yet signed off by a whole run. F4 ended ``SIGNOFF FAIL`` because
-four constraint audits ran out of time, and run A1 then passed those four
-alone on the same layout (see `Open items`_).
+These notes describe commit df0dd6d, the candidate for release 1.0. Layout
+figures are from run R4, the routed layout (routed DEF SHA-256 b1f12914), and
+sign-off figures from run F5, the sign-off command's whole run of commit
+df0dd6d on R4. F5 ended ``SIGNOFF FAIL`` on its record check alone, and every
+check that judges the design passed (see `Open items`_). Figures read from the
+views are from ``make views`` of that commit on R4. The measured IR drop, idle
+power and isolation results are recorded in *Measured results of the release
+candidate*.
 
 Outline and pins
 ----------------
@@ -214,7 +215,7 @@ VDD_AON    0.54         3.20 mV (0.46%)     clock buffer at the top of the   4.0
                                             west strip (3.6, 58.1)           (0.57%)       (2.43%)
 =========  ===========  ==================  ===============================  ============  ===============
 
-The figures are from the sign-off command's ir and power checks in F4, at the
+The figures are from the sign-off command's ir and power checks in F5, at the
 TT corner on the
 sustained workload (bench ``+test=workload``, total 68.76 mW). They are
 estimates, because the SRAMs count 2.5 mW each on top of their typical-only
@@ -495,7 +496,7 @@ chain  ports                  clock        registers   flip-flops  polarity
        ``scan_out[9]``
 =====  =====================  ===========  ==========  ==========  ============
 
-Lengths and polarities are from ``make scan-shift`` on R4 in F4, which shifted
+Lengths and polarities are from ``make scan-shift`` on R4 in F5, which shifted
 0011 and a walking one through all ten chains at once and passed (15,886
 flip-flops).
 
@@ -631,25 +632,25 @@ Hand-off views
      - ``make views``, ``make check-upf``
      - the three layers and the file that loads them
    * - IR drop and power
-     - run F4
+     - run F5
      - ``make signoff``
      - estimate (`Supplies and bumps`_)
    * - idle power
-     - run R4
+     - run F5
      - ``make idle-power``
      - 2.8% of full load (0.593 mW against 21.078 mW, standard cells at the
        TT corner, routed netlist), estimate
    * - isolation
-     - run R4
+     - run F5
      - ``make isolation-sim``
      - pass on the routed netlist through a power-down handshake and a supply
-       fault, at commit 1567805
+       fault
    * - scan shift, reset
-     - run R4
+     - run F5
      - ``make scan-shift``, ``make reset-sim``
-     - pass on the routed netlist in F4
+     - pass on the routed netlist
    * - clock tree
-     - run R4
+     - run F5
      - ``make clock-report``, ``make clock-arcs``
      - `Clocks`_
 
@@ -668,12 +669,12 @@ Open items
 
    * - item
      - effect on integration
-   * - The block is not yet signed off by a whole run. F4 ended ``SIGNOFF
-       FAIL`` because the constraint audits (sdc, constrained, exceptions and
-       clocks) ran out of their 180 minutes.
-     - Run A1 passed the four audits alone on R4 with more time (4 h 29 min),
-       and every other check of F4 passed (*Run A1: the constraint audits on
-       the routed layout*). A whole run of the closure commit is still to come.
+   * - The block is not yet signed off. F5 ended ``SIGNOFF FAIL`` on its
+       record check alone, because four figures of the constraint audits are
+       not yet in the project's record of figures.
+     - Every check that judges the design passed in F5, the constraint audits
+       included (*Sign-off run F5*). The next whole run, with the figures
+       recorded, decides release 1.0.
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
    * - The isolation simulation runs no traffic, and it assumes VDD_SW stays

@@ -39,9 +39,10 @@ notes for the chip team are [doc/integration.rst](doc/integration.rst).
 Each figure names the run or check that made it, and the run table in
 [runs/README.rst](runs/README.rst) gives the commit of each run. F5's own
 checks ran in its checkout after the sign-off command, on the routed netlist
-and DEF, with the settings that `make signoff` gives them. Timing is at the SS corner (0.63 V, 100 C) in mode
-`func`, with 5% derates and 25 ps of setup uncertainty. Figures that rest on
-the SRAMs' typical-only views are estimates.
+and DEF, with the settings that `make signoff` gives them. Timing is at the SS
+corner (0.63 V, 100 C) in mode `func`, with 5% derates and 25 ps of setup
+uncertainty. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -63,7 +64,7 @@ the SRAMs' typical-only views are estimates.
 | timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F5, `make model-check` |
 | clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F5, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 99 cannot be told apart | F5; doc/verification.rst |
-| coverage of lines and branches | 90% | pass | F5 |
+| coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F5 |
 
 ## Status
 
@@ -81,15 +82,15 @@ script, the UPF with all 736 clamps, the hand-off views (`make views`) with an
 abstract whose supply straps on M8 and M9 are pins and timing models within
 1.6 ps of flat timing (runs/timing_model.rst, runs/handoff.rst), the models'
 clock tree arcs reconciled with the clock report (`make clock-arcs`), the
-integration notes, the whole sign-off run F5 and the measured results. The
+integration notes, and the measured results of F5. The
 synthesized netlist has 53,624 cells with the region registers (53,614 by the
 sign-off command's count).
 
 Open, each with its best figure and cause:
 
 - Release 1.0 and sign-off: F5 ended `SIGNOFF FAIL` on its record check
-  alone, four audit figures not being in `runs/signoff.csv`; a whole run with
-  `--record` is still to be made.
+  alone, because four audit figures are not in `runs/signoff.csv`. A whole
+  run with `--record` is still to be made.
 - The SRAMs have typical timing and power views only, so every SRAM path and
   their share of power, IR drop and idle power are estimates (IR drop at 1.25
   times the power 1.57% at worst, idle power 2.8%, both from F5).
@@ -100,7 +101,7 @@ Open, each with its best figure and cause:
   clamped valid may leave an R or B owed by the fabric. Until it is, a fault
   should be followed by a reset of the bridge, its mesh stop and its AXI
   interconnect together (integration notes, open items).
-- The power-down and power-up handshakes have no measured length; the
+- The power-down and power-up handshakes have no measured length. The
   isolation simulation allows 400 `clk_aon` cycles for each edge of `pwr_ack`
   and passes.
 - Only scan shift is constrained and simulated; there is no capture mode and

@@ -22,6 +22,7 @@ F4     9fce551       sign-off               +57.6     0           +6.7    0     
 T1     5e41df2       audit trace probes     n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audit_cost.rst
 A1     5e41df2       constraint audits      n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audits_a1.rst
 F5     df0dd6d       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f5.rst
+F6     7f5c3e5       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f6.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -51,3 +52,9 @@ ended ``SIGNOFF FAIL`` on its record check alone: every check that judges the
 design passed, the four constraint audits included, and four audit figures
 were missing from ``signoff.csv``, because the run was started without
 ``--record``. The own checks passed on the same layout afterwards.
+
+F6 is the release run: ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``
+from a clean checkout of commit 7f5c3e5 with an empty build folder. It rebuilt
+every stage to the routed DEF of R4 (SHA-256 b1f12914) and ended
+``SIGNOFF PASS``, 28 checks passed and none failed; the own checks that
+followed passed. Release 1.0 is built from commit 7f5c3e5.

@@ -1,13 +1,15 @@
-Measured results of the release candidate
-=========================================
+Measured results of release 1.0
+===============================
 
 The figures below are the block's measured IR drop, idle power and isolation
-simulation for commit df0dd6d, the candidate for release 1.0. Each comes from
-run F5 on the routed layout R4 (routed DEF SHA-256 b1f12914, GDS SHA-256
-465044879f46356b): the IR drop from the sign-off command's whole run, which
-ended ``SIGNOFF FAIL`` on its record check alone (*Sign-off run F5*), and
-the idle power and isolation results from the own checks that ran in the same
-checkout after it.
+simulation for release 1.0, built from commit 7f5c3e5. Each comes from the
+release run F6, ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` from a
+clean checkout of that commit, on the routed layout R4 (routed DEF SHA-256
+b1f12914): the IR drop from the sign-off command's ir and power checks, which
+passed in its whole run (``SIGNOFF PASS``), and the idle power and isolation
+results from the own checks that ``make signoff`` ran after it in the same
+checkout (*Sign-off run F6: the release run*). Run F5, on the same layout,
+gave the same figures.
 
 IR drop
 -------
@@ -94,7 +96,7 @@ Commands
 --------
 
 =================  ===========================================  ============================
-result             command                                      where in run F5
+result             command                                      where in run F6
 =================  ===========================================  ============================
 IR drop, power     ``make signoff`` (the sign-off command's     ``build/signoff/luffa_omb/``
                    ir and power checks)                         ``ir/``, ``power/``
@@ -105,5 +107,4 @@ isolation          ``make isolation-sim`` on the routed         ``build/luffa_om
 
 ``make signoff`` runs the last two after the sign-off command, with
 ``CHECKS_NETLIST``, ``POWER_NETLIST`` and ``POWER_DEF`` naming the routed
-netlist and DEF. In F5 they were run by hand with the same settings, in the
-same checkout (*Sign-off run F5*, section Own checks).
+netlist and DEF, and did so in F6.

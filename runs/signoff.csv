@@ -5,9 +5,13 @@ luffa_omb,bench_return_per_cycle,1
 luffa_omb,cell_area_um2,10668.6
 luffa_omb,core_area_um2,40422.8
 luffa_omb,die_area_um2,42214.3
+luffa_omb,excepted_endpoints,48
+luffa_omb,exceptions,8
 luffa_omb,hold_slack_ns,0.006681
+luffa_omb,max_delays_ns,1.176
 luffa_omb,period_ns,1.176
 luffa_omb,power_mw,68.7627
 luffa_omb,setup_slack_ns,0.057563
 luffa_omb,synth_cells,53614
+luffa_omb,timed_endpoints,105626
 luffa_omb,wire_length_um,790495

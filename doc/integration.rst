@@ -13,14 +13,13 @@ routes no power into it. The ports, registers and ordering rules are specified
 in *Luffa-OMB interface*, and the internal design in *Luffa-OMB
 specification*.
 
-These notes describe commit df0dd6d, the candidate for release 1.0. Layout
-figures are from run R4, the routed layout (routed DEF SHA-256 b1f12914), and
-sign-off figures from run F5, the sign-off command's whole run of commit
-df0dd6d on R4. F5 ended ``SIGNOFF FAIL`` on its record check alone, and every
-check that judges the design passed (see `Open items`_). Figures read from the
-views are from ``make views`` of that commit on R4. The measured IR drop, idle
-power and isolation results are recorded in *Measured results of the release
-candidate*.
+These notes describe release 1.0, built from commit 7f5c3e5. Layout figures
+are from run R4, the routed layout (routed DEF SHA-256 b1f12914), and sign-off
+figures from run F6, the release run: ``make signoff`` from a clean checkout of
+commit 7f5c3e5, which rebuilt R4's routed DEF and ended ``SIGNOFF PASS``.
+Figures read from the views are from ``make views`` of that commit on R4. The
+measured IR drop, idle power and isolation results are recorded in *Measured
+results of release 1.0*.
 
 Outline and pins
 ----------------
@@ -215,9 +214,8 @@ VDD_AON    0.54         3.20 mV (0.46%)     clock buffer at the top of the   4.0
                                             west strip (3.6, 58.1)           (0.57%)       (2.43%)
 =========  ===========  ==================  ===============================  ============  ===============
 
-The figures are from the sign-off command's ir and power checks in F5, at the
-TT corner on the
-sustained workload (bench ``+test=workload``, total 68.76 mW). They are
+The figures are from the sign-off command's ir and power checks in F6, at the
+TT corner on the sustained workload (bench ``+test=workload``, total 68.76 mW). They are
 estimates, because the SRAMs count 2.5 mW each on top of their typical-only
 Liberty power, and the SRAMs carry 51.40 mW of the total.
 
@@ -496,7 +494,7 @@ chain  ports                  clock        registers   flip-flops  polarity
        ``scan_out[9]``
 =====  =====================  ===========  ==========  ==========  ============
 
-Lengths and polarities are from ``make scan-shift`` on R4 in F5, which shifted
+Lengths and polarities are from ``make scan-shift`` on R4 in F6, which shifted
 0011 and a walking one through all ten chains at once and passed (15,886
 flip-flops).
 
@@ -632,25 +630,25 @@ Hand-off views
      - ``make views``, ``make check-upf``
      - the three layers and the file that loads them
    * - IR drop and power
-     - run F5
+     - run F6
      - ``make signoff``
      - estimate (`Supplies and bumps`_)
    * - idle power
-     - run F5
+     - run F6
      - ``make idle-power``
      - 2.8% of full load (0.593 mW against 21.078 mW, standard cells at the
        TT corner, routed netlist), estimate
    * - isolation
-     - run F5
+     - run F6
      - ``make isolation-sim``
      - pass on the routed netlist through a power-down handshake and a supply
        fault
    * - scan shift, reset
-     - run F5
+     - run F6
      - ``make scan-shift``, ``make reset-sim``
      - pass on the routed netlist
    * - clock tree
-     - run F5
+     - run F6
      - ``make clock-report``, ``make clock-arcs``
      - `Clocks`_
 
@@ -669,12 +667,6 @@ Open items
 
    * - item
      - effect on integration
-   * - The block is not yet signed off. F5 ended ``SIGNOFF FAIL`` on its
-       record check alone, because four figures of the constraint audits are
-       not yet in the project's record of figures.
-     - Every check that judges the design passed in F5, the constraint audits
-       included (*Sign-off run F5*). The next whole run, with the figures
-       recorded, decides release 1.0.
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
    * - The isolation simulation runs no traffic, and it assumes VDD_SW stays

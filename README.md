@@ -12,59 +12,62 @@ returns read data and acknowledgements to the mesh. It is built in ASAP7 for
 
 ## Release 1.0
 
-Release 1.0 is not yet declared. Its candidate is commit df0dd6d, built by
-`make signoff THREADS=8` from a clean checkout. The commits after it add only
-run records, documents and the clock arcs probe (`make clock-arcs`), which
-`make signoff` does not run. Run F5, the sign-off command's whole run of the
-candidate on the routed layout R4 (routed DEF SHA-256 b1f12914), ended:
+Release 1.0 is built from commit 7f5c3e5. Run F6, the release run, is
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--record` from a clean checkout of
+that commit with an empty build folder: it rebuilt every stage, came to the
+routed DEF of R4 (SHA-256 b1f12914), and the sign-off command ended:
 
-    SIGNOFF FAIL luffa_omb (not signed off): 28 passed; failed: record;
-    not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS luffa_omb: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
 
-Every check that judges the design passed, the four constraint audits
-included. The record check failed because `runs/signoff.csv` holds no figure
-of the constraint audits (timed endpoints, exceptions, excepted endpoints and
-the largest maximum delay): F4, which wrote the file, ran out of time in the
-audits, and F5 was started without `--record`. Only the sign-off command
-writes that file, and it refuses `--record` in an early run, so the figures
-wait for the next whole run, `make signoff THREADS=8 SIGNOFF_OPTIONS=--record`
-(about five hours), which would also be the release run. The own checks pass
-on the same layout. The record of F5 is
-[runs/signoff_f5.rst](runs/signoff_f5.rst), the measured IR drop, idle power
-and isolation results are in [runs/measured.rst](runs/measured.rst), and the
-notes for the chip team are [doc/integration.rst](doc/integration.rst).
+The own checks that `make signoff` runs after it passed on the same layout.
+The record of F6 is [runs/signoff_f6.rst](runs/signoff_f6.rst), the measured
+IR drop, idle power and isolation results are in
+[runs/measured.rst](runs/measured.rst), and the notes for the chip team, with
+the hand-off views and the commands that build them, are
+[doc/integration.rst](doc/integration.rst). `make signoff THREADS=8` from a
+clean checkout of the commit that declares the release rebuilds the same
+routed DEF and compares its figures with those in `runs/signoff.csv`. The
+commit that declares the release adds to 7f5c3e5 only F6's record, the figures
+that F6 wrote to `runs/signoff.csv` and edits of this README, the run table,
+the measured results and the integration notes; none of them is an input of a
+stage, and the sign-off command reads only `runs/signoff.csv`, in its record
+check. From 7f5c3e5 itself, whose `runs/signoff.csv` lacks the four audit
+figures, the run needs `SIGNOFF_OPTIONS=--record`, as F6 had. Release 1.0 is
+not declared to the sign-off command with `--release`, because items stay open
+(below).
 
 ## Targets and results
 
 Each figure names the run or check that made it, and the run table in
-[runs/README.rst](runs/README.rst) gives the commit of each run. F5's own
-checks ran in its checkout after the sign-off command, on the routed netlist
-and DEF, with the settings that `make signoff` gives them. Timing is at the SS
+[runs/README.rst](runs/README.rst) gives the commit of each run. F6 is the
+release run; its own checks are those that `make signoff` ran after the
+sign-off command, on the routed netlist and DEF. Timing is at the SS
 corner (0.63 V, 100 C) in mode `func`, with 5% derates and 25 ps of setup
 uncertainty. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +57.6 ps (SS), worst hold +6.7 ps (FF) | F5 |
-| constraint audits: sdc, constrained, exceptions, clocks | pass | pass: 30 of 30, 26 of 26, 3 of 3, 24 of 24 | F5 |
+| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +57.6 ps (SS), worst hold +6.7 ps (FF) | F6 |
+| constraint audits: sdc, constrained, exceptions, clocks | pass | pass: 30 of 30, 26 of 26, 3 of 3, 24 of 24 | F6 |
 | clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +43.1 ps after routing (flow's extraction); hold +22.0 ps at SS, +7.2 ps at FF | R4, runs/route4.rst |
-| capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | F5, bench `+test=workload` |
-| requests issued per cycle | at least 1.0 | 1.0 | F5, bench `+test=workload` |
-| 32-byte returns per cycle | at least 1.0 | 1.0 | F5, bench `+test=workload` |
-| cells | about 50,000 planned, 1.5 times as a bound | 53,614 after synthesis at W = 58 (sign-off's count); 64,885 after routing, fill and taps apart | F5 |
-| SLVT share | at most 32% of cells | 3.3% of 64,885 cells after routing | F5, `make vt-mix` |
-| outline | die area at most 42,215 um2, the outline of the RTL freeze | die 168.48 x 250.56 um (42,214 um2), fixed in the floorplan script; core 164.16 x 246.24 um, 53.0% at the floorplan, 58.6% after routing | F5, R4, `make check-floorplan` |
-| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R4, F5 |
-| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | at 1.25 x: VDD_SW 1.51%, VSS 1.57%, VDD_AON 0.57%; measured VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | F5, runs/measured.rst |
-| idle power | at most 15% of full load | 2.8% (0.593 mW against 21.078 mW, routed netlist, typical corner, macros apart; estimate) | F5, `make idle-power` |
-| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist through a power-down handshake and a supply fault, every VDD_SW cell unpowered and its state lost | F5, `make isolation-sim` |
-| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | F5, `make scan-shift` |
-| reset, four-state | no control output unknown | pass, routed netlist | F5, `make reset-sim` |
-| timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F5, `make model-check` |
-| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F5, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 99 cannot be told apart | F5; doc/verification.rst |
-| coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F5 |
+| capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | F6, bench `+test=workload` |
+| requests issued per cycle | at least 1.0 | 1.0 | F6, bench `+test=workload` |
+| 32-byte returns per cycle | at least 1.0 | 1.0 | F6, bench `+test=workload` |
+| cells | about 50,000 planned, 1.5 times as a bound | 53,614 after synthesis at W = 58 (sign-off's count); 64,885 after routing, fill and taps apart | F6 |
+| SLVT share | at most 32% of cells | 3.3% of 64,885 cells after routing | F6, `make vt-mix` |
+| outline | die area at most 42,215 um2, the outline of the RTL freeze | die 168.48 x 250.56 um (42,214 um2), fixed in the floorplan script; core 164.16 x 246.24 um, 53.0% at the floorplan, 58.6% after routing | F6, R4, `make check-floorplan` |
+| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R4, F6 |
+| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | at 1.25 x: VDD_SW 1.51%, VSS 1.57%, VDD_AON 0.57%; measured VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | F6, runs/measured.rst |
+| idle power | at most 15% of full load | 2.8% (0.593 mW against 21.078 mW, routed netlist, typical corner, macros apart; estimate) | F6, `make idle-power` |
+| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist through a power-down handshake and a supply fault, every VDD_SW cell unpowered and its state lost | F6, `make isolation-sim` |
+| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | F6, `make scan-shift` |
+| reset, four-state | no control output unknown | pass, routed netlist | F6, `make reset-sim` |
+| timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F6, `make model-check` |
+| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F6, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 99 cannot be told apart | F6; doc/verification.rst |
+| coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F6 |
 
 ## Status
 
@@ -82,18 +85,15 @@ script, the UPF with all 736 clamps, the hand-off views (`make views`) with an
 abstract whose supply straps on M8 and M9 are pins and timing models within
 1.6 ps of flat timing (runs/timing_model.rst, runs/handoff.rst), the models'
 clock tree arcs reconciled with the clock report (`make clock-arcs`), the
-integration notes, and the measured results of F5. The
-synthesized netlist has 53,624 cells with the region registers (53,614 by the
-sign-off command's count).
+integration notes, the measured results, and release 1.0 with its whole
+sign-off run F6. The synthesized netlist has 53,624 cells with the region
+registers (53,614 by the sign-off command's count).
 
 Open, each with its best figure and cause:
 
-- Release 1.0 and sign-off: F5 ended `SIGNOFF FAIL` on its record check
-  alone, because four audit figures are not in `runs/signoff.csv`. A whole
-  run with `--record` is still to be made.
 - The SRAMs have typical timing and power views only, so every SRAM path and
   their share of power, IR drop and idle power are estimates (IR drop at 1.25
-  times the power 1.57% at worst, idle power 2.8%, both from F5).
+  times the power 1.57% at worst, idle power 2.8%, both from F6).
 - The isolation simulation runs no traffic, so requests lost in a supply
   fault are not simulated, and it assumes that VDD_SW stays up until
   `pwr_ack` answers a fault (specification, integration notes).
@@ -114,7 +114,11 @@ Open, each with its best figure and cause:
   chip floorplan or against a package rule.
 - The sign-off command's constraint audits trace every port alone and take
   about four hours a mode on this design (runs/audit_cost.rst), so a whole
-  run needs patience 6 and about five hours.
+  run needs patience 6 and about five hours (4 h 29 min for the sign-off
+  command in F6, 4 h 03 min for its longest audit).
+- The GDS holds the time it was written in its header, so its SHA-256
+  differs from one build to the next; the routed DEF is the same byte for
+  byte (runs/signoff_f6.rst).
 
 ## Use
 
@@ -126,7 +130,7 @@ listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the gating check and its failing case, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run |
-| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout, the model check included (outside CI; the sign-off command took 4 h 48 min in F5, most of it in the constraint audits) |
+| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout, the model check included (outside CI; the whole run took 4 h 53 min in F6, the sign-off command 4 h 29 min of it, most of it in the constraint audits) |
 | `make dpl` | synthesis through detailed placement into `build/luffa_omb/` |
 | `make route`, `make gds` | clock trees and their trim, routing, fill and the GDS |
 | `make views` | GDS, LEF abstract with VDD_SW, VDD_AON and VSS, Liberty at SS and FF, flat and hierarchical netlists, SPEF, the SDC of each mode and the UPF, in `build/luffa_omb/views/` |

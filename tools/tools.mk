@@ -1,12 +1,18 @@
 # synthesis
 SYNTH = gatesyn
 SYNTH_COMMAND = $(SYNTH) tools/synth.tcl netlist=$(NETLIST) threads=$(THREADS)
+# the RTL of the ECO, with the same settings, from the patched copy
+ECO_SYNTH_COMMAND = $(SYNTH) tools/synth.tcl netlist=$(ECO_NETLIST) threads=$(ECO_SYNTH_THREADS) "sources='$(ECO_SOURCES)'"
 
 # equivalence, of the synthesized and of the placed and stitched netlist
 EQUIV_SYNTH_COMMAND = $(PYTHON) tools/eqcheck.py --netlist $(NETLIST) --stages $(OUT)/1_synth/stages \
   --work $(OUT)/eqcheck_synth
 EQUIV_PLACE_COMMAND = $(PYTHON) tools/eqcheck.py --scan --netlist $(OUT)/7_place.v \
   --libraries $(OUT)/1_synth/libraries.txt --stages $(OUT)/1_synth/stages --work $(OUT)/eqcheck_place
+# the ECO's netlist against the RTL of the ECO, with the hints of its synthesis
+EQUIV_ECO_COMMAND = $(PYTHON) tools/eqcheck.py --scan --netlist $(ECO_OUT)/8_route.v \
+  --libraries $(ECO_OUT)/1_synth/libraries.txt --stages $(ECO_OUT)/1_synth/stages \
+  --sources $(ECO_SOURCES) --work $(ECO_OUT)/eqcheck_eco --threads $(THREADS)
 
 # equivalence of the hierarchical hand-off netlist and the flat routed one, register by register
 # eqcheck refuses a path through a link, so it runs in the build folder's real path.

@@ -9,6 +9,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/eco.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT
@@ -60,7 +61,7 @@ define stage
 	  --inputs $(2) flow/$(1).tcl $(STAGE_INPUTS) --outputs $(3) -- $(or $(4),$(PNR_COMMAND)) flow/$(1).tcl
 endef
 
-.PHONY: signoff all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
+.PHONY: signoff signoff-1.0 all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
   views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan trace-cost \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
@@ -231,14 +232,16 @@ test-check-abstract:
 	    { echo "abstract check: $$file failed without '$$message'"; exit 1; }; \
 	done
 
-# The whole sign-off, outside CI: every stage to GDS and the hand-off views, then the sign-off
-# command and the own checks on the routed layout. Each part runs even when one before it
-# failed, and the target fails if any did.
-ROUTED_CHECKS = CHECKS_NETLIST=$(OUT)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
-  POWER_NETLIST=$(OUT)/8_route.v POWER_DEF=$(OUT)/8_route.def POWER_STAGE= \
-  FLOORPLAN_DEF=$(OUT)/8_route.def FLOORPLAN_STAGE= MODEL_CHECK_STAGE=
+# The whole sign-off of release 1.0, outside CI: every stage to GDS and the hand-off views,
+# then the sign-off command and the own checks on the routed layout. Each part runs even when
+# one before it failed, and the target fails if any did. Release 1.1 is signed off by
+# `make signoff` (scripts/eco.mk).
+routed_checks = CHECKS_NETLIST=$(1)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
+  POWER_NETLIST=$(1)/8_route.v POWER_DEF=$(1)/8_route.def POWER_STAGE= \
+  FLOORPLAN_DEF=$(1)/8_route.def FLOORPLAN_STAGE= MODEL_CHECK_STAGE=
+ROUTED_CHECKS = $(call routed_checks,$(OUT))
 SIGNOFF_OPTIONS ?=
-signoff: views
+signoff-1.0: views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	for check in own-checks clock-report idle-power check-floorplan check-upf model-check; do \

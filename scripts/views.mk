@@ -7,10 +7,10 @@ MODEL_RAW = $(OUT)/views_raw
 MODEL_TRIMMED = $(VIEWS)
 
 MODEL_CHECK_STAGE ?= views-timing
-MODEL_CHECK_WORK ?= build/model_check
+MODEL_CHECK_WORK ?= $(OUT)/model_check
 MODEL_CHECK_MODELS ?= $(VIEWS)
 MODEL_CHECK_CORNERS ?= ss ff
-MODEL_FLAT_WORK = build/model_check/flat
+MODEL_FLAT_WORK = $(OUT)/model_check/flat
 
 # Each port's setup and hold slack through the model must lie within 5 ps of flat timing: under
 # the 8 ps of hold uncertainty and the block's own hold margin at FF, and over the 1.6 ps by

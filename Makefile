@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/eco.mk
+include scripts/pictures.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT

@@ -9,8 +9,26 @@ foreach lib $::env(POWER_LIB_FILES) {
 read_def $::env(POWER_DEF)
 read_sdc $::env(FUNC_SDC_FILE)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Routed parasitics where a SPEF is given, placement estimates otherwise. A SPEF names its
+# hierarchy with its own divider, which the layout's flat names may hold as a character, so it is
+# read under that divider.
+if {$::env(POWER_SPEF) ne ""} {
+  set file [open $::env(POWER_SPEF)]
+  set divider /
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $file
+  sta::set_path_divider $divider
+  read_spef $::env(POWER_SPEF)
+  sta::set_path_divider /
+  report_parasitic_annotation
+  puts "parasitics: read from $::env(POWER_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation

@@ -47,7 +47,9 @@ reset-sim: $(CHECKS_STAGE)
 	$(PYTHON) scripts/reset_sim.py $(CHECKS_NETLIST) $(NETLIST_SIM) --work $(CHECKS_WORK)/reset \
 	  $(RESET_SIM_OPTIONS)
 
-# a cell counts as switched when its power pin is on VDD_SW in the database
+# A cell counts as switched when its power pin is on VDD_SW in the database.
+# ISOLATION_SIM_OPTIONS=--collapse runs traffic and lets VDD_SW collapse 5 ns (--warning-ns) after
+# pwr_good falls, instead of keeping it up until pwr_ack rises.
 isolation-sim: $(CHECKS_STAGE)
 	@mkdir -p $(CHECKS_WORK)/isolation
 	SUPPLY_DATABASE=$(CHECKS_DATABASE) SUPPLY_LIST=$(CHECKS_WORK)/isolation/supplies.txt \
@@ -119,5 +121,7 @@ test-isolation-sim: $(CHECKS_STAGE)
 	  CHECKS_WORK=$(CHECKS_WORK)/state_kept,switched state kept at power-down)
 	$(call expect_failure,isolation_fault_unseen,isolation-sim CHECKS_STAGE= ISOLATION_SIM_OPTIONS=--break-fault \
 	  CHECKS_WORK=$(CHECKS_WORK)/fault_unseen,pwr_ack not 1 within 9 clk_aon cycles)
+	$(call expect_failure,isolation_short_warning,isolation-sim CHECKS_STAGE= \
+	  ISOLATION_SIM_OPTIONS='--collapse --warning-ns 1' CHECKS_WORK=$(CHECKS_WORK)/short_warning,mesh_req_credit unknown at)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

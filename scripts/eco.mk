@@ -58,7 +58,8 @@ eco-views: eco eco-synth
 # The whole sign-off of release 1.1, outside CI: release 1.0's layout, the ECO, its GDS and
 # views, then the sign-off command and the own checks on the ECO's layout. Each part runs even
 # when one before it failed, and the target fails if any did.
-ECO_ISOLATION_OPTIONS ?=
+# the supply collapses at the specified warning time after pwr_good falls, with traffic in flight
+ECO_ISOLATION_OPTIONS ?= --collapse --warning-ns 5
 signoff: eco-views
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import re
 import shlex
@@ -12,6 +13,8 @@ import gate_netlist  # noqa: E402
 
 WINDOWS = ("load", "idle")
 PERIOD_PS = 1176
+# nets such as ties and abutted pins have no wire, and a few stay without parasitics
+UNANNOTATED_MAX = 0.01
 
 
 # The power tool matches a variable of the dump to a pin, never to a net of a flat netlist, so
@@ -78,6 +81,43 @@ def split_activity(path, outputs, netlist):
     return lengths, pins
 
 
+# signal nets of a DEF that carry routed wires
+def routed_nets(path):
+    count = 0
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets and "+ ROUTED" in line:
+                count += 1
+    return count
+
+
+# The layout tool writes flat names that hold its divider '/', which the power tool reads as a
+# path into the hierarchy and then finds no instance. A copy naming '|' as the divider keeps each
+# name whole; the power script reads a SPEF under the divider that the SPEF names.
+def readable_spef(path, work):
+    with open(path) as source:
+        header = list(itertools.islice(source, 40))
+    divider = next((line.split()[1] for line in header if line.startswith("*DIVIDER")), None)
+    if divider is None:
+        gate_netlist.fail(f"idle power: FAIL, {path} names no divider")
+    if divider != "/":
+        return path
+    copy = os.path.join(work, "parasitics.spef")
+    with open(path) as source, open(copy, "w") as target:
+        for line in source:
+            if line.startswith("*DIVIDER"):
+                line = "*DIVIDER |\n"
+            elif "|" in line:
+                gate_netlist.fail(f"idle power: FAIL, {path} holds '|' in a name")
+            target.write(line)
+    return copy
+
+
 def read_result(path):
     figures = {}
     with open(path) as handle:
@@ -90,7 +130,10 @@ def read_result(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--def", dest="placed_def", required=True, help="placed DEF of the same netlist")
+    parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the same netlist")
+    parser.add_argument("--spef", default="",
+                        help="parasitics extracted from the routed layout; without it they are estimated from "
+                        "placement, which a routed DEF refuses")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--testbench", default="tests/idle_power_tb.sv")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
@@ -108,9 +151,18 @@ def main():
     began = time.monotonic()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    for path in (args.netlist, args.placed_def, args.power_script):
+    for path in [args.netlist, args.layout, args.power_script] + ([args.spef] if args.spef else []):
         if not os.path.isfile(path):
             gate_netlist.fail(f"idle power: FAIL, {path} not found")
+
+    # parasitics, from the routed layout where it has wires
+    routed = routed_nets(args.layout)
+    if routed and not args.spef:
+        gate_netlist.fail(f"idle power: FAIL, {args.layout} is routed ({routed:,} nets with wires), so its "
+                          f"parasitics must come from its SPEF (--spef, POWER_SPEF), not from placement estimates")
+    if args.spef and not routed:
+        gate_netlist.fail(f"idle power: FAIL, {args.layout} has no routed nets for the SPEF {args.spef}")
+    spef = readable_spef(args.spef, work) if args.spef else ""
 
     # simulation of the netlist, full load then idle
     netlist = gate_netlist.Netlist(args.netlist, gate_netlist.CellLibrary(args.models))
@@ -144,8 +196,8 @@ def main():
 
     runs = []
     for window, vcd in zip(WINDOWS, vcds):
-        environment = dict(os.environ, THREADS=str(args.threads), POWER_DEF=os.path.abspath(args.placed_def),
-                           POWER_VCD=vcd,
+        environment = dict(os.environ, THREADS=str(args.threads), POWER_DEF=os.path.abspath(args.layout),
+                           POWER_SPEF=os.path.abspath(spef) if spef else "", POWER_VCD=vcd,
                            POWER_SCOPE="idle_power_tb/dut",
                            POWER_RESULT=os.path.join(work, f"{window}_power.txt"))
         handle = open(os.path.join(work, f"{window}_power.log"), "w")
@@ -163,10 +215,26 @@ def main():
 
         # activity that the tool did not take would be guessed by propagation instead
         with open(handle.name) as log:
-            annotated = re.findall(r"Annotated (\d+) pin activities", log.read())
+            text = log.read()
+        annotated = re.findall(r"Annotated (\d+) pin activities", text)
         if not annotated or int(annotated[-1]) < pins:
             gate_netlist.fail(f"idle power: FAIL, {annotated[-1] if annotated else 'no'} of {pins} port and driver "
                               f"pins annotated in the {window} window, log {handle.name}")
+
+        # parasitics as the power run took them
+        read = re.search(r"^parasitics: read from", text, re.M) is not None
+        if read != bool(spef):
+            gate_netlist.fail(f"idle power: FAIL, the power run {'did not read' if spef else 'read'} a SPEF, "
+                              f"log {handle.name}")
+
+        # A name that the SPEF and the design spell differently leaves its net without wires.
+        if spef:
+            bare = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)]
+            if len(bare) != 2 or sum(bare) > UNANNOTATED_MAX * len(netlist.driver):
+                gate_netlist.fail(f"idle power: FAIL, {sum(bare) if bare else 'an unknown number of'} of "
+                                  f"{len(netlist.driver):,} drivers without parasitics from the SPEF, "
+                                  f"log {handle.name}")
+            unannotated = sum(bare)
         figures[window] = read_result(result)
 
     # figures in mW, macros left out
@@ -180,14 +248,22 @@ def main():
                          ("clock", "clock gates"), ("macro", "macros, apart")):
         print(f"  {label:<16}{figures['load'][group][3] * 1e3:>10.3f}{figures['idle'][group][3] * 1e3:>10.3f}")
     print(f"  {'standard cells':<16}{load:>10.3f}{idle:>10.3f}")
-    # the clock group holds the tree's buffers and gates; a placed netlist has only the gates
-    if re.search(r"\bCTS_|clkbuf|cts_", open(args.netlist).read(1 << 26)):
-        print("  estimate: parasitics from placement, macros left out")
+    if spef:
+        parasitics = "routed"
+        print(f"  parasitics: extracted from the routed layout, {args.spef}, {unannotated} of "
+              f"{len(netlist.driver):,} drivers without them")
+        print("  estimate: typical corner, macros left out")
     else:
-        print("  estimate: no clock tree yet, so clock-network power is missing; macros left out")
+        parasitics = "placement-estimated"
+        print("  parasitics: estimated from placement")
+        # the clock group holds the tree's buffers and gates; a placed netlist has only the gates
+        if re.search(r"\bCTS_|clkbuf|cts_", open(args.netlist).read(1 << 26)):
+            print("  estimate: typical corner, macros left out")
+        else:
+            print("  estimate: no clock tree yet, so clock-network power is missing; macros left out")
     passed = share <= args.limit
     print(f"idle power: standard cells {idle:.3f} mW idle against {load:.3f} mW at full load, "
-          f"{share:.1f}% (limit {args.limit:g}%), {'PASS' if passed else 'FAIL'}"
+          f"{share:.1f}% (limit {args.limit:g}%), {parasitics} parasitics, {'PASS' if passed else 'FAIL'}"
           f" ({time.monotonic() - began:.0f} s)")
     sys.exit(0 if passed else 1)
 

@@ -74,6 +74,31 @@ def switched_state(netlist, switched):
     return cells, memories
 
 
+# Output port bits behind a clamp, through always-on buffers and inverters, with the value that
+# each takes when its clamp is closed. The clamps are AND gates, which close to 0.
+def clamped_outputs(netlist, switched):
+    outputs = []
+    for name, (direction, width) in sorted(netlist.ports.items()):
+        if direction != "output":
+            continue
+        for bit in netlist.bits(name, width):
+            net = bit
+            inverted = False
+            while True:
+                source, _pin = netlist.driver.get(net, ("port", None))
+                if source == "port" or source in switched:
+                    break
+                if CLAMP.search(source):
+                    outputs.append((bit, int(inverted)))
+                    break
+                cell = netlist.instances[source].cell
+                if not cell.startswith(("BUF", "HB", "INV")) or "A" not in netlist.instances[source].pins:
+                    break
+                inverted ^= cell.startswith("INV")
+                net = netlist.net(source, "A")
+    return outputs
+
+
 def first_enable_buffer(netlist, switched):
     net = netlist.net(ISOLATION_ENABLE, "Y") if ISOLATION_ENABLE in netlist.instances else None
     for load, _pin in sorted(netlist.loads.get(net, [])):
@@ -84,9 +109,15 @@ def first_enable_buffer(netlist, switched):
     return None
 
 
-def write_probes(path, forced, state, lost_cells, lost_memories, samples, keep_state):
+def write_probes(path, forced, state, lost_cells, lost_memories, samples, keep_state, clamped):
     references = [gate_netlist.reference(net) for net in forced]
     with open(path, "w") as handle:
+        handle.write(f"localparam int CLAMPED_BITS = {len(clamped)};\n")
+        handle.write("wire [CLAMPED_BITS-1:0] clamped_outputs = {\n  ")
+        handle.write(",\n  ".join(bit.strip() for bit, _ in clamped))
+        handle.write("\n};\n")
+        values = "".join(str(value) for _, value in clamped)
+        handle.write(f"localparam bit [CLAMPED_BITS-1:0] CLAMP_VALUES = {len(clamped)}'b{values};\n\n")
         handle.write(f"localparam int FORCED_NETS = {len(forced)};\n")
         handle.write(f"localparam int AON_FLOPS = {len(state)};\n\n")
         handle.write("task automatic force_switched_outputs();\n")
@@ -124,6 +155,11 @@ def main():
     parser.add_argument("--testbench", default="tests/isolation_tb.sv")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--collapse", action="store_true",
+                        help="run traffic and let VDD_SW collapse the warning time after pwr_good falls, instead "
+                        "of keeping it up until pwr_ack answers")
+    parser.add_argument("--warning-ns", type=float, default=5.0,
+                        help="time from the fall of pwr_good to the collapse of VDD_SW, with --collapse")
     parser.add_argument("--break", dest="damage", nargs="?", const="u_aon/u_clamp_req_credit.g_bit[0].u_and",
                         metavar="CLAMP", help="damage a copy of the netlist: bypass the clamp CLAMP")
     parser.add_argument("--break-supply", dest="damage_supply", nargs="?", const="",
@@ -196,10 +232,13 @@ def main():
                and netlist.instances[name].pins["QN"][0] not in boundary_nets][:64]
     if not samples:
         gate_netlist.fail("isolation: FAIL, no switched register output to sample")
+    clamped = clamped_outputs(netlist, switched)
+    if not clamped:
+        gate_netlist.fail("isolation: FAIL, no block output behind a clamp")
     if args.damage_state:
         print("damaged simulation: the switched state is kept while VDD_SW is off")
     write_probes(os.path.join(args.work, "isolation_probes.svh"), forced, state, lost_cells, lost_memories,
-                 samples, args.damage_state)
+                 samples, args.damage_state, clamped)
 
     copy = os.path.join(args.work, "netlist_rvt.v")
     gate_netlist.write_rvt_copy(netlist.text, copy)
@@ -207,8 +246,12 @@ def main():
     gate_netlist.write_file_list(file_list, args.models + [copy, args.testbench],
                                  [args.work, os.path.dirname(os.path.abspath(args.testbench))])
     log = os.path.join(args.work, "simulation.log")
-    code, lines = gate_netlist.simulate(args.simulator, file_list, "isolation_tb", log)
+    plusargs = ["+collapse", f"+warning_ps={round(args.warning_ns * 1000)}"] if args.collapse else []
+    code, lines = gate_netlist.simulate(args.simulator, file_list, "isolation_tb", log, plusargs)
 
+    for line in lines:
+        if line.startswith(("traffic ", "supply fault", "STATUS ", "measured ")):
+            print("  " + line)
     figures = [line for line in lines if line.startswith("isolation result")]
     failed = code != 0 or not figures or "PASS" not in figures[-1]
     if failed:
@@ -219,6 +262,11 @@ def main():
           f"{len(disagreements)} of them named for the other supply")
     print(f"isolation: state of {len(lost_cells):,} switched registers and clock gates and "
           f"{len(lost_memories)} memories lost while VDD_SW is off")
+    if args.collapse:
+        supply = f"collapsed {args.warning_ns:g} ns after pwr_good fell, with traffic in flight"
+    else:
+        supply = "kept up until pwr_ack rose, with no traffic"
+    print(f"isolation: {len(clamped)} block output bits behind clamps, VDD_SW {supply}")
     print(f"isolation: {len(forced):,} switched outputs forced unknown, {len(unclamped)} reach always-on "
           f"logic unclamped, {summary}")
     sys.exit(1 if failed or unclamped else 0)

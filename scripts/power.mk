@@ -8,6 +8,11 @@ POWER_DEF ?= $(OUT)/7_place.def
 POWER_WORK ?= $(OUT)/idle_power
 POWER_COMMAND ?= openroad -no_splash -exit
 
+# Parasitics of a routed layout, as the layout tool extracts them from the routed database. The
+# hand-off views hold that SPEF for the build's own routed DEF. A placed layout has none, and the
+# power run estimates them from placement.
+POWER_SPEF ?= $(if $(filter $(OUT)/8_route.def,$(POWER_DEF)),$(VIEWS)/$(DESIGN).spef)
+
 # the specification's largest idle share, in percent of the standard-cell power at full load
 IDLE_POWER_MAX_PERCENT = 15
 
@@ -29,7 +34,8 @@ IDLE_POWER_OPTIONS ?=
 
 idle-power: export POWER_LIB_FILES = $(POWER_LIBERTY)
 idle-power: $(POWER_STAGE)
-	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) --def $(POWER_DEF) $(NETLIST_SIM) \
+	$(PYTHON) scripts/idle_power.py $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  $(NETLIST_SIM) \
 	  --power-command '$(POWER_COMMAND)' --work $(POWER_WORK) --limit $(IDLE_POWER_MAX_PERCENT) \
 	  $(IDLE_POWER_OPTIONS)
 

@@ -11,6 +11,7 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/eco.mk
 include scripts/pictures.mk
+include scripts/eco_bench.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT
@@ -306,6 +307,6 @@ function:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_omb_ref.py
 
-# what CI runs on every landing
+# what CI runs on every landing, for release 1.0 and for the RTL and testbench of release 1.1
 ci: function gating-check test-gating-check test-model dpl equiv-place check-floorplan test-check-floorplan \
-  own-checks early
+  own-checks early eco-function eco-bench-on-1.0

@@ -142,7 +142,6 @@ set clk_regs [pin_net [register {u_aon/u_regs.write_select[4]}] CLK]
 set pwr_good [port_net pwr_good]
 set rst_n [port_net rst_n]
 set hold_req_n [register_qn u_aon/u_ctrl.hold_req]
-set hold_state_n [register_qn u_aon/u_seq.hold_q]
 set pwr_good_sync_n [register_qn {u_aon/u_sync_pwr.second_stage[0]}]
 set rst_n_sync_n [register_qn u_aon/u_sync_reset.second_stage]
 set hold_req_sync_n [register_qn {u_aon/u_sync_request.second_stage[0]}]
@@ -179,11 +178,11 @@ set fault_first [flop u_sync_fault.first_stage\$_DFF_P_ $clk_aon $net(fault) $ne
 gate fault_stage INVx1 [list A $net(fault_first_n) Y $net(fault_first)]
 set fault_second [flop u_sync_fault.second_stage\$_DFF_P_ $clk_aon $net(fault_first) $net(fault_on_n)]
 
-# fault bit on clk: set by a fault seen while the core is out of reset or reported by the
-# controller, cleared by a write while the controller holds the block off
+# fault bit on clk: set by a fault seen while the controller is up (its hold request low) or
+# reported by the controller, cleared by a write while the controller holds the block off
 gate fault INVx1 [list A $net(fault_n) Y $net(fault)]
 gate fault_req_sync INVx1 [list A $net(fault_req_sync_n) Y $net(fault_req_sync)]
-gate fault_now AOI21x1 [list A1 $net(good_clk_n) A2 $hold_state_n B $net(fault_req_sync) Y $net(fault_now_n)]
+gate fault_now AOI21x1 [list A1 $net(good_clk_n) A2 $hold_req_sync_n B $net(fault_req_sync) Y $net(fault_now_n)]
 gate fault_now_inv INVx1 [list A $net(fault_now_n) Y $net(fault_now)]
 gate write_data_5 INVx1 [list A [port_net "ahb_hwdata\[5\]"] Y $net(write_data_5_n)]
 gate clear OR5x1 [list A $net(write_status_n) B $pwr_ack_sync_n C $iso_req_sync_n D $hold_req_sync_n \

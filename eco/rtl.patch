@@ -99,7 +99,7 @@ diff -ruN a/rtl/omb_aon.sv b/rtl/omb_aon.sv
  
    omb_sync #(
      .WIDTH(3)
-@@ -255,12 +284,59 @@
+@@ -255,12 +284,60 @@
      .out(pwr_ack_sync)
    );
  
@@ -126,8 +126,9 @@ diff -ruN a/rtl/omb_aon.sv b/rtl/omb_aon.sv
 +  logic fault_write;
 +  logic fault_clear;
 +
-+  // pwr_good counts only while the core is out of reset, since isolation is closed at other times
-+  assign fault_now = (!pwr_good_clk && !hold_state) || fault_req_sync;
++  // pwr_good counts while the controller is up (its hold request low), the last cycles of the core
++  // reset in a power-up included, so that the core never leaves reset after the supply has failed
++  assign fault_now = (!pwr_good_clk && !hold_req_sync) || fault_req_sync;
 +
 +  // A clear takes effect only while the controller holds the block off, so that it can't
 +  // overtake a fault that the controller has not seen yet. A new fault wins over a clear.
@@ -161,7 +162,7 @@ diff -ruN a/rtl/omb_aon.sv b/rtl/omb_aon.sv
      .drain        (drain_sync),
      .drained      (drained),
      .core_rst_n   (core_rst_n),
-@@ -297,6 +373,8 @@
+@@ -297,6 +374,8 @@
      .status_core_reset(hold_state),
      .status_pwr_ack   (pwr_ack_sync),
      .status_draining  (draining),

@@ -12,6 +12,20 @@ gds = "build/luffa_omb_eco/luffa_omb.gds"
 start = "build/luffa_omb/8_route.def"
 keep = ["placement", "pins", "outline"]
 
+# the ECO's own targets: no cell of release 1.0 moved or removed, and a patch of at most 100 cells
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

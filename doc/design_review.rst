@@ -6,9 +6,12 @@ began. Each finding below was shown with a concrete failing case and fixed in
 the plan, and each names the test or run that covers it. Finding R11 was found
 while the window was designed and was reviewed the same way. Findings R13 to
 R18 come from a second review of the plan against the requirements. Three of
-them were already handled by the design, and their rows say where. Bench runs
-are named by their plusargs (``+test=order``). The netlist checks run on the
-placed and stitched netlist in CI.
+them were already handled by the design, and their rows say where. Findings
+R19 to R23 come from the review of the plan of release 1.1, which adds the
+handling of a supply fault. R24 and R25 were found while its RTL was
+designed, and R26 by its testbench. Bench runs are named by their plusargs
+(``+test=order``). The netlist checks run on the placed and stitched netlist
+in CI.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,112 @@ placed and stitched netlist in CI.
      - ``+test=regions``. Message model with a fabric that reorders Device
        requests of one ID across regions, and with the old rule as a check
        that the model fails.
+   * - R19
+     - The plan counted the R and B still owed after a fault in always-on
+       counters. ``axi_rvalid``, ``axi_bvalid`` and the AXI ready inputs feed
+       only the core, so their port buffers are on VDD_SW. With the rail off a
+       counter reads their outputs as unknown in the isolation simulation and
+       sees no pulse in silicon, so owed R are taken and never counted.
+       Tapping the pins ahead of the buffers needs always-on wires of up to
+       158 um beside switched rows, which R10 forbids.
+     - serious
+     - No always-on counters. After a fault the block stays off until
+       software clears ``STATUS.FAULT``. *Luffa-OMB integration notes, Supply
+       faults* gives what must be reset first.
+     - The isolation simulation of release 1.1, with VDD_SW collapsing at the
+       warning time after ``pwr_good`` falls, and ``make check-upf``.
+   * - R20
+     - AR valid and ready are high in cycle n, and ``pwr_good`` falls 300 ps
+       before edge n+1. An always-on counter on a short path samples no
+       handshake, and the fabric behind its 590 ps budget samples one. The
+       owed count reads 0, the block powers up, and the late R is matched to
+       the first new read of its ID.
+     - serious
+     - As R19: the power-up after a fault waits until ``STATUS.FAULT`` is
+       cleared.
+     - ``+test=fault_states`` (a fault in RUN, DRAIN, ISOLATE and RELEASE
+       with R, B and half AW and W pairs owed) and ``+test=fault_hold``, which
+       check that the block stays isolated with ``pwr_ack`` high until the
+       bit is cleared, and an access in the first cycle after the clear.
+   * - R21
+     - ``pwr_good`` glitches low for 2 ns with VDD_SW healthy while an AW is
+       at the port with AWREADY high. An isolation enable driven from
+       ``pwr_good`` with no clock reaches the 75 AW clamps with the skew of
+       its tree, so the fabric's edge sees ``axi_awaddr[12]`` already 0 with
+       ``axi_awvalid`` still 1 and takes a write to the wrong address.
+     - serious
+     - ``pwr_good`` gets a two-flip-flop synchronizer on ``clk`` that sets the
+       isolation register, so the clamps close on a ``clk`` edge within three
+       cycles. *Luffa-OMB specification, Supply faults* derives the warning
+       time that the package controller must give before VDD_SW leaves its
+       range.
+     - ``+test=fault_pulses`` (24 pulses of 0.05 to 15 ns at random phases in
+       mid-traffic, under the bench's protocol checks). The isolation
+       simulation of release 1.1 (``make isolation-sim`` with ``--collapse``),
+       and the timing of the clamp tree behind the warning time.
+   * - R22
+     - With the clamps closed from ``pwr_good`` without a clock, a ``clk``
+       edge inside the clamp delay lets ``ERR_COUNT`` add an unknown error
+       flag and keep it until a write or ``rst_n``.
+     - serious
+     - As R21. The new crossings are two-flip-flop synchronizers under the
+       existing crossing bound (see R24).
+     - The sign-off command's crossing check, and the isolation simulation of
+       release 1.1, which requires every always-on flip-flop to stay known.
+   * - R23
+     - With the clamps of ``axi_rready`` and ``axi_bready`` at 1, both outputs
+       are high through ``rst_n``, the 16-cycle core reset and INIT, so a port
+       takes transfers while the logic behind it is in reset.
+     - minor
+     - Already handled. Every clamp, the two ready outputs included, has an
+       idle value of 0, and release 1.1 keeps it.
+     - ``+test=reset_ports``, and the bench check in every run of release 1.1
+       that no port accepts a transfer while the logic behind it is in reset.
+   * - R24
+     - ``pwr_good`` pulses low for 4 ns between two ``clk_aon`` edges in RUN.
+       With the one new synchronizer of the plan, the ``clk`` side closes the
+       clamps and records the fault, but the power controller never sees it
+       and keeps ``pwr_ack`` low, so the package controller takes the
+       isolated block for a running one.
+       A pulse of 0.5 ns that only a ``clk_aon`` edge samples does the
+       opposite: the controller powers the block down and up again with no
+       fault recorded, and an owed R meets a new read.
+     - serious
+     - Three new synchronizers instead of one: ``pwr_good`` on ``clk``, the
+       controller's fault request on ``clk`` and the fault bit on
+       ``clk_aon``. A fault that the ``clk_aon`` side sees is sent to the
+       ``clk`` side and recorded in the fault bit, and the controller counts
+       the recorded bit as a bad supply, so either side seeing a pulse leads
+       to the whole fault sequence.
+     - ``+test=fault_pulses``, which requires the whole fault sequence or no
+       effect after each pulse, four of them over a ``clk_aon`` edge and no
+       ``clk`` edge. The sign-off command's crossing check.
+   * - R25
+     - ``pwr_good`` pulses low in RUN and only the ``clk`` side samples it, so
+       the fault bit is set at once. Software polling ``STATUS`` writes the
+       clear 20 ns later, before the bit has reached the power controller.
+       The controller never leaves RUN, and the core comes out of its
+       16-cycle reset and runs on after a brief close. A fault in RELEASE,
+       with ``pwr_ack`` still high from the power-down, fails the same way.
+     - serious
+     - The clear takes effect only while the controller holds the block off,
+       that is while its synchronized ``pwr_ack``, isolate request and hold
+       request are all high. A fault in the same cycle wins over the clear.
+     - ``+test=fault_hold`` and ``+test=fault_pulses``, which write the clear
+       while a fault is on its way to the power controller and check that
+       ``STATUS.FAULT`` stays set and the block stays isolated.
+   * - R26
+     - ``pwr_good`` falls in the last cycles of the 16-cycle core reset of a
+       power-up. With the ``clk`` side counting a fault only while the hold
+       register is clear, the controller has not yet seen the fall when the
+       release count ends the hold, the fault is taken one cycle later and
+       the hold set again, so the core leaves reset for one cycle behind
+       closed clamps with ``FAULT`` still 0.
+     - serious
+     - The ``clk`` side counts ``pwr_good`` low whenever the synchronized hold
+       request is low, the release count included, so the hold never ends
+       after the supply has failed.
+     - ``+test=fault_states`` (a fault early in RELEASE) and
+       ``+test=reset_aon,reset_aon_power`` (a fall in a power-up), which
+       failed on the first RTL of release 1.1 (*Testbench of release 1.1*, On
+       release 1.1).

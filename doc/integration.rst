@@ -13,13 +13,17 @@ routes no power into it. The ports, registers and ordering rules are specified
 in *Luffa-OMB interface*, and the internal design in *Luffa-OMB
 specification*.
 
-These notes describe release 1.0, built from commit 7f5c3e5. Layout figures
-are from run R4, the routed layout (routed DEF SHA-256 b1f12914), and sign-off
-figures from run F6, the release run: ``make signoff`` from a clean checkout of
-commit 7f5c3e5, which rebuilt R4's routed DEF and ended ``SIGNOFF PASS``.
-Figures read from the views are from ``make views`` of that commit on R4. The
-measured IR drop, idle power and isolation results are recorded in *Measured
-results of release 1.0*.
+These notes describe release 1.1. It adds the handling of a supply fault to
+release 1.0 (`Supply faults`_) as an ECO in the always-on region, and keeps the
+outline, pins, power grid, bumps and clamps of release 1.0. Figures that the
+ECO does not change are those of release 1.0, built from commit 7f5c3e5.
+Layout figures are from run R4, the routed layout (routed DEF SHA-256
+b1f12914), and sign-off figures from run F6, the release run: ``make signoff``
+from a clean checkout of commit 7f5c3e5, which rebuilt R4's routed DEF and
+ended ``SIGNOFF PASS``. Figures read from the views are from ``make views`` of
+that commit on R4. The measured IR drop, idle power and isolation results are
+recorded in *Measured results of release 1.0*. Figures that only the release
+1.1 run can give are marked as such.
 
 Outline and pins
 ----------------
@@ -224,16 +228,18 @@ Power sequence
 
 The package power controller and the block talk over a four-phase handshake.
 The block takes ``pwr_req`` and ``pwr_good`` as asynchronous levels through
-two-flip-flop synchronizers on ``clk_aon``, and ``pwr_ack`` comes from a
-``clk_aon`` register. Both clocks must run through each handshake, because the
-power controller steps on ``clk_aon`` and the drain and the core reset count on
+two-flip-flop synchronizers on ``clk_aon``, and ``pwr_good`` also through one
+on ``clk``. ``pwr_ack`` comes from a ``clk_aon`` register. Both clocks must run
+whenever VDD_SW is on, because the power controller steps on ``clk_aon``, the
+drain and the core reset count on ``clk``, and a supply fault is isolated on
 ``clk``.
 
 =============  =====  ==============================================================
 port           dir    meaning
 =============  =====  ==============================================================
 ``pwr_req``    in     power-down request, held high until VDD_SW is back
-``pwr_good``   in     VDD_SW is within its range
+``pwr_good``   in     VDD_SW is within its range, and falls ahead of leaving it
+                      (`Supply faults`_)
 ``pwr_ack``    out    high: isolated, core held in reset, VDD_SW may be removed
 =============  =====  ==============================================================
 
@@ -271,33 +277,69 @@ Power-up:
 credit count restarts at 0 after the power-up, which is correct because the
 drain waited until all response credits had returned.
 
-A drop of ``pwr_good`` before ``pwr_ack`` has risen, or during a power-up, is a
-supply fault. The bridge then isolates the switched region and holds it in
-reset without a drain, and raises ``pwr_ack`` within 8 ``clk_aon`` cycles
-(80 ns) of the drop. Requests in flight are lost, and the mesh stop gets no
-response for them. The block recovers by the power-up steps once ``pwr_good``
-returns with ``pwr_req`` low. The clamps close within those 8 cycles, and the
-isolation simulation assumes that VDD_SW stays up until ``pwr_ack`` has
-risen.
-
 =====================================================  ===================================
 step                                                   length
 =====================================================  ===================================
 ``pwr_req``, ``pwr_good`` to the power controller      2 ``clk_aon`` cycles (synchronizer)
+``pwr_good`` falling to the clamps closed at a         at most 3 ``clk`` cycles and the
+supply fault                                           clamp tree, within the warning time
 supply fault or power-on with ``pwr_good`` low to      at most 8 ``clk_aon`` cycles
 ``pwr_ack`` high
 core reset at power-up                                 at least 16 ``clk`` cycles
 drain at power-down                                    set by the traffic in flight and
                                                        the return of response credits,
                                                        no bound
-power-down and power-up with no traffic                not measured (the isolation
-                                                       simulation allows 400 ``clk_aon``
-                                                       cycles for each edge of
-                                                       ``pwr_ack`` and passed on R4)
+power-down and power-up with no traffic, and the       (figure from the release 1.1 run)
+fault sequence, in the isolation simulation
 =====================================================  ===================================
 
 The package controller should wait for each edge of ``pwr_ack`` rather than
 for a fixed time.
+
+Supply faults
+~~~~~~~~~~~~~
+
+A drop of ``pwr_good`` before ``pwr_ack`` has risen, or during a power-up, is a
+supply fault (*Luffa-OMB interface, Supply faults* gives the exact rule). The
+package controller must drop ``pwr_good`` at least 5 ns before VDD_SW leaves
+its working range, with both clocks running. In that time the block closes
+every clamp on a ``clk`` edge, so that the mesh stop and the fabric each see a
+whole transfer or none. *Luffa-OMB specification, Supply faults* derives the
+warning time from the routed clamp tree.
+
+The block then holds the switched region in reset, raises ``pwr_ack`` within 8
+``clk_aon`` cycles (80 ns) of the drop and sets ``STATUS.FAULT``, which reads
+correctly over AHB with VDD_SW off. Requests in flight are lost, and the mesh
+stop gets no response for them. The clamps may have withdrawn an AXI valid
+before its handshake or left a write with only its AW or only its W taken, and
+the fabric may still owe R and B responses to the bridge. The block stays
+isolated and in reset, with ``pwr_ack`` high, until ``FAULT`` is cleared,
+whatever ``pwr_good`` and ``pwr_req`` do. In release 1.0 it powered up again
+by itself once ``pwr_good`` returned, and the clamps closed only within those 8
+``clk_aon`` cycles.
+
+Recovery from a supply fault:
+
+1. Wait for ``pwr_ack`` high. ``STATUS`` then reads ``FAULT`` at 1 over AHB.
+2. Reset the AXI interconnect path between the bridge and the I/O stack, so
+   that no R or B owed to the bridge and no half-done write survives. The
+   bridge holds every AXI valid and ``axi_rready`` and ``axi_bready`` at 0
+   meanwhile, so no transfer is in progress at its port.
+3. Reset the mesh stop's side of the link, so that it holds no request credit
+   and no response of the bridge, and owes the bridge no response credit. The
+   bridge starts again with no unanswered response and returns its request
+   credits anew.
+4. Write ``STATUS`` with bit 5 at 1, read ``STATUS`` again and repeat the
+   write while ``FAULT`` reads 1. The write takes effect only while the block
+   is held off, which it is from 8 ``clk_aon`` cycles after the drop of
+   ``pwr_good``, so an earlier write can be lost.
+5. Once ``FAULT`` is 0, the power-up steps above follow as soon as
+   ``pwr_good`` is high and ``pwr_req`` low. ``FAULT`` may be cleared with
+   VDD_SW still off.
+
+A ``rst_n`` of the whole stack (the bridge, its mesh stop, its AXI
+interconnect and the AHB manager) replaces steps 2 to 4, because it resets
+every side of the links and also clears ``FAULT``.
 
 Resets
 ------
@@ -311,7 +353,8 @@ reset          clock        requirement
 =============  ===========  =================================================================
 ``rst_n``      ``clk``      asserted and released on a ``clk`` edge, low for at least 2
                             cycles. The mesh stop, the AXI interconnect and the AHB manager
-                            share it, because it drops the requests in flight.
+                            share it, because it drops the requests in flight. It also
+                            clears ``STATUS.FAULT``.
 ``aon_rst_n``  ``clk_aon``  asserted and released on a ``clk_aon`` edge. Alone it changes
                             nothing and has no minimum length.
 power-on       both         ``rst_n`` and ``aon_rst_n`` low together for at least 4
@@ -341,12 +384,17 @@ access after each reset is as follows.
      - The switched region comes up as after ``rst_n``, and ``pwr_ack`` stays 0
        throughout.
    * - power-on reset ends, ``pwr_good`` low
-     - ``pwr_ack`` rises within 8 ``clk_aon`` cycles, as after a supply fault.
+     - ``pwr_ack`` rises within 8 ``clk_aon`` cycles. This is no supply fault,
+       and the power-up steps begin once ``pwr_good`` is high with ``pwr_req``
+       low.
    * - power-on reset ends, ``pwr_good`` and ``pwr_req`` high
      - ``pwr_ack`` rises and the block is powered down.
    * - ``pwr_ack`` falls at a power-up
      - Request credits are returned anew. Credits held from before the
        power-down are void.
+   * - ``STATUS.FAULT`` cleared after a supply fault
+     - The power-up steps follow as soon as ``pwr_good`` is high and
+       ``pwr_req`` low, and end with the fall of ``pwr_ack`` as above.
 
 ``RSP_CREDITS`` resets to 16 at each ``rst_n``. A mesh stop that buffers fewer
 than 16 responses needs it written over AHB before its first request reaches
@@ -368,9 +416,9 @@ clock        period                           pin (R0)        capacitance      r
 
 The two clocks are asynchronous and meet only at two-flip-flop synchronizers
 inside the block, so the chip need not relate them. ``clk`` also clocks the
-always-on AHB slave and sequencer (380 registers), so it must run whenever the
-AHB slave is used. The core clock is gated at its root when the core is idle,
-which changes nothing at the ports.
+always-on AHB slave and sequencer (380 registers in release 1.0), so it must
+run whenever the AHB slave is used and whenever VDD_SW is on. The core clock is
+gated at its root when the core is idle, which changes nothing at the ports.
 
 Each tree starts at its pin inside the block. The figures below are from
 ``make clock-report`` on R4, extracted and without derates, counted from the
@@ -488,15 +536,18 @@ chain  ports                  clock        registers   flip-flops  polarity
        ``scan_out[0]``
 1-7    ``scan_in[1:7]``,      ``clk``      switched    1,936 each  not inverted
        ``scan_out[1:7]``
-8      ``scan_in[8]``,        ``clk``      always-on   380         not inverted
+8      ``scan_in[8]``,        ``clk``      always-on   386         not inverted
        ``scan_out[8]``
-9      ``scan_in[9]``,        ``clk_aon``  always-on   19          inverted
+9      ``scan_in[9]``,        ``clk_aon``  always-on   22          not inverted
        ``scan_out[9]``
 =====  =====================  ===========  ==========  ==========  ============
 
-Lengths and polarities are from ``make scan-shift`` on R4 in F6, which shifted
-0011 and a walking one through all ten chains at once and passed (15,886
-flip-flops).
+Lengths and polarities are those of release 1.1, from ``make scan-shift`` on
+the ECO's routed netlist, which shifted 0011 and a walking one through all ten
+chains at once and passed (15,895 flip-flops). The ECO stitches its six new
+flip-flops on ``clk`` into chain 8 and its three on ``clk_aon`` into chain 9,
+so release 1.0's chains 8 and 9 (380, not inverted, and 19, inverted) grow by
+six and three and neither inverts.
 
 During the whole test ``scan_mode`` must be high. It holds the isolation enable
 low, so the clamps on the switched chains' outputs stay open. ``scan_en`` high
@@ -639,10 +690,12 @@ Hand-off views
      - 2.8% of full load (0.593 mW against 21.078 mW, standard cells at the
        TT corner, routed netlist), estimate
    * - isolation
-     - run F6
+     - run F6, release 1.1 run
      - ``make isolation-sim``
-     - pass on the routed netlist through a power-down handshake and a supply
-       fault
+     - release 1.0: pass on the routed netlist through a power-down handshake
+       and a supply fault. Release 1.1, with VDD_SW collapsing at the warning
+       time after a supply fault with traffic in flight: (figure from the
+       release 1.1 run)
    * - scan shift, reset
      - run F6
      - ``make scan-shift``, ``make reset-sim``
@@ -669,20 +722,9 @@ Open items
      - effect on integration
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
-   * - The isolation simulation runs no traffic, and it assumes VDD_SW stays
-       up until ``pwr_ack`` answers a supply fault.
-     - Requests lost in a fault are not simulated. A rail that collapses
-       within the 8 ``clk_aon`` cycles can send unknown values to the mesh
-       stop and the fabric before the clamps close.
-   * - The recovery of the AXI side from a supply fault is not specified.
-     - A fault clamps an AXI valid that may not have had its handshake, and an
-       R or B that the fabric still owes can arrive after the power-up and be
-       matched to a new request of its ID. Until this is specified, a fault
-       should be followed by a ``rst_n`` of the bridge, its mesh stop and its
-       AXI interconnect together.
-   * - The power-down and power-up handshakes have no measured length.
-     - The package controller waits on ``pwr_ack`` without a timeout taken
-       from the block.
+   * - The warning time rests on the routed clamp tree of release 1.0.
+     - The same path on the layout of release 1.1 is (figure from the release
+       1.1 run).
    * - The halo, the MX orientation and the bump spacing (4.18 um between
        the VDD_AON and VDD_SW landings) have not been tried in a chip
        floorplan or against a package rule.

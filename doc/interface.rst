@@ -5,7 +5,9 @@ Luffa-OMB (block ``luffa_omb``) accepts uncached reads, writes and fences from
 one mesh stop, issues each read and write as a single-beat AXI4 transaction to
 the I/O fabric, and returns read data and acknowledgements to the mesh. This
 document gives what is seen at the ports and in the configuration registers.
-The testbench and the reference model are written from it.
+The testbench and the reference model are written from it. It describes
+release 1.1, which differs from release 1.0 only in the outcome of a supply
+fault (`Supply faults`_) and in bit 5 of ``STATUS``.
 
 All times are in cycles of ``clk`` unless a clock is named. A signal is sampled
 on the rising edge of its clock. "Capture" of a request is the rising edge of
@@ -189,8 +191,9 @@ taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. Every valid access completes with no wait state. An
 access to an address that no register decodes, or with ``ahb_hsize`` other than
 2, gets the two-cycle ERROR response and has no effect. Writes to read-only
-registers are ignored with an OKAY response, except to ``ERR_COUNT``. A read in
-the cycle after a write to the same register returns the written value. In
+registers are ignored with an OKAY response, except to ``ERR_COUNT`` and to bit
+5 of ``STATUS``. A read in the cycle after a write to the same register
+returns the written value, except for ``STATUS.FAULT`` (see below). In
 reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is 0, and the first transfer
 after ``rst_n`` rises is served.
 
@@ -221,9 +224,9 @@ offset          name               access  fields
                                            while the switched region is idle
 0x008           ``RSP_CREDITS``    RW      [7:0] response credits agreed with the mesh stop,
                                            reset 16
-0x00C           ``STATUS``         RO      [0] ``IDLE``, [1] ``ISO``, [2] ``CORE_RESET``,
-                                           [3] ``PWR_ACK``, [4] ``DRAINING``, [14:8] window
-                                           entries in use
+0x00C           ``STATUS``         RO/W    [0] ``IDLE``, [1] ``ISO``, [2] ``CORE_RESET``,
+                                           [3] ``PWR_ACK``, [4] ``DRAINING``, [5] ``FAULT``,
+                                           reset 0, [14:8] window entries in use
 0x010           ``ERR_COUNT``      RO/W    [15:0] R and B responses with SLVERR or DECERR,
                                            saturating at 0xFFFF; a write of any value clears
                                            it
@@ -256,6 +259,17 @@ The region registers describe the I/O fabric's peripheral regions for
 ordering rule 1 (see `Peripheral regions`_). Software changes them only while
 no Device request is in the window, for example while the entry count of
 ``STATUS`` is 0. The bridge does not check this.
+
+``STATUS.FAULT`` is new in release 1.1, and in release 1.0 bit 5 reads 0. It is
+set by a supply fault (`Supply faults`_) and kept in the always-on region, so
+it reads correctly with VDD_SW off. It is cleared by ``rst_n``, or by a write
+to ``STATUS`` with bit 5 at 1 while the power controller holds the block off
+after the fault. That is the case from 8 ``clk_aon`` cycles after the fall of
+``pwr_good`` for as long as ``PWR_ACK`` reads 1, and never while ``PWR_ACK``
+reads 0. A write at any other time has no effect, and a fault in the same cycle
+as the write wins over it. The write clears the bit at the end of its data
+phase, so a read in the next cycle still returns 1. A write with bit 5 at 0
+changes nothing, and the other bits of ``STATUS`` ignore writes.
 
 Normal operation
 ----------------
@@ -413,21 +427,24 @@ event                       effect
 power-on reset              The power controller enters its initial state. It isolates the
                             switched region, holds it in reset and keeps ``pwr_ack`` at 0
                             until both are in place. Then, with ``pwr_good`` low, ``pwr_ack``
-                            rises within 8 ``clk_aon`` cycles of the reset, as after a supply
-                            fault. With ``pwr_good`` high and ``pwr_req`` high, ``pwr_ack``
-                            rises and the block is in the powered-down state. With
-                            ``pwr_good`` high and ``pwr_req`` low, the switched region comes
-                            up by the power-up steps: it is held in reset for at least 16
-                            cycles after ``rst_n`` rises, then isolation is released and
-                            request credits are returned. ``pwr_ack`` stays 0 throughout and
-                            never pulses. The configuration registers take their reset
-                            values as for ``rst_n``.
-``rst_n`` low alone         The configuration registers take their reset values. The
-                            switched region is reset and isolated: every request in flight
-                            and every response owed is dropped, and all outputs of the
-                            switched region are 0. The mesh stop, the fabric's AXI
-                            interconnect and AHB manager share this reset and drop their
-                            side of the traffic too. The power controller keeps its state.
+                            rises within 8 ``clk_aon`` cycles of the reset. This is no supply
+                            fault, ``FAULT`` stays 0, and the power-up steps begin once
+                            ``pwr_good`` is high with ``pwr_req`` low. With ``pwr_good`` high
+                            and ``pwr_req`` high, ``pwr_ack`` rises and the block is in the
+                            powered-down state. With ``pwr_good`` high and ``pwr_req`` low,
+                            the switched region comes up by the power-up steps: it is held in
+                            reset for at least 16 cycles after ``rst_n`` rises, then isolation
+                            is released and request credits are returned. ``pwr_ack`` stays 0
+                            throughout and never pulses. The configuration registers take
+                            their reset values as for ``rst_n``.
+``rst_n`` low alone         The configuration registers take their reset values and
+                            ``FAULT`` is cleared. The switched region is reset and isolated:
+                            every request in flight and every response owed is dropped, and
+                            all outputs of the switched region are 0. The mesh stop, the
+                            fabric's AXI interconnect and AHB manager share this reset and
+                            drop their side of the traffic too. The power controller keeps
+                            its state. If a supply fault held the block off, the power-up
+                            steps follow once ``pwr_good`` is high with ``pwr_req`` low.
 ``rst_n`` rises             The switched region stays in reset for at least 16 cycles, then
                             isolation is released and request credits are returned, if the
                             power controller is in its on state. The AHB slave serves a
@@ -472,20 +489,63 @@ power-up steps begin.
 Power-up:
 
 1. The package controller restores VDD_SW and drops ``pwr_req``.
-2. The bridge waits for ``pwr_good``, holds the switched region in reset for at
-   least 16 ``clk`` cycles after it is seen, releases isolation and then drops
-   ``pwr_ack``.
+2. The bridge waits for ``pwr_good`` and for ``FAULT`` to be 0, holds the
+   switched region in reset for at least 16 ``clk`` cycles after both are seen,
+   releases isolation and then drops ``pwr_ack``.
 3. Request credits are returned anew. The mesh stop treats the credits it held
    as void from the rise of ``pwr_ack``.
-
-A drop of ``pwr_good`` while ``pwr_req`` is low is a supply fault. The bridge
-then isolates the switched region and holds it in reset without a drain, and
-raises ``pwr_ack`` once both are in place, within 8 ``clk_aon`` cycles of the
-drop. Requests in flight are lost. It recovers by the
-power-up steps once ``pwr_good`` returns and ``pwr_req`` is low.
 
 The core clock stops at its root whenever the switched region is idle and
 ``GATE_EN`` is 1. Idle means no request captured or in flight, no response owed
 and no request credit left to return. Stopping the clock changes nothing at the
 ports: a flit captured while the clock is stopped is handled as in any other
 cycle.
+
+Supply faults
+~~~~~~~~~~~~~
+
+A supply fault is a low level of ``pwr_good`` while the switched region may be
+running: while ``pwr_ack`` is low, and at a power-up from the moment the power
+controller acts on the fall of ``pwr_req`` (within 3 ``clk_aon`` cycles of it)
+until ``pwr_ack`` falls. A low ``pwr_good`` is not recorded at the end of a
+power-down once ``ISO`` and ``CORE_RESET`` both read 1, where the power-down
+completes as usual, nor in a power-on reset or while ``rst_n`` is low, where
+the block stays powered down until ``pwr_good`` is high with ``pwr_req`` low.
+The package controller must drop ``pwr_good`` at least the warning time of
+*Luffa-OMB specification, Supply faults* before VDD_SW leaves its range, and
+both clocks must run while VDD_SW is on.
+
+A low pulse longer than one ``clk_aon`` cycle is always a fault, and so is one
+longer than one ``clk`` cycle while the power controller is up (from a few
+cycles after it acts on a power-up until a power-down has isolated the block). A shorter pulse is
+either a fault or has no effect, never anything in between. A fault has this
+outcome, in this order:
+
+==========================================  ======================================================
+when                                        at the ports
+==========================================  ======================================================
+at a ``clk`` edge at most 3 cycles after    Every output of the switched region is 0: no request
+``pwr_good`` falls, plus the clamp delay    credit, ``mesh_rsp_valid`` and the AXI valids low,
+                                            ``axi_rready`` and ``axi_bready`` at 0. At each edge a
+                                            receiver sees a whole transfer or none. A valid may
+                                            fall before its handshake, and a write may be left
+                                            with its AW taken and not its W, or the reverse.
+one cycle later                             The switched region is held in reset. Requests in
+                                            flight are lost, and the mesh stop gets no response
+                                            for them.
+within 8 ``clk_aon`` cycles of the fall     ``pwr_ack`` is high. ``STATUS`` reads ``FAULT``,
+                                            ``ISO``, ``CORE_RESET`` and ``PWR_ACK`` at 1.
+until ``FAULT`` is cleared                  The block stays so, whatever ``pwr_good`` and
+                                            ``pwr_req`` do.
+==========================================  ======================================================
+
+Before ``FAULT`` is cleared, the other side of the mesh links and of the AXI
+port must be reset, as *Luffa-OMB integration notes, Supply faults*
+describes. Once ``FAULT`` is 0, the power-up steps follow when ``pwr_good`` is
+high and ``pwr_req`` low. Request credits are then returned anew, and the
+count of unanswered responses starts at 0. ``FAULT`` may be cleared with
+VDD_SW still off, and the power-up then waits for ``pwr_good``.
+
+In release 1.0 the clamps closed up to 8 ``clk_aon`` cycles after ``pwr_good``
+fell, not on a ``clk`` edge, and the block powered up again by itself once
+``pwr_good`` returned with ``pwr_req`` low.

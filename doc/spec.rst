@@ -20,6 +20,12 @@ partition for VDD_SW would need an always-on buffer for every west and east
 port at the top level, outside the always-on region, and was rejected for that
 reason.
 
+This specification describes release 1.1. It differs from release 1.0 only in
+the always-on region, which isolates a supply fault on a ``clk`` edge within a
+stated warning time, records it in ``STATUS.FAULT`` and keeps the switched
+region off until software clears that bit (see `Supply faults`_). Release 1.1
+is applied as an ECO on the routed layout of release 1.0.
+
 The ports, registers, ordering rules at the ports, resets and power sequence
 are specified in *Luffa-OMB interface*. The sections below give the internal
 design. Counts are for the default window depth, W = 58 (see `Window
@@ -45,7 +51,8 @@ module                  function
 ``omb_retire``          R and B receive registers, completion store write and bank choice
 ``omb_resp``            response order lists, slot tags, drain, response credit counter
 ``omb_idle``            idle and drained detection, root clock gate enable
-``omb_aon``             always-on region with clamps, synchronizers and the units below
+``omb_aon``             always-on region with clamps, synchronizers, the supply-fault bit and
+                        the units below
 ``omb_ahb_regs``        AHB-Lite slave and configuration registers
 ``omb_pwr_ctrl``        power handshake controller on ``clk_aon``
 ``omb_pwr_seq``         isolation register, core reset and release count on ``clk``
@@ -403,7 +410,9 @@ Against the plan, the RTL saves the issue matrix and spends more on the
 payload of the three-entry skid queues (1,242) and on the per-slot response
 state (3,200). The region map (finding R18) adds 260 configuration registers
 and 11 other flip-flops to the always-on region, and four bits to each window
-entry and to stage 1.
+entry and to stage 1. Release 1.1 adds nine flip-flops to the always-on region
+(the fault bit, the fault request, the data-phase select of a ``STATUS`` write
+and three two-stage synchronizers), 408 in all.
 
 W is set after the first synthesis to the value in range whose cell count is
 nearest 50,000. The sizing run in ``runs/`` found 41,934 standard cells at
@@ -465,7 +474,10 @@ acts directly as the synchronous reset of the ``clk`` domain, with no internal
 synchronizer, so that the AHB slave serves a transfer in the first cycle after
 it rises. The ``clk_aon`` domain is reset by the power-on reset, ``aon_rst_n``
 ORed with ``rst_n`` through a two-flip-flop synchronizer on ``clk_aon``, so
-that it is reset only while both are low. No ASAP7 scan flip-flop has an
+that it is reset only while both are low. The one exception is the fault
+request of release 1.1, which the synchronized ``rst_n`` resets alone, so that
+a ``rst_n`` that clears the fault bit also drops a report of a fault that the
+bit has not yet taken (see `Supply faults`_). No ASAP7 scan flip-flop has an
 asynchronous reset. Only control state is reset (valid bits, counters,
 pointers, list flags and state machines). Datapath registers, tables and SRAM
 contents are read only under a valid bit that is reset. Synchronizers have no
@@ -491,17 +503,21 @@ power-on reset           The configuration registers and the sequencer are
                          high it then enters OFF and raises ``pwr_ack``.
                          Otherwise it enters RELEASE, and the core comes up as
                          after any power-up, 16 cycles after ``rst_n`` rises.
-``rst_n`` alone          The configuration registers take their reset values.
-                         The sequencer sets its hold and isolation registers
-                         and clears ``core_rst_n`` at the first edge with
-                         ``rst_n`` low, so the outputs of the switched region
-                         are clamped from that edge and its registers are
-                         reset at the next. After ``rst_n`` rises the
-                         release count keeps the hold register set for 16
-                         more cycles, and ``core_rst_n`` rises and isolation
-                         drops together one cycle after it, unless the power
-                         controller requests hold. The power controller keeps
-                         its state.
+``rst_n`` alone          The configuration registers and the fault bit take
+                         their reset values. The sequencer sets its hold and
+                         isolation registers and clears ``core_rst_n`` at the
+                         first edge with ``rst_n`` low, so the outputs of the
+                         switched region are clamped from that edge and its
+                         registers are reset at the next. After ``rst_n``
+                         rises the release count keeps the hold register set
+                         for 16 more cycles, and ``core_rst_n`` rises and
+                         isolation drops together one cycle after it, unless
+                         the power controller requests hold. The power
+                         controller keeps its state. If a fault holds it in
+                         OFF, it sees a good supply once the cleared fault
+                         bit has crossed to ``clk_aon``, and then powers the
+                         core up when ``pwr_good`` is high and ``pwr_req``
+                         low.
 ``aon_rst_n`` alone      No register changes. The power-on reset stays high
                          while the synchronized ``rst_n`` is high.
 =======================  ====================================================
@@ -524,15 +540,18 @@ Clock-domain crossings
 Every crossing is a single-bit level from a register through a two-flip-flop
 synchronizer (``omb_sync``).
 
-======================================  =========  =========  ==========================
+======================================  =========  =========  ====================================
 signals                                 from       to         use
-======================================  =========  =========  ==========================
+======================================  =========  =========  ====================================
 ``pwr_req``, ``pwr_good``               ports      clk_aon    power controller
-``rst_n``                               port       clk_aon    power-on reset
-drain, isolate and hold requests        clk_aon    clk        sequencer, core drain
-``pwr_ack``                             clk_aon    clk        ``STATUS.PWR_ACK``
+``pwr_good`` (release 1.1)              port       clk        isolation at a supply fault
+``rst_n``                               port       clk_aon    power-on reset, fault request
+drain, isolate and hold requests        clk_aon    clk        sequencer, core drain, fault clear
+fault request (release 1.1)             clk_aon    clk        fault bit
+``pwr_ack``                             clk_aon    clk        ``STATUS.PWR_ACK``, fault clear
 isolation, hold and drained registers   clk        clk_aon    power controller
-======================================  =========  =========  ==========================
+fault bit (release 1.1)                 clk        clk_aon    power controller, fault request
+======================================  =========  =========  ====================================
 
 The drained flag is the core's drained signal ANDed with the synchronized
 drain request and registered in the sequencer, because the core reports
@@ -619,7 +638,8 @@ Domains
 domain     supply      contents
 =========  ==========  =======================================================
 PD_AON     VDD_AON     ``omb_aon`` (configuration registers, power controller,
-                       sequencer, synchronizers and isolation clamps)
+                       sequencer, fault bit, synchronizers and isolation
+                       clamps)
 PD_SW      VDD_SW      ``omb_core`` and the ten SRAMs
 =========  ==========  =======================================================
 
@@ -643,25 +663,31 @@ Power controller and sequencer
 
 The port view of the handshake is given in *Luffa-OMB interface, Power
 sequence*. The power controller (``omb_pwr_ctrl``) runs on ``clk_aon`` and
-follows ``pwr_req`` and ``pwr_good``. The sequencer (``omb_pwr_seq``) runs on
+follows ``pwr_req`` and the supply. The sequencer (``omb_pwr_seq``) runs on
 ``clk`` and owns the isolation register, the hold register and the release
 count. The controller sends its drain, isolate and hold requests to the
 sequencer, and reads back the isolation and hold registers and the drained
 flag.
 
+The controller counts the supply as good while the synchronized ``pwr_good``
+is high, the synchronized fault bit is clear and its own fault request is
+clear. In release 1.0 it followed ``pwr_good`` alone. A recorded fault
+therefore keeps the controller in OFF just as a low ``pwr_good`` does (see
+`Supply faults`_).
+
 =========  ===================================  ==============================================
 state      requests and ``pwr_ack`` set         next state
 =========  ===================================  ==============================================
 INIT       drain, isolate, hold                 when isolation and hold are seen: OFF if
-                                                ``pwr_good`` is low or ``pwr_req`` high,
+                                                the supply is bad or ``pwr_req`` high,
                                                 else RELEASE
 RUN        none                                 DRAIN when ``pwr_req`` is high
 DRAIN      drain                                ISOLATE when drained is seen, RUN when
                                                 ``pwr_req`` drops first
 ISOLATE    drain, isolate                       HOLD when isolation is seen
 HOLD       drain, isolate, hold                 OFF when isolation and hold are seen
-OFF        drain, isolate, hold, ``pwr_ack``    RELEASE when ``pwr_req`` is low and
-                                                ``pwr_good`` high
+OFF        drain, isolate, hold, ``pwr_ack``    RELEASE when ``pwr_req`` is low and the
+                                                supply good
 RELEASE    drain, and ``pwr_ack`` if entered    RUN when isolation and hold are seen released
            from OFF
 =========  ===================================  ==============================================
@@ -671,21 +697,119 @@ RELEASE with ``pwr_ack`` at 0, so that a power-on with ``pwr_good`` high and
 ``pwr_req`` low brings the core up without a pulse on ``pwr_ack``. OFF raises
 ``pwr_ack``, and RELEASE clears it on the way to RUN.
 
-A low ``pwr_good`` in RUN, DRAIN, ISOLATE or RELEASE is a supply fault. The
+A bad supply in RUN, DRAIN, ISOLATE or RELEASE is a supply fault. The
 controller then enters HOLD at once and requests drain, isolation and hold
 together, without waiting for the drain. HOLD acknowledges only once the
-sequencer has confirmed isolation and hold, because a fault enters HOLD before
-the sequencer has acted. In INIT the same wait is part of the state, and a low
-``pwr_good`` sends it to OFF.
+sequencer has confirmed isolation and hold, because a fault can enter HOLD
+before the sequencer has acted. In INIT the same wait is part of the state, and
+a bad supply sends it to OFF.
 
-The sequencer sets its hold and isolation registers while ``rst_n`` is low or
-while the controller requests them. Once the hold request drops, a four-bit
-count keeps the hold register set for 16 more cycles. Isolation drops only
-after the hold register, at the edge at which ``core_rst_n`` rises, so that
-no clamp opens on a core that is still held. While the drain is requested the
+The sequencer sets its hold and isolation registers while ``rst_n`` is low,
+while the controller requests them, and from a supply fault until the fault
+bit is cleared. Once the hold request drops, a four-bit count keeps the hold
+register set for 16 more cycles. Isolation drops only after the hold register,
+at the edge at which ``core_rst_n`` rises, so that no clamp opens on a core
+that is still held. While the drain is requested the
 core returns no request credit, and it reports drained when no flit is on the
 link or in the receive register, every unit is empty and every response
 credit has returned.
+
+Supply faults
+~~~~~~~~~~~~~
+
+A supply fault is a low level of ``pwr_good`` while the switched region may be
+powered and unclamped. Release 1.1 handles it in the always-on region with the
+two registers below and three synchronizers. In release 1.0 the clamps closed
+only after ``pwr_good`` had crossed to ``clk_aon``, the controller had acted
+and its request had crossed back, up to 8 ``clk_aon`` cycles, and the core
+powered up again by itself once ``pwr_good`` returned.
+
+=================  ===========  ===================================  ================================
+register           clock        set by                               cleared by
+=================  ===========  ===================================  ================================
+fault bit          ``clk``      ``pwr_good`` low at its ``clk``      a clear write while the
+(``fault``,                     synchronizer while the               controller holds the block
+``STATUS.FAULT``)               synchronized hold request is low,    off, or ``rst_n``
+                                or the synchronized fault request
+fault request      ``clk_aon``  the synchronized ``pwr_good`` low    the synchronized fault bit, or
+(``fault_req``)                 while the controller is up (RUN,     the synchronized ``rst_n``
+                                DRAIN, ISOLATE or RELEASE, exactly
+                                while its hold request is low)
+=================  ===========  ===================================  ================================
+
+The ``clk`` side acts first. ``pwr_good`` has a two-flip-flop synchronizer of
+its own on ``clk`` (``u_sync_good``). While the controller's synchronized hold
+request is low, a low output of it sets the fault bit, the isolation register
+and the hold register at the same edge, without waiting for the controller. The clamps therefore
+close on a ``clk`` edge, so that each receiver sees a whole transfer or none
+(finding R21), at most three ``clk`` cycles after ``pwr_good`` falls plus the
+delay of the clamp tree. While the fault bit is set, the sequencer keeps
+isolation and hold set whatever the controller requests.
+
+Both sides record every fault that either sees (finding R24). A low
+``pwr_good`` that the ``clk_aon`` synchronizer samples while the controller is
+up sends the controller to HOLD, as in release 1.0, and also sets the fault
+request, which crosses to ``clk`` and sets the fault bit. The fault bit
+crosses back to ``clk_aon``, where it drops the request and makes the supply
+count as bad. A pulse that either synchronizer samples, or both, thus leads to
+the whole fault sequence: the clamps close, the switched region is held in
+reset, the controller passes HOLD to OFF and raises ``pwr_ack``, and the fault
+bit is set. A pulse that neither samples has no effect. From OFF the power-up
+steps do not begin while the bit is set, so no R, B or W of the old session
+can meet a new request (findings R19 and R20).
+
+A write to ``STATUS`` with bit 5 set clears the fault bit only while the
+controller holds the block off, that is while its synchronized ``pwr_ack``,
+isolate request and hold request are all high. At any other time the write
+has no effect, because it could overtake a fault that has not yet reached the
+controller, such as one in RELEASE with ``pwr_ack`` still high, and the block
+would resume after a brief close (finding R25). A fault in the same cycle as
+the clear wins. Once the cleared bit has crossed to ``clk_aon``, the
+controller leaves OFF by the normal power-up when ``pwr_good`` is high and
+``pwr_req`` low.
+
+While the hold request is high (in INIT, HOLD and OFF), a low ``pwr_good`` is
+no fault on either side, because isolation is closed and the core held. Both
+sides count a fault in RELEASE, the release count of the core reset included,
+so that the core never leaves reset after the supply has failed (finding
+R26).
+
+The package controller must drop ``pwr_good`` at least 5 ns before VDD_SW
+leaves its working range, so that every clamp has closed while the outputs of
+the switched region are still valid. Both clocks must run whenever VDD_SW is
+on, as in release 1.0. The warning time is derived from the path from the
+fall of ``pwr_good`` to the block output that the clamps reach last, at SS
+with the 5% late derate.
+
+==================================================  ========  ==============================
+part of the path                                    ps        source
+==================================================  ========  ==============================
+``pwr_good`` falls to the ``clk`` edge that sets    3,528     three cycles of 1,176 ps
+the isolation register, counted at the clock port
+clock tree to ``u_aon/u_seq.iso_q``                 340.6     routed layout of release 1.0
+clock to output of the isolation register           47.3      routed layout of release 1.0
+scan gate, inverters and ``iso_en`` buffers to the  287.8     routed layout of release 1.0
+west strip
+clamp ``u_clamp_rsp`` bit 254                       63.7      routed layout of release 1.0
+output buffer to ``mesh_rsp_data[254]``             92.7      routed layout of release 1.0
+total                                               4,360
+warning time                                        5,000
+==================================================  ========  ==============================
+
+The three cycles are counted at edges of the clock port. The first stage of
+the synchronizer sees each edge at least 300 ps later through the clock tree,
+more than the input path of ``pwr_good`` and the setup time of that stage
+(46 ps and 45 ps at the ``clk_aon`` synchronizer of release 1.0), so the count
+bounds the time to the edge from above. The last AXI output is reached at
+746.9 ps after the clock edge, and the status clamps that always-on registers
+read at 582.8 ps, both earlier than the response link.
+
+The ECO leaves the isolation register, its ``iso_en`` tree and the clamps of
+release 1.0 in place, so the rows after the first were timed on the routed
+layout of release 1.0 (the routed DEF of run R4), with parasitics extracted by
+the platform's rules and the constraints of mode ``func``. The same path on
+the layout of release 1.1 is (figure from the release 1.1 run). The total of
+4.36 ns is rounded up to 5 ns, which leaves 0.64 ns of margin.
 
 Idle detection and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1005,9 +1129,14 @@ Every flip-flop is on a scan chain, and no chain crosses a supply or a clock.
 chain  registers                           clock        flip-flops
 =====  ==================================  ===========  ===================
 0-7    switched region                     ``clk``      1,935 or 1,936
-8      always-on region                    ``clk``      380
-9      always-on region                    ``clk_aon``  19
+8      always-on region                    ``clk``      386
+9      always-on region                    ``clk_aon``  22
 =====  ==================================  ===========  ===================
+
+Release 1.1 adds six flip-flops on ``clk`` and three on ``clk_aon`` to the
+always-on region. The ECO stitches them into chains 8 and 9 next to the
+registers of the power sequence, so release 1.0's chains 8 and 9 (380 and 19)
+grow by six and three.
 
 Scan flip-flops are swapped in after the floorplan and power grid, each
 ``DFFHQN`` for the ``SDFH`` cell of the same drive and threshold voltage. The
@@ -1079,18 +1208,24 @@ layout database of the stage it checks, and counts every cell on VDD_SW as
 unpowered, tree and repair buffers included. It runs a power-down handshake,
 forces unknown every output of a VDD_SW cell that an always-on cell or an
 output port reads, drops and restores ``pwr_good`` and powers the region up
-again. It then drops ``pwr_good`` while running, as a supply fault, requires
-``pwr_ack`` within 8 ``clk_aon`` cycles, takes VDD_SW off in the same way
-once it is acknowledged, and recovers when ``pwr_good`` returns. At each power-down every VDD_SW register and clock gate loses its state
-(a change on the cell model's timing notifier sets it unknown), and every
-SRAM word is set unknown. Cells whose name and supply disagree are reported.
-While isolated every block output and every always-on register must be known.
-The payload outputs whose registers have no reset are unknown after any reset
-until a transfer loads them, so after the power-up the check requires every
-register and control output to be known and every other output that was
-known before the power-down. The simulation assumes that the package
-controller keeps VDD_SW up until ``pwr_ack`` answers a fault, and it runs no
-traffic, so requests lost in a fault are not simulated.
+again. It then drops ``pwr_good`` with traffic in flight, as a supply fault,
+and takes VDD_SW off in the same way at the warning time after the fall,
+without waiting for ``pwr_ack``. It requires ``pwr_ack`` within 8 ``clk_aon``
+cycles and the region to stay off until ``STATUS.FAULT`` is cleared over AHB,
+and then powers the region up again. At each power-down every VDD_SW register
+and clock gate loses its state (a change on the cell model's timing notifier
+sets it unknown), and every SRAM word is set unknown. Cells whose name and
+supply disagree are reported. While isolated every block output and every
+always-on register must be known. The payload outputs whose registers have no
+reset are unknown after any reset until a transfer loads them, so after the
+power-up the check requires every register and control output to be known and
+every other output that was known before the power-down. The simulation reports
+the length in ``clk_aon`` cycles of the planned power-down, the planned
+power-up and the fault sequence, which are (figure from the release 1.1 run).
+It has no cell delays, so it checks the clock edges within the warning time,
+and the delay of the clamp tree rests on the timing in `Supply faults`_. The
+simulation of release 1.0 kept VDD_SW up until ``pwr_ack`` answered a fault and
+ran no traffic.
 
 Protocol models
 ---------------

@@ -722,9 +722,10 @@ Open items
      - effect on integration
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
-   * - The warning time rests on the routed clamp tree of release 1.0.
-     - The same path on the layout of release 1.1 is (figure from the release
-       1.1 run).
+   * - The warning time of 5 ns rests on a static timing bound of 4.36 ns
+       at SS, and the isolation simulation has no cell delays.
+     - The package controller's own delay in detecting the supply's fall
+       comes on top and is not part of the figure.
    * - The halo, the MX orientation and the bump spacing (4.18 um between
        the VDD_AON and VDD_SW landings) have not been tried in a chip
        floorplan or against a package rule.

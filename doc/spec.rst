@@ -807,9 +807,10 @@ read at 582.8 ps, both earlier than the response link.
 The ECO leaves the isolation register, its ``iso_en`` tree and the clamps of
 release 1.0 in place, so the rows after the first were timed on the routed
 layout of release 1.0 (the routed DEF of run R4), with parasitics extracted by
-the platform's rules and the constraints of mode ``func``. The same path on
-the layout of release 1.1 is (figure from the release 1.1 run). The total of
-4.36 ns is rounded up to 5 ns, which leaves 0.64 ns of margin.
+the platform's rules and the constraints of mode ``func``. On the ECO's
+layout (``make warning-time``, ECO E1) the last output is reached 832.9 ps
+after the clock edge, against 832.1 ps on release 1.0, so the total stays
+4.36 ns. It is rounded up to 5 ns, which leaves 0.64 ns of margin.
 
 Idle detection and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

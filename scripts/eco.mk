@@ -7,7 +7,7 @@ ECO_SRC = $(ECO_OUT)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-function eco-synth eco base-check equiv-eco eco-gds eco-views
+.PHONY: eco-src eco-function eco-synth eco base-check equiv-eco eco-gds eco-views warning-time
 
 # the routed DEF of release 1.0, which the ECO must start from
 BASE_DEF_SHA256 = b1f1291479c607d1f762dadd1c7ba0fd652006b68222747823ff6178abe4ba70
@@ -68,6 +68,15 @@ signoff: eco-views
 	    || { echo "$$check: failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# the clamp delay behind the warning time, on the ECO's routed database (or another, by
+# WARNING_DATABASE)
+WARNING_DATABASE ?= $(ECO_OUT)/8_route.odb
+warning-time:
+	@mkdir -p $(ECO_OUT)/reports
+	WARNING_DATABASE=$(WARNING_DATABASE) OUT_DIR=$(ECO_OUT) $(PNR_COMMAND) flow/warning_time.tcl \
+	  > $(ECO_OUT)/reports/warning_time.txt 2>&1 || { tail -n 20 $(ECO_OUT)/reports/warning_time.txt; exit 1; }
+	@grep -E '^(start|outputs reached|arrival|earliest|latest)' $(ECO_OUT)/reports/warning_time.txt
 
 equiv-eco: eco eco-synth
 	$(EQUIV_ECO_COMMAND)

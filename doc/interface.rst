@@ -539,6 +539,12 @@ until ``FAULT`` is cleared                  The block stays so, whatever ``pwr_g
                                             ``pwr_req`` do.
 ==========================================  ======================================================
 
+A fall of ``pwr_good`` in the last ``clk_aon`` cycle of a power-up, after the
+controller has decided to end it, lets ``pwr_ack`` fall once and rise again
+within 3 ``clk_aon`` cycles, with the clamps closed throughout. The package
+controller should take ``pwr_ack`` as settled only 8 ``clk_aon`` cycles after a
+fall of ``pwr_good``, as the table gives.
+
 Before ``FAULT`` is cleared, the other side of the mesh links and of the AXI
 port must be reset, as *Luffa-OMB integration notes, Supply faults*
 describes. Once ``FAULT`` is 0, the power-up steps follow when ``pwr_good`` is

@@ -46,10 +46,10 @@ test                what it checks
                     ``ISO`` with ``pwr_ack`` low. In RELEASE twice with the core still in
                     reset, and twice after isolation is released, once 1 ns after a
                     ``clk_aon`` edge so that ``pwr_ack`` falls once before the fault raises it.
-                    The fabric offers the held R and B to the clamped block. Each fault is
-                    held for 200 to 400 cycles, then cleared, and a flit goes out in the cycle
-                    after the first request credit. After the first fault 16 responses leave
-                    with credits withheld.
+                    In RUN and DRAIN the fabric then offers the held R and B to the clamped
+                    block. Each fault is held for 200 to 400 cycles, then cleared, and a flit
+                    goes out in the cycle after the first request credit. After the first
+                    fault 16 responses leave with credits withheld.
 ``fault_pulses``    24 pulses of 0.05 to 15 ns at random phases in mid-traffic, four of them
                     over a ``clk_aon`` edge and no ``clk`` edge. Each ends as the whole fault
                     sequence or leaves the block undisturbed, judged from ``pwr_ack``,
@@ -65,10 +65,10 @@ test                what it checks
 ``reset_ports``     ``rst_n`` in mid-traffic, with held R released in the cycle before it:
                     nothing accepted from the first edge with ``rst_n`` low, ``STATUS`` in
                     the first cycle after the rise, the first credit 17 edges after it at the
-                    earliest and a flit in the next cycle. A fall of ``pwr_good`` while ``rst_n`` is low is no fault. A
-                    power-up with ``STATUS`` read in every cycle. A fault in the first
-                    ``clk_aon`` cycle after ``aon_rst_n`` rises, with an AHB read in the first
-                    ``clk`` cycle.
+                    earliest and a flit in the next cycle. A fall of ``pwr_good`` while
+                    ``rst_n`` is low is no fault. A power-up with ``STATUS`` read in every
+                    cycle. A fault in the first ``clk_aon`` cycle after ``aon_rst_n`` rises,
+                    with an AHB read in the first ``clk`` cycle.
 ==================  ==========================================================================
 
 On release 1.0
@@ -96,8 +96,8 @@ whose clamps were already 0. ``reset_ports`` fails there on its last part.
 On release 1.1
 --------------
 
-``make eco-function`` on the RTL of commit 7feabd7 fails two runs with the same
-miss:
+``make eco-function`` on the RTL of commit 7feabd7 failed two runs with the
+same miss:
 
 ::
 
@@ -110,23 +110,23 @@ miss:
    ERROR coverage     ... does not pass
    ERROR mutants      ... with no mutant on, run test=reset_aon,reset_aon_power ... does not pass
 
-When ``pwr_good`` falls in the last clock cycles of a power-up's core reset,
-the clk side takes no fault while the hold register is set, and the power
-controller has not yet seen the fall. The release count then ends the hold,
-the fault is taken one cycle later and the hold set again. For that cycle
-``STATUS`` reads ``ISO`` 1, ``CORE_RESET`` 0 and ``FAULT`` 0, 9 ``clk`` cycles
-after the fall, and the core leaves reset for a cycle behind closed clamps.
+When ``pwr_good`` fell in the last clock cycles of a power-up's core reset, the
+clk side took no fault while the hold register was set, and the power
+controller had not yet seen the fall. The release count then ended the hold,
+the fault was taken one cycle later and the hold set again. For that cycle
+``STATUS`` read ``ISO`` 1, ``CORE_RESET`` 0 and ``FAULT`` 0, 9 ``clk`` cycles
+after the fall, and the core left reset for a cycle behind closed clamps.
 *Luffa-OMB interface, Supply faults* requires the switched region to be held
 in reset from one cycle after the clamps close until ``FAULT`` is cleared.
 
-In a copy of the RTL whose clk side takes the fault while the synchronized
-hold request is low (``!pwr_good_clk && !hold_req_sync`` in ``omb_aon``), all
-twelve runs pass, and the sign-off command on that copy gives:
+Commit 057c421 makes the clk side take the fault while the synchronized hold
+request is low (``!pwr_good_clk && !hold_req_sync`` in ``omb_aon``). On it
+``make eco-function`` passes:
 
 =============================  ===========================  ==================
 check                          result                       bar
 =============================  ===========================  ==================
-bench                          16 of 16 items, 4.7 s        all
+bench                          16 of 16 items, 5.1 s        all
 coverage, lines and branches   98.5% and 98.7%              90%
 mutants, all and control       29 of 30 and 19 of 20        26 of 30, 14 of 20
 =============================  ===========================  ==================
@@ -134,13 +134,15 @@ mutants, all and control       29 of 30 and 19 of 20        26 of 30, 14 of 20
 The two survivors are those of release 1.0, which *Verification, Mutants*
 explains: ``GATE_EN`` held at 1 in the enable of the root clock gate (mutant
 19) and ``s1_addr`` loaded at every edge (now mutant 100). Two mutants of each
-draw were proved equivalent. An earlier version of this testbench, without the
+draw were proved equivalent. The lines not reached are the saturation of
+``ERR_COUNT``, the wait of INIT for isolation and hold, and the default state
+of the power controller. An earlier version of this testbench, without the
 checks of ``CORE_RESET`` after a fault, gave the same figures on the RTL of
-commit 7feabd7 itself.
+commit 7feabd7.
 
-Nineteen mutants of the fault logic made by hand in that copy (fault bit,
-fault request, clear condition, hold and isolation terms, ``STATUS`` bit) were
-run on the runs with power tests. Sixteen failed. The three that passed cannot
+Nineteen mutants of the fault logic, made by hand in a copy of that RTL (fault
+bit, fault request, clear condition, hold and isolation terms, ``STATUS`` bit),
+were run on the runs with power tests. Sixteen failed. The three that passed cannot
 be told apart at the ports: isolation kept only by the hold register, the hold
 register set one cycle after the isolation register, and the supply counted
 bad without the fault request while the synchronized fault bit already covers

@@ -6,9 +6,51 @@ writes and fences from the cores, keeps only the order that the ordering rules
 require, issues each read and write as a single-beat AXI4 transaction, and
 returns read data and acknowledgements to the mesh. It is built in ASAP7 for
 850 MHz with about 54,000 cells and ten SRAM macros, on a switched supply
-(VDD_SW) with an always-on region (VDD_AON) along its south edge.
+(VDD_SW) with an always-on region (VDD_AON) in three strips along its south,
+west and east edges.
 
-![routed layout](runs/route4/route.png)
+![the block without wires: SRAM macros in green, the always-on strips in blue
+with their cells in yellow, pins on the die edges](runs/eco1/overview.png)
+
+## Release 1.1
+
+Release 1.1 adds the handling of a supply fault (a fall of `pwr_good` while
+the block may be running) as a functional ECO on the routed layout of release
+1.0. It changes only the always-on region:
+
+- `pwr_good` has a two-flip-flop synchronizer of its own on `clk`, so the
+  clamps close on a `clk` edge at most three cycles after it falls. The
+  package controller must drop `pwr_good` at least 5 ns before VDD_SW leaves
+  its range; the path behind that figure takes 4.36 ns at SS on the ECO's
+  layout (`make warning-time`).
+- A fault that either clock domain samples always leads to the whole fault
+  sequence: clamps closed, the switched region held in reset, `pwr_ack` high
+  and `STATUS.FAULT` set.
+- The block stays off until software clears `STATUS.FAULT` (bit 5, written
+  with 1 while the block is held off) or `rst_n` resets it, after the AXI path
+  and the mesh stop's side have been reset (integration notes, Supply faults).
+- Every port, budget and clamp value and the planned power-down and power-up
+  stay as in release 1.0.
+
+Release 1.0's RTL and testbench stay as they are. The RTL and testbench
+changes are `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to
+a copy. `make eco` rebuilds release 1.0, checks that its routed DEF is
+release 1.0's (SHA-256 b1f12914), and runs the scripted ECO stage
+(`flow/eco.tcl` with the patch `eco/release_1_1.tcl`), which adds 40 cells in
+the south always-on strip, moves no cell of release 1.0 and reroutes 72 nets
+(runs/eco1.rst). The sign-off configuration of release 1.1 is
+`signoff/luffa_omb_eco.toml`: release 1.0's limits, a `[frozen]` table that
+keeps placement, pins and outline of release 1.0, the equivalence checks
+against the resynthesized RTL of release 1.1, and its own targets (no cell of
+release 1.0 moved or removed, at most 100 cells added).
+
+Status of the release: the whole sign-off run of release 1.1 (F7,
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--record` in a clean checkout of
+commit 0e61e86) has started and has not yet ended, so release 1.1 is not yet
+signed off. Each new bench test fails on release 1.0 and passes on release
+1.1 (runs/bench_1_1.rst), and the isolation simulation with VDD_SW collapsing
+at the warning time fails on release 1.0 and passes on release 1.1
+(runs/isolation_1_1.rst).
 
 ## Release 1.0
 

@@ -171,8 +171,17 @@ listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the gating check and its failing case, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run |
-| `make signoff` | every stage to the GDS and the hand-off views, then the whole sign-off run and the own checks on the routed layout, the model check included (outside CI; the whole run took 4 h 53 min in F6, the sign-off command 4 h 29 min of it, most of it in the constraint audits) |
+| `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the gating check and its failing case, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run, all for release 1.0; then testbench, coverage and mutants on the RTL copy of release 1.1 and the new tests run on release 1.0's RTL, where each must fail |
+| `make signoff` | release 1.1: release 1.0 to its routed layout, the ECO, its GDS and hand-off views, then the whole sign-off run of `signoff/luffa_omb_eco.toml` and the own checks on the ECO's layout, the isolation simulation with VDD_SW collapsing 5 ns after `pwr_good` falls (outside CI; about five hours, most of it in the constraint audits) |
+| `make signoff-1.0` | the same for release 1.0 and `signoff/luffa_omb.toml` (F6 took 4 h 53 min) |
+| `make eco` | release 1.0's routed layout, checked against its DEF's SHA-256, and the ECO stage into `build/luffa_omb_eco/` |
+| `make eco-gds`, `make eco-views` | the GDS and the hand-off views of the ECO's layout |
+| `make eco-src`, `make eco-synth` | the RTL and testbench copy of release 1.1 with `eco/*.patch` applied, and its synthesis with release 1.0's settings |
+| `make equiv-eco` | the ECO's routed netlist against the RTL of release 1.1 |
+| `make eco-function` | testbench, coverage and mutants on the RTL of release 1.1 through the sign-off command |
+| `make eco-bench-on-1.0` | each new or changed test of release 1.1 on release 1.0's RTL; fails unless every one fails |
+| `make warning-time` | the clamp delay behind the warning time on the ECO's layout (`WARNING_DATABASE` names another) |
+| `make eco-pictures` | the README picture and the close-up of the ECO's cells |
 | `make dpl` | synthesis through detailed placement into `build/luffa_omb/` |
 | `make route`, `make gds` | clock trees and their trim, routing, fill and the GDS |
 | `make views` | GDS, LEF abstract with VDD_SW, VDD_AON and VSS, Liberty at SS and FF, flat and hierarchical netlists, SPEF, the SDC of each mode and the UPF, in `build/luffa_omb/views/` |

@@ -120,3 +120,43 @@ that the stage already holds. The two differ only before the first flit after
 a reset, or after a flit sent while the core is in reset, which the link does
 not allow. The stage is then not valid, and the difference reaches only the
 write data pins of the header macros while their write enable is low.
+
+Release 1.1
+-----------
+
+The testbench of release 1.1 is release 1.0's with the supply-fault behaviour
+of *Luffa-OMB interface, Supply faults*. It is kept as ``eco/tb.patch``, which
+``make eco-src`` applies with the RTL patch to a copy, and the sign-off
+configuration of release 1.1 runs it. The twelve-run limit is kept by joining
+``reset_aon`` and ``reset_aon_power`` into one run, so the run list differs
+from the table above in two rows.
+
+============================================================  ==============================================
+run                                                           what it checks
+============================================================  ==============================================
+``+test=reset_aon,reset_aon_power``                           as in release 1.0, and a fall of ``pwr_good``
+                                                              early in a power-up is a fault that waits for
+                                                              the clear
+``+test=power,supply_fault``                                  as in release 1.0, each fault ending with the
+                                                              clear of ``FAULT``
+``+test=fault_states,fault_pulses,fault_hold,reset_ports``    a fault in RUN, DRAIN, ISOLATE and RELEASE
+                                                              with R, B and half AW and W pairs owed,
+                                                              ``pwr_good`` pulses of 0.05 to 15 ns at random
+                                                              phases, clears that must do nothing and the
+                                                              hold-off until the clear, nothing accepted in
+                                                              reset, and accesses in the first cycle after
+                                                              each reset and after the clear
+============================================================  ==============================================
+
+``make eco-bench-on-1.0`` runs each new or changed test alone on release 1.0's
+RTL and fails unless every one fails there, and CI runs it with
+``make eco-function``. On the RTL of release 1.1 the sign-off command caught
+29 of 30 mutants over all modules and 19 of 20 in the control logic, with
+lines at 98.5% and branches at 98.7% (``make eco-function`` on commit
+057c421). The survivors are release 1.0's two, mutant 19 and the reload of
+``s1_addr`` above, drawn as mutant 100 in release 1.1. Three of 19 further
+mutants of the fault logic, made by hand outside the sign-off command, survive
+the bench: they change nothing at the ports, or show ``CORE_RESET`` one read
+after ``ISO``, which the interface allows. The gate simulation of the new
+tests runs only in the sign-off command's whole run, and no pulse of
+``pwr_good`` is applied in DRAIN or ISOLATE.

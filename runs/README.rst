@@ -23,6 +23,7 @@ T1     5e41df2       audit trace probes     n/a       n/a         n/a     n/a   
 A1     5e41df2       constraint audits      n/a       n/a         n/a     n/a       n/a    23,851 um2 cells and macros   audits_a1.rst
 F5     df0dd6d       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f5.rst
 F6     7f5c3e5       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f6.rst
+E1     0e61e86       ECO on R4's routing    +43.5     0           +9.0    0         0      23,857 um2 cells and macros   eco1.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -58,3 +59,8 @@ from a clean checkout of commit 7f5c3e5 with an empty build folder. It rebuilt
 every stage to the routed DEF of R4 (SHA-256 b1f12914) and ended
 ``SIGNOFF PASS``, 28 checks passed and none failed; the own checks that
 followed passed. Release 1.0 is built from commit 7f5c3e5.
+
+E1 is the ECO of release 1.1 (``make eco``) on the routed database of release
+1.0, rebuilt by the flow and checked against R4's routed DEF. Its slack and
+hold are the flow's own after the ECO's detailed routing, and the area counts
+its 40 added cells.

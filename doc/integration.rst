@@ -289,9 +289,28 @@ core reset at power-up                                 at least 16 ``clk`` cycle
 drain at power-down                                    set by the traffic in flight and
                                                        the return of response credits,
                                                        no bound
-power-down and power-up with no traffic, and the       (figure from the release 1.1 run)
-fault sequence, in the isolation simulation
 =====================================================  ===================================
+
+The isolation simulation of release 1.1 measured these lengths on the ECO's
+routed netlist, without cell delays, with the traffic that it runs (11 R and
+14 B owed at the power-down request).
+
+=====================================================  ======  ==========  ==============
+sequence                                               ns      ``clk``     ``clk_aon``
+                                                               cycles      cycles
+=====================================================  ======  ==========  ==============
+planned power-down, ``pwr_req`` rise to ``pwr_ack``    130.0   110.5       13.0
+rise
+planned power-up, ``pwr_req`` fall to ``pwr_ack``      80.0    68.0        8.0
+fall
+planned power-up, ``pwr_req`` fall to the first        83.9    71.3        8.4
+request credit
+supply fault, ``pwr_good`` fall to ``pwr_ack`` rise    34.0    28.9        3.4
+supply fault, ``pwr_good`` fall to the last block      3.48    3.0         0.35
+output at its clamp value
+power-up after the clear, ``pwr_good`` rise to         80.0    68.0        8.0
+``pwr_ack`` fall
+=====================================================  ======  ==========  ==============
 
 The package controller should wait for each edge of ``pwr_ack`` rather than
 for a fixed time.
@@ -685,17 +704,21 @@ Hand-off views
      - ``make signoff``
      - estimate (`Supplies and bumps`_)
    * - idle power
-     - run F6
+     - ECO E1
      - ``make idle-power``
-     - 2.8% of full load (0.593 mW against 21.078 mW, standard cells at the
-       TT corner, routed netlist), estimate
+     - 3.0% of full load (0.679 mW against 22.798 mW, standard cells at the
+       TT corner, routed netlist with its extracted parasitics), estimate;
+       release 1.0 gives 2.9% the same way (2.8% in F6, with parasitics
+       estimated from placement)
    * - isolation
-     - run F6, release 1.1 run
+     - run F6, ECO E1
      - ``make isolation-sim``
      - release 1.0: pass on the routed netlist through a power-down handshake
-       and a supply fault. Release 1.1, with VDD_SW collapsing at the warning
-       time after a supply fault with traffic in flight: (figure from the
-       release 1.1 run)
+       and a supply fault. Release 1.1, with VDD_SW collapsing 5 ns after a
+       supply fault with traffic in flight: pass on the ECO's routed netlist,
+       725 clamped output bits and 416 always-on registers known, clamps
+       closed 3.48 ns after the fall; release 1.0's netlist fails it with 765
+       unknown signals
    * - scan shift, reset
      - run F6
      - ``make scan-shift``, ``make reset-sim``

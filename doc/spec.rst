@@ -1221,8 +1221,9 @@ always-on register must be known. The payload outputs whose registers have no
 reset are unknown after any reset until a transfer loads them, so after the
 power-up the check requires every register and control output to be known and
 every other output that was known before the power-down. The simulation reports
-the length in ``clk_aon`` cycles of the planned power-down, the planned
-power-up and the fault sequence, which are (figure from the release 1.1 run).
+the length of the planned power-down, the planned power-up and the fault
+sequence, on the ECO's routed netlist 13.0, 8.0 and 3.4 ``clk_aon`` cycles
+(*Luffa-OMB integration notes, Power sequence*).
 It has no cell delays, so it checks the clock edges within the warning time,
 and the delay of the clamp tree rests on the timing in `Supply faults`_. The
 simulation of release 1.0 kept VDD_SW up until ``pwr_ack`` answered a fault and

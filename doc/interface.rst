@@ -417,7 +417,11 @@ sees ``rst_n`` on ``clk_aon`` through a two-flip-flop synchronizer.
 
 At power-on both resets must be low together for at least 4 ``clk_aon``
 cycles (two for the synchronizer, one to apply the reset and one of margin).
-``rst_n`` must always be held low for at least 2 ``clk`` cycles. After the
+``rst_n`` must always be held low for at least 2 ``clk`` cycles. A ``rst_n``
+that is to clear ``STATUS.FAULT`` after a supply fault must be low for at
+least 3 ``clk_aon`` cycles, because a fault that the power controller has
+seen and not yet handed to the ``clk`` side is dropped only through the
+synchronized ``rst_n`` and would otherwise set the bit again. After the
 power-on reset each reset may come alone, and ``aon_rst_n`` alone has no
 minimum length.
 

@@ -115,10 +115,12 @@ estimates.
 
 RTL freeze: the RTL is frozen at commit a0d10af. A change to `rtl/` after it
 needs a reason from a report, a review finding or a failing test, named in its
-commit. Coverage runs in CI from the freeze on.
+commit. Release 1.1 leaves `rtl/` as it is; its RTL is `eco/rtl.patch`, whose
+commits name their reasons (7feabd7, 057c421). Coverage runs in CI from the
+freeze on, for release 1.0 and for the RTL copy of release 1.1.
 
 Closed: the specification and interface, the design review with its covering
-runs (R1 to R18), the protocol models, the reference model, the full RTL at
+runs (R1 to R26), the protocol models, the reference model, the full RTL at
 W = 58, the testbench (twelve runs) and the gating check beside it,
 constraints for the three modes, the flow from synthesis through routing and
 the GDS with scan, the clock trees and their trim on trial routes, port
@@ -128,30 +130,37 @@ abstract whose supply straps on M8 and M9 are pins and timing models within
 1.6 ps of flat timing (runs/timing_model.rst, runs/handoff.rst), the models'
 clock tree arcs reconciled with the clock report (`make clock-arcs`), the
 integration notes, the measured results, and release 1.0 with its whole
-sign-off run F6. The synthesized netlist has 53,624 cells with the region
-registers (53,614 by the sign-off command's count).
+sign-off run F6. For release 1.1: the supply-fault RTL and its testbench as
+patches, each new test failing on release 1.0, the ECO stage on release 1.0's
+routed database, equivalence of the ECO's netlist with the RTL of release 1.1,
+the isolation simulation with VDD_SW collapsing at the warning time and the
+measured lengths of the power handshakes (runs/isolation_1_1.rst), the
+warning time, idle power on routed parasitics, the pictures, and the own
+checks on the ECO's layout (scan shift of 15,895 flip-flops, reset,
+isolation, Vt mix, clock report, idle power, floorplan, UPF and model check,
+all passed on a build identical to F7's).
 
 Open, each with its best figure and cause:
 
+- Release 1.1 is not signed off until its whole sign-off run F7 ends with
+  `SIGNOFF PASS` (started 19:50 on 2026-12-21 in a clean checkout of commit
+  0e61e86).
 - The SRAMs have typical timing and power views only, so every SRAM path and
   their share of power, IR drop and idle power are estimates (IR drop at 1.25
-  times the power 1.57% at worst, idle power 2.8%, both from F6).
-- The isolation simulation runs no traffic, so requests lost in a supply
-  fault are not simulated, and it assumes that VDD_SW stays up until
-  `pwr_ack` answers a fault (specification, integration notes).
-- The recovery of the AXI side from a supply fault is not specified: a
-  clamped valid may leave an R or B owed by the fabric. Until it is, a fault
-  should be followed by a reset of the bridge, its mesh stop and its AXI
-  interconnect together (integration notes, open items).
-- The power-down and power-up handshakes have no measured length. The
-  isolation simulation allows 400 `clk_aon` cycles for each edge of `pwr_ack`
-  and passes.
+  times the power 1.57% at worst in F6, idle power 3.0% on the ECO's layout).
+- The warning time of 5 ns rests on a static timing bound of 4.36 ns at SS;
+  the isolation simulation has no cell delays, and the package controller's
+  own detection delay is not included.
+- The testbench applies no `pwr_good` pulse in DRAIN or ISOLATE, and three of
+  19 hand-made mutants of the fault logic survive it (doc/verification.rst).
+- `OMB_ID` still reads version 2 in release 1.1, so software cannot tell the
+  releases apart by it.
 - Only scan shift is constrained and simulated; there is no capture mode and
   no test pattern.
-- Mutant 99 survives and cannot be told apart at the ports or registers.
-  Mutant 19 survives in the sign-off command's count, and `make gating-check`
-  catches it at the SRAMs' clock pins, which the sign-off bench may not
-  reach (doc/verification.rst).
+- Mutant 99 of release 1.0 (100 in release 1.1) survives and cannot be told
+  apart at the ports or registers. Mutant 19 survives in the sign-off
+  command's count, and `make gating-check` catches it at the SRAMs' clock
+  pins, which the sign-off bench may not reach (doc/verification.rst).
 - The halo, the MX orientation and the bump spacing have not been tried in a
   chip floorplan or against a package rule.
 - The sign-off command's constraint audits trace every port alone and take

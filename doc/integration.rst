@@ -357,8 +357,9 @@ Recovery from a supply fault:
    VDD_SW still off.
 
 A ``rst_n`` of the whole stack (the bridge, its mesh stop, its AXI
-interconnect and the AHB manager) replaces steps 2 to 4, because it resets
-every side of the links and also clears ``FAULT``.
+interconnect and the AHB manager), held low for at least 3 ``clk_aon``
+cycles, replaces steps 2 to 4, because it resets every side of the links and
+also clears ``FAULT``.
 
 Resets
 ------

@@ -24,6 +24,7 @@ A1     5e41df2       constraint audits      n/a       n/a         n/a     n/a   
 F5     df0dd6d       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f5.rst
 F6     7f5c3e5       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f6.rst
 E1     0e61e86       ECO on R4's routing    +43.5     0           +9.0    0         0      23,857 um2 cells and macros   eco1.rst
+F7     0e61e86       sign-off of the ECO    +57.0     0           +7.9    0         0      23,857 um2 cells and macros   signoff_f7.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -64,3 +65,9 @@ E1 is the ECO of release 1.1 (``make eco``) on the routed database of release
 1.0, rebuilt by the flow and checked against R4's routed DEF. Its slack and
 hold are the flow's own after the ECO's detailed routing, and the area counts
 its 40 added cells.
+
+F7 is the release run of release 1.1: ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--record`` in a clean checkout of commit 0e61e86, which
+rebuilt release 1.0's routed DEF and the ECO (DEF SHA-256 8bc27de2) and ended
+``SIGNOFF PASS``, 29 checks passed and none failed, the frozen and
+equivalence checks among them. Release 1.1 is built from commit 0e61e86.

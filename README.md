@@ -44,13 +44,27 @@ keeps placement, pins and outline of release 1.0, the equivalence checks
 against the resynthesized RTL of release 1.1, and its own targets (no cell of
 release 1.0 moved or removed, at most 100 cells added).
 
-Status of the release: the whole sign-off run of release 1.1 (F7,
-`make signoff THREADS=8 SIGNOFF_OPTIONS=--record` in a clean checkout of
-commit 0e61e86) has started and has not yet ended, so release 1.1 is not yet
-signed off. Each new bench test fails on release 1.0 and passes on release
-1.1 (runs/bench_1_1.rst), and the isolation simulation with VDD_SW collapsing
-at the warning time fails on release 1.0 and passes on release 1.1
-(runs/isolation_1_1.rst).
+Release 1.1 is built from commit 0e61e86. Run F7, the release run, is
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--record` in a clean checkout of that
+commit: it rebuilt release 1.0's routed DEF (SHA-256 b1f12914), ran the ECO to
+the ECO's routed DEF (SHA-256 8bc27de2), and the sign-off command ended:
+
+    SIGNOFF PASS luffa_omb_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+The frozen check found placement, pins and outline of release 1.0 unchanged,
+with 40 cells added and 80 nets rerouted, and the equivalence checks proved
+the ECO's netlist equal to the resynthesized RTL of release 1.1. The record is
+[runs/signoff_f7.rst](runs/signoff_f7.rst), with a table of release 1.0
+against release 1.1. Each new bench test fails on release 1.0 and passes on
+release 1.1 (runs/bench_1_1.rst), and the isolation simulation with VDD_SW
+collapsing at the warning time fails on release 1.0 and passes on release 1.1
+(runs/isolation_1_1.rst). The commit that declares the release adds to
+0e61e86 only records, documents, the README, the figures that F7 wrote to
+`runs/signoff.csv`, the `warning-time` target with its script, and the
+picture options; of these the sign-off command reads only `runs/signoff.csv`,
+in its record check. Release 1.1 is not declared to the sign-off command with
+`--release`, because items stay open (below).
 
 ## Release 1.0
 
@@ -82,34 +96,36 @@ not declared to the sign-off command with `--release`, because items stay open
 ## Targets and results
 
 Each figure names the run or check that made it, and the run table in
-[runs/README.rst](runs/README.rst) gives the commit of each run. F6 is the
-release run; its own checks are those that `make signoff` ran after the
-sign-off command, on the routed netlist and DEF. Timing is at the SS
+[runs/README.rst](runs/README.rst) gives the commit of each run. F7 is the
+release run of release 1.1 and F6 that of release 1.0; their own checks are
+those that `make signoff` ran after the sign-off command, on the routed
+netlist and DEF. Timing is at the SS
 corner (0.63 V, 100 C) in mode `func`, with 5% derates and 25 ps of setup
 uncertainty. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +57.6 ps (SS), worst hold +6.7 ps (FF) | F6 |
-| constraint audits: sdc, constrained, exceptions, clocks | pass | pass: 30 of 30, 26 of 26, 3 of 3, 24 of 24 | F6 |
+| setup and hold, every mode, SS and FF | slack at least 0 | pass in all 54 items of the sign-off command's slack check; worst setup +57.0 ps (SS), worst hold +7.9 ps (FF) | F7 (F6: +57.6, +6.7) |
+| constraint audits: sdc, constrained, exceptions, clocks | pass | pass: 30 of 30, 26 of 26, 3 of 3, 24 of 24 | F7 |
 | clock `clk`, setup at SS, func | 850 MHz (1.176 ns) | +43.1 ps after routing (flow's extraction); hold +22.0 ps at SS, +7.2 ps at FF | R4, runs/route4.rst |
-| capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | F6, bench `+test=workload` |
-| requests issued per cycle | at least 1.0 | 1.0 | F6, bench `+test=workload` |
-| 32-byte returns per cycle | at least 1.0 | 1.0 | F6, bench `+test=workload` |
-| cells | about 50,000 planned, 1.5 times as a bound | 53,614 after synthesis at W = 58 (sign-off's count); 64,885 after routing, fill and taps apart | F6 |
-| SLVT share | at most 32% of cells | 3.3% of 64,885 cells after routing | F6, `make vt-mix` |
+| capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | F7, bench `+test=workload` |
+| requests issued per cycle | at least 1.0 | 1.0 | F7, bench `+test=workload` |
+| 32-byte returns per cycle | at least 1.0 | 1.0 | F7, bench `+test=workload` |
+| cells | about 50,000 planned, 1.5 times as a bound | 53,227 after resynthesis of release 1.1 (sign-off's count; 53,614 for release 1.0); 64,925 after the ECO's routing, fill and taps apart (64,885 for release 1.0) | F7, F6 |
+| SLVT share | at most 32% of cells | 3.3% of 64,925 cells after the ECO | F7, `make vt-mix` |
 | outline | die area at most 42,215 um2, the outline of the RTL freeze | die 168.48 x 250.56 um (42,214 um2), fixed in the floorplan script; core 164.16 x 246.24 um, 53.0% at the floorplan, 58.6% after routing | F6, R4, `make check-floorplan` |
-| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations; sign-off routing, DRC and LVS pass | R4, F6 |
-| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | at 1.25 x: VDD_SW 1.51%, VSS 1.57%, VDD_AON 0.57%; measured VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | F6, runs/measured.rst |
-| idle power | at most 15% of full load | 2.8% (0.593 mW against 21.078 mW, routed netlist, typical corner, macros apart; estimate) | F6, `make idle-power` |
-| isolation simulation | no unknown block output or always-on flip-flop | pass on the routed netlist through a power-down handshake and a supply fault, every VDD_SW cell unpowered and its state lost | F6, `make isolation-sim` |
-| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,886 flip-flops, routed netlist | F6, `make scan-shift` |
-| reset, four-state | no control output unknown | pass, routed netlist | F6, `make reset-sim` |
+| routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations (R4, E1); sign-off routing, DRC and LVS pass | F7 |
+| frozen layout of release 1.0 | placement, pins and outline unchanged | 0 changes; 40 cells added, 0 moved, removed or resized; 80 nets rerouted | F7 |
+| static IR drop, each supply | 3% at 1.25 x workload power (2.4% at the measured power) | at 1.25 x: VDD_SW 1.51%, VSS 1.57%, VDD_AON 0.57%; measured VDD_SW 1.21%, VSS 1.26%, VDD_AON 0.46% (estimate: SRAM power from the 2.5 mW each) | F7, runs/measured.rst |
+| idle power | at most 15% of full load | 3.0% (0.679 mW against 22.798 mW, routed netlist with its extracted parasitics, typical corner, macros apart; estimate); release 1.0 2.8% with parasitics from placement | F7, `make idle-power` |
+| isolation simulation | no unknown block output or always-on flip-flop | pass on the ECO's routed netlist with traffic, VDD_SW collapsing 5 ns after `pwr_good` falls, clamps closed 3.48 ns after the fall; release 1.0's netlist fails it | F7, `make isolation-sim` with `--collapse` |
+| scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,895 flip-flops, the ECO's routed netlist | F7, `make scan-shift` |
+| reset, four-state | no control output unknown | pass, the ECO's routed netlist | F7, `make reset-sim` |
 | timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F6, `make model-check` |
-| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F6, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 99 cannot be told apart | F6; doc/verification.rst |
-| coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F6 |
+| clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F7, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on release 1.1; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 100 (99 in release 1.0) cannot be told apart | F7; doc/verification.rst |
+| coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F7 |
 
 ## Status
 
@@ -142,9 +158,6 @@ all passed on a build identical to F7's).
 
 Open, each with its best figure and cause:
 
-- Release 1.1 is not signed off until its whole sign-off run F7 ends with
-  `SIGNOFF PASS` (started 19:50 on 2026-12-21 in a clean checkout of commit
-  0e61e86).
 - The SRAMs have typical timing and power views only, so every SRAM path and
   their share of power, IR drop and idle power are estimates (IR drop at 1.25
   times the power 1.57% at worst in F6, idle power 3.0% on the ECO's layout).

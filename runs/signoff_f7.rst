@@ -116,7 +116,7 @@ Own checks
 ``make signoff`` then ran the own checks on the ECO's routed netlist and
 layout: scan shift, reset, the isolation simulation with VDD_SW collapsing 5
 ns after ``pwr_good`` falls, Vt mix, clock report, idle power, floorplan,
-UPF and model check. These passed:
+UPF and model check. All passed:
 
 ::
 
@@ -128,6 +128,16 @@ UPF and model check. These passed:
    clock report: 0 misses against slow skew 60 ps and insertion 450 ps, fast skew 40 ps
      and insertion 300 ps, PASS
 
-The idle power, floorplan, UPF and model checks were still running when
-this record was first written; their results follow below once known.
+::
+
+   idle power: standard cells 0.679 mW idle against 22.798 mW at full load, 3.0% (limit 15%),
+     routed parasitics, PASS
+   floorplan check: PASS (0 failures)
+   upf check: 736 clamps with their sources, 2 signals, 3 instances, 0 ports; 0 errors
+   model check ss: PASS (largest difference 1.6 ps, output setup, over 1,446 ports)
+   model check ff: PASS (largest difference 0.8 ps, output setup)
+
+The hierarchical hand-off netlist of the views was proved equal to the flat
+routed one (``EQUIVALENT (mode strict)``) before the sign-off command started.
+``make signoff`` ended at 00:43 with status 0, 5 h 06 min after it started.
 

@@ -122,7 +122,7 @@ estimates.
 | isolation simulation | no unknown block output or always-on flip-flop | pass on the ECO's routed netlist with traffic, VDD_SW collapsing 5 ns after `pwr_good` falls, clamps closed 3.48 ns after the fall; release 1.0's netlist fails it | F7, `make isolation-sim` with `--collapse` |
 | scan shift through every chain | pattern at each scan output | pass, 10 chains, 15,895 flip-flops, the ECO's routed netlist | F7, `make scan-shift` |
 | reset, four-state | no control output unknown | pass, the ECO's routed netlist | F7, `make reset-sim` |
-| timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F6, `make model-check` |
+| timing model against flat timing | within a few ps | 1.6 ps at SS, 0.8 ps at FF, largest over 1,446 ports | F7, `make model-check` |
 | clock skew and insertion | skew 60 ps at SS, 40 ps at FF; insertion 450 and 300 ps | skew 47.3 ps at SS, 25.1 ps at FF; insertion 305 to 352 ps at SS | F7, `make clock-report` (R3: 61.5 ps, R2: 86.2 ps) |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on release 1.1; survivor 19 is caught by `make gating-check` at the SRAMs' clock pins, which the sign-off bench may not reach; 100 (99 in release 1.0) cannot be told apart | F7; doc/verification.rst |
 | coverage of lines and branches | 90% | lines 98.5%, branches 98.7% | F7 |
@@ -154,7 +154,7 @@ measured lengths of the power handshakes (runs/isolation_1_1.rst), the
 warning time, idle power on routed parasitics, the pictures, and the own
 checks on the ECO's layout (scan shift of 15,895 flip-flops, reset,
 isolation, Vt mix, clock report, idle power, floorplan, UPF and model check,
-all passed on a build identical to F7's).
+all passed in F7), and release 1.1 with its whole sign-off run F7.
 
 Open, each with its best figure and cause:
 
@@ -194,7 +194,7 @@ listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants on the RTL through the sign-off command, the gating check and its failing case, the reference model's tests, the flow through detailed placement, equivalence of the placed netlist, the floorplan check, the own checks on the placed netlist and the early sign-off run, all for release 1.0; then testbench, coverage and mutants on the RTL copy of release 1.1 and the new tests run on release 1.0's RTL, where each must fail |
-| `make signoff` | release 1.1: release 1.0 to its routed layout, the ECO, its GDS and hand-off views, then the whole sign-off run of `signoff/luffa_omb_eco.toml` and the own checks on the ECO's layout, the isolation simulation with VDD_SW collapsing 5 ns after `pwr_good` falls (outside CI; about five hours, most of it in the constraint audits) |
+| `make signoff` | release 1.1: release 1.0 to its routed layout, the ECO, its GDS and hand-off views, then the whole sign-off run of `signoff/luffa_omb_eco.toml` and the own checks on the ECO's layout, the isolation simulation with VDD_SW collapsing 5 ns after `pwr_good` falls (outside CI; 5 h 06 min in F7, the sign-off command 4 h 44 min of it, most of it in the constraint audits) |
 | `make signoff-1.0` | the same for release 1.0 and `signoff/luffa_omb.toml` (F6 took 4 h 53 min) |
 | `make eco` | release 1.0's routed layout, checked against its DEF's SHA-256, and the ECO stage into `build/luffa_omb_eco/` |
 | `make eco-gds`, `make eco-views` | the GDS and the hand-off views of the ECO's layout |

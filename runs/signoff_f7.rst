@@ -12,10 +12,12 @@ so that the lock check compared it with the lock. The checkout was cloned at
 commit 61674d5 with an empty build folder, and ``make eco-views THREADS=8``
 built every stage there from synthesis to release 1.0's routed layout (routed
 DEF SHA-256 b1f12914, as R4 and F6), the ECO and its GDS and views. The
-checkout then moved to commit 0e61e86, which changes only the RTL and
-testbench patches, the ECO's layout patch and the sign-off configuration, and
-``make signoff`` rebuilt what those changed: the RTL copy, its synthesis, the
-ECO stage, the GDS and the views, from 19:37 to 19:48. Release 1.0's stages
+checkout then moved to commit 0e61e86, which adds the testbench patch, a fix
+of the RTL and layout patches, the isolation simulation with a collapsing
+supply, idle power on routed parasitics, the picture targets and the sign-off
+configuration's own targets. ``make signoff`` rebuilt what those changed (the
+RTL copy, its synthesis, the ECO stage, the GDS and the views) from 19:37 to
+19:48. Release 1.0's stages
 were up to date, and ``make eco`` checked its routed DEF again. The ECO's
 routed DEF has SHA-256 8bc27de2, the same as two builds of the same files in
 the project's folder. The GDS holds the time it was written (SHA-256

@@ -160,7 +160,7 @@ Open, each with its best figure and cause:
 
 - The SRAMs have typical timing and power views only, so every SRAM path and
   their share of power, IR drop and idle power are estimates (IR drop at 1.25
-  times the power 1.57% at worst in F6, idle power 3.0% on the ECO's layout).
+  times the power 1.57% at worst and idle power 3.0%, both from F7).
 - The warning time of 5 ns rests on a static timing bound of 4.36 ns at SS;
   the isolation simulation has no cell delays, and the package controller's
   own detection delay is not included.
@@ -178,8 +178,8 @@ Open, each with its best figure and cause:
   chip floorplan or against a package rule.
 - The sign-off command's constraint audits trace every port alone and take
   about four hours a mode on this design (runs/audit_cost.rst), so a whole
-  run needs patience 6 and about five hours (4 h 29 min for the sign-off
-  command in F6, 4 h 03 min for its longest audit).
+  run needs patience 6 and about five hours (4 h 44 min for the sign-off
+  command in F7, 4 h 42 min for its audits with other work beside them).
 - The GDS holds the time it was written in its header, so its SHA-256
   differs from one build to the next; the routed DEF is the same byte for
   byte (runs/signoff_f6.rst).

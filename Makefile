@@ -9,9 +9,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
-include scripts/eco.mk
 include scripts/pictures.mk
-include scripts/eco_bench.mk
 
 # slow corner in three threshold voltages, macros last
 VTS = RVT LVT SLVT
@@ -63,7 +61,7 @@ define stage
 	  --inputs $(2) flow/$(1).tcl $(STAGE_INPUTS) --outputs $(3) -- $(or $(4),$(PNR_COMMAND)) flow/$(1).tcl
 endef
 
-.PHONY: signoff signoff-1.0 all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
+.PHONY: signoff warning-time all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
   views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan trace-cost \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
@@ -234,22 +232,32 @@ test-check-abstract:
 	    { echo "abstract check: $$file failed without '$$message'"; exit 1; }; \
 	done
 
-# The whole sign-off of release 1.0, outside CI: every stage to GDS and the hand-off views,
-# then the sign-off command and the own checks on the routed layout. Each part runs even when
-# one before it failed, and the target fails if any did. Release 1.1 is signed off by
-# `make signoff` (scripts/eco.mk).
+# The whole sign-off, outside CI: every stage to GDS and the hand-off views, then the sign-off
+# command and the own checks on the routed layout. Each part runs even when one before it
+# failed, and the target fails if any did. The isolation simulation lets the supply collapse at
+# the specified warning time after pwr_good falls, with traffic in flight.
 routed_checks = CHECKS_NETLIST=$(1)/8_route.v CHECKS_STAGE= CLOCK_STAGE= \
   POWER_NETLIST=$(1)/8_route.v POWER_DEF=$(1)/8_route.def POWER_STAGE= \
   FLOORPLAN_DEF=$(1)/8_route.def FLOORPLAN_STAGE= MODEL_CHECK_STAGE=
 ROUTED_CHECKS = $(call routed_checks,$(OUT))
 SIGNOFF_OPTIONS ?=
-signoff-1.0: views
+SIGNOFF_ISOLATION_OPTIONS ?= --collapse --warning-ns 5
+signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	for check in own-checks clock-report idle-power check-floorplan check-upf model-check; do \
-	  $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || { echo "$$check: failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) ISOLATION_SIM_OPTIONS='$(SIGNOFF_ISOLATION_OPTIONS)' \
+	    || { echo "$$check: failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# the clamp delay behind the warning time, on the routed database
+WARNING_DATABASE ?= $(OUT)/8_route.odb
+warning-time:
+	@mkdir -p $(OUT)/reports
+	WARNING_DATABASE=$(WARNING_DATABASE) OUT_DIR=$(OUT) $(PNR_COMMAND) flow/warning_time.tcl \
+	  > $(OUT)/reports/warning_time.txt 2>&1 || { tail -n 20 $(OUT)/reports/warning_time.txt; exit 1; }
+	@grep -E '^(start|outputs reached|arrival|earliest|latest)' $(OUT)/reports/warning_time.txt
 
 # Cost of one port trace of the constraint audit, in a timing session of its own on the layout and
 # parasitics of a sign-off run: make trace-cost TRACE_MODE=sw_off TRACE_CLOCK_DERATE=unity
@@ -307,6 +315,6 @@ function:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_omb_ref.py
 
-# what CI runs on every landing, for release 1.0 and for the RTL and testbench of release 1.1
+# what CI runs on every landing
 ci: function gating-check test-gating-check test-model dpl equiv-place check-floorplan test-check-floorplan \
-  own-checks early eco-function eco-bench-on-1.0
+  own-checks early

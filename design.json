@@ -68,13 +68,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=errors,reset_core",
-      "+test=reset_aon",
-      "+test=reset_aon_power",
+      "+test=reset_aon,reset_aon_power",
       "+test=power,supply_fault",
       "+test=workload",
       "+test=shared_queue",
       "+test=credits",
-      "+test=regions"
+      "+test=regions",
+      "+test=fault_states,fault_pulses,fault_hold,reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,9 +20,11 @@ module omb_ahb_regs #(
   input  logic             status_core_reset,
   input  logic             status_pwr_ack,
   input  logic             status_draining,
+  input  logic             status_fault,
   input  logic [6:0]       status_entries,
   input  logic [1:0]       errors,
 
+  output logic             fault_write,
   output logic             gate_en,
   output logic [7:0]       rsp_credits,
   output logic [3:0]       region_enable,
@@ -105,6 +107,7 @@ module omb_ahb_regs #(
   logic [31:0] scratch_next;
 
   assign gate_en_next = write_select[CTRL] ? ahb_hwdata[0] : gate_en;
+  assign fault_write = write_select[STATUS] & ahb_hwdata[5];
   assign rsp_credits_next = write_select[RSP_CREDITS] ? ahb_hwdata[7:0] : rsp_credits;
   assign scratch_next = write_select[SCRATCH] ? ahb_hwdata : scratch;
 
@@ -160,7 +163,7 @@ module omb_ahb_regs #(
   logic [31:0] region_value;
   logic [31:0] read_value;
 
-  assign status_value = {17'd0, status_entries, 3'd0, status_draining, status_pwr_ack,
+  assign status_value = {17'd0, status_entries, 2'd0, status_fault, status_draining, status_pwr_ack,
                          status_core_reset, status_iso, status_idle};
 
   always_comb begin

@@ -7,7 +7,7 @@ ECO_SRC = $(ECO_OUT)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-function eco-synth eco base-check equiv-eco eco-gds eco-views warning-time
+.PHONY: eco-src eco-function eco-synth eco base-check equiv-eco eco-gds eco-views warning-time eco-pictures eco-overview-picture eco-cells-picture
 
 # the routed DEF of release 1.0, which the ECO must start from
 BASE_DEF_SHA256 = b1f1291479c607d1f762dadd1c7ba0fd652006b68222747823ff6178abe4ba70
@@ -85,4 +85,5 @@ equiv-eco: eco eco-synth
 eco-function: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/eco_function -j $(THREADS)
 
+# pictures of the ECO's routed layout, written to the run folder and committed
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)

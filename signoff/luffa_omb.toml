@@ -133,5 +133,16 @@ scheme = "synchroniser"
 from = ["u_aon/u_ctrl.drain_req*", "u_aon/u_ctrl.iso_req*", "u_aon/u_ctrl.hold_req*", "u_aon/u_ctrl.pwr_ack*"]
 reason = "drain, isolation and reset hold requests and the acknowledge, from clk_aon to clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/fault_req*"]
+reason = "a supply fault that the power controller saw, from clk_aon to clk, where the fault bit records it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon/fault*"]
+to = ["u_aon/u_sync_fault.*"]
+reason = "the supply fault bit, from clk to clk_aon, where it holds the power controller off"
+
 [power]
 workload = "test=workload"

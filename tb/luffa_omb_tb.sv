@@ -371,6 +371,10 @@ module luffa_omb_tb;
   localparam int UNTIL_AHB = 10;
   localparam int UNTIL_DONE = 11;
   localparam int UNTIL_ALL_ANSWERED = 12;
+  localparam int UNTIL_HALF_WRITE = 13;
+  localparam int UNTIL_ISOLATING = 14;
+  localparam int UNTIL_RELEASING = 15;
+  localparam int UNTIL_HELD = 16;
 
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;
@@ -378,6 +382,15 @@ module luffa_omb_tb;
 
   logic [31:0] ahb_data;
   int ahb_id;
+
+  // the last value of STATUS that the poller read
+  logic [31:0] status_last;
+  bit status_seen = 0;
+
+  // set while pwr_good stays low after a fault: once STATUS has shown ISO and CORE_RESET in two
+  // reads, they must stay set
+  bit status_held_watch = 0;
+  int status_held_reads;
 
   task automatic fail(string message);
     $display("BENCH FAIL edge %0d: %s", edge_no, message);
@@ -413,6 +426,11 @@ module luffa_omb_tb;
       UNTIL_AHB: return ahb.finished(arg);
       UNTIL_DONE: return arg < sb.captured && sb.records[arg].done;
       UNTIL_ALL_ANSWERED: return mesh.pending.size() == 0 && sb.live.size() == 0;
+      UNTIL_HELD: return fabric.reads_held() >= 2 && fabric.writes_held() >= 2;
+      UNTIL_HALF_WRITE: return fabric.reads_held() != 0 && fabric.writes_held() != 0 &&
+                               (arg == 0 ? fabric.aw_wait.size() != 0 : fabric.w_wait.size() != 0);
+      UNTIL_ISOLATING: return status_seen && status_last[1] === 1'b1 && status_last[3] === 1'b0 && pwr_ack === 1'b0;
+      UNTIL_RELEASING: return status_seen && status_last[2:1] === 2'b00 && pwr_ack === 1'b1;
       default: return 1;
     endcase
   endfunction
@@ -802,6 +820,14 @@ module luffa_omb_tb;
   int status_released_edge;
   int status_reads;
 
+  // Outputs that accept or offer a transfer, by the edge that samples them. A STATUS read taken at
+  // edge n shows the state of the cycle before it, so ISO in that read must find them all 0 at n.
+  logic [6:0] accepting [64];
+
+  always @(posedge sample_clk)
+    accepting[(int'(edge_no) + 1) % 64] = {axi_rready, axi_bready, mesh_req_credit, axi_arvalid, axi_awvalid,
+                                           axi_wvalid, mesh_rsp_valid};
+
   always begin
     int ids[$];
     int last_done;
@@ -810,6 +836,8 @@ module luffa_omb_tb;
     last_done = 0;
     status_released_edge = 0;
     status_reads = 0;
+    status_seen = 0;
+    status_held_reads = 0;
     while (status_poll || ids.size() != 0) begin
       if (status_poll)
         ids.push_back(ahb.push(0, 12'h00c, '0, 3'd2, 0));
@@ -828,6 +856,14 @@ module luffa_omb_tb;
           fail($sformatf("%s: STATUS %h, isolation released while the core is held in reset", status_what, value));
         if (status_released_edge == 0 && value[1] === 1'b0 && value[2] === 1'b0)
           status_released_edge = ahb.done_edge[ids[0]];
+        if (value[1] === 1'b1 && accepting[(ahb.done_edge[ids[0]] - 1) % 64] !== '0)
+          fail($sformatf("%s: STATUS %h shows isolation, and rready, bready, request credit, valids are %b",
+                         status_what, value, accepting[(ahb.done_edge[ids[0]] - 1) % 64]));
+        if (status_held_watch && status_held_reads >= 2 && value[2:1] !== 2'b11)
+          fail($sformatf("%s: STATUS %h, isolation or the core reset ended after a supply fault", status_what, value));
+        status_held_reads = status_held_watch && value[2:1] === 2'b11 ? status_held_reads + 1 : 0;
+        status_last = value;
+        status_seen = 1;
         last_done = ahb.done_edge[ids[0]];
         status_reads++;
         void'(ids.pop_front());
@@ -846,6 +882,7 @@ module luffa_omb_tb;
   task automatic stop_status();
     status_poll = 0;
     tick(4);
+    status_held_watch = 0;
   endtask
 
   // pwr_ack falls only after STATUS has shown isolation and the core reset released
@@ -915,6 +952,10 @@ module luffa_omb_tb;
       "credits": run_credits();
       "regions": run_regions();
       "clock_gate": run_clock_gate();
+      "fault_states": run_fault_states();
+      "fault_pulses": run_fault_pulses();
+      "fault_hold": run_fault_hold();
+      "reset_ports": run_reset_ports();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -942,11 +983,12 @@ module luffa_omb_tb;
       end
 
     foreach (tests[i]) begin
-      int requests, responses;
+      int requests, responses, lost;
       test = tests[i];
       test_start = int'(edge_no);
       requests = sb.captured;
       responses = sb.responses;
+      lost = sb.lost;
       power_on();
       default_fabric();
       run_test(test);
@@ -954,6 +996,8 @@ module luffa_omb_tb;
       check_effects();
       $display("%s: %0d requests, %0d responses, %0d cycles", test, sb.captured - requests, sb.responses - responses,
                int'(edge_no) - test_start);
+      if (sb.lost != lost)
+        $display("%s: %0d requests lost in supply faults", test, sb.lost - lost);
     end
     $display("BENCH PASS");
     $finish;
@@ -1783,19 +1827,19 @@ module luffa_omb_tb;
   task automatic run_supply_fault();
     real reference;
     real took;
+    real start;
     random_fabric();
     ahb_access(1, 12'h014, 32'h600d_f00d, AHB_OKAY, '0, "SCRATCH");
     random_phase(150, 10, 5);
     drain(4000);
     for (int i = 0; i < 2; i++) begin
-      pwr_good = 0;
+      drop_supply(1);
       wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault");
       tick(40);
-      ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after a supply fault");
+      expect_fault("supply_fault: supply fault");
       ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h600d_f00d, "SCRATCH after a supply fault");
-      pwr_good = 1;
-      wait_for(UNTIL_ACK_LOW, 0, 600, "recovery from a supply fault");
-      wait_for(UNTIL_CREDITS, 0, 200, "request credits after a supply fault");
+      hold_after_fault("supply_fault: supply back after a fault", 200);
+      clear_fault("supply_fault: recovery from a supply fault");
       random_phase(100, 10, 5);
       drain(4000);
     end
@@ -1804,35 +1848,44 @@ module luffa_omb_tb;
     aon_tick(1);
     aon_rst_n = 0;
     aon_tick(1);
-    pwr_good = 0;
+    drop_supply(1);
     aon_tick(8);
     if (pwr_ack !== 1'b1)
       fail("supply_fault: pwr_ack not 1 in aon_rst_n with pwr_good low");
     aon_rst_n = 1;
     tick(60);
-    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, "STATUS after aon_rst_n with pwr_good low");
-    pwr_good = 1;
-    wait_for(UNTIL_ACK_LOW, 0, 600, "power-up after aon_rst_n with pwr_good low");
-    wait_for(UNTIL_CREDITS, 0, 200, "request credits after power-up");
+    expect_fault("supply_fault: supply fault in aon_rst_n");
+    hold_after_fault("supply_fault: supply back after a fault in aon_rst_n", 200);
+    clear_fault("supply_fault: power-up after a fault in aon_rst_n");
     random_phase(100, 10, 5);
     drain(4000);
 
     // OFF leaves only for RELEASE, so a power-up after a supply fault takes as long as one after a
-    // power-down, however many clk_aon cycles the supply stayed off. Each input changes 1 ns after
-    // a clk_aon edge, which leaves only the phase of clk to vary, by about one clk cycle. A state
-    // change lost in OFF would add a clk_aon cycle of 10 ns, so half of that is the bound.
+    // power-down, however many clk_aon cycles the supply stayed off. Each change comes 1 ns after a
+    // clk_aon edge, the clear through its AHB write 2 clk cycles later, which leaves only the phase
+    // of clk to vary, by about two clk cycles. A state change lost in OFF would add a clk_aon cycle
+    // of 10 ns, so half of that is the bound.
     power_down("supply_fault: power-down before a timed power-up");
     aon_tick(1);
     pwr_req = 0;
-    timed_power_up("supply_fault: power-up after a power-down", reference);
+    timed_power_up("supply_fault: power-up after a power-down", $realtime, reference);
     for (int i = 0; i < 2; i++) begin
-      pwr_good = 0;
+      drop_supply(1);
       wait_for(UNTIL_ACK_HIGH, 0, 200, "supply fault before a timed power-up");
       aon_tick(10 + i);
       pwr_good = 1;
-      timed_power_up("supply_fault: power-up after a supply fault", took);
+      expect_fault("supply_fault: supply fault before a timed power-up");
+      fabric.clear();
+      mesh.reset_side();
+      aon_tick(1);
+      start = $realtime;
+      sb.fault_expect = 2;
+      void'(ahb.push(1, 12'h00c, 32'h0000_0020, 3'd2, 0));
+      tick(4);
+      release_block();
+      timed_power_up("supply_fault: power-up after a FAULT clear", start, took);
       if (took > reference + 5.0 || took < reference - 5.0)
-        fail($sformatf("supply_fault: first request credit %0.1f ns after pwr_good rose %0d clk_aon cycles into OFF, against %0.1f ns after pwr_req fell",
+        fail($sformatf("supply_fault: first request credit %0.1f ns after FAULT was cleared, %0d clk_aon cycles into OFF, against %0.1f ns after pwr_req fell",
                        took, 10 + i, reference));
     end
     random_phase(40, 10, 5);
@@ -1840,10 +1893,8 @@ module luffa_omb_tb;
   endtask
 
   // time from the input change to the first request credit, then the end of the power-up
-  task automatic timed_power_up(string what, output real took);
-    real start;
+  task automatic timed_power_up(string what, real start, output real took);
     int n;
-    start = $realtime;
     n = 0;
     while (mesh_req_credit !== 1'b1) begin
       tick(1);
@@ -2220,7 +2271,7 @@ module luffa_omb_tb;
 
     // during a power-up, before isolation is released, the core keeps its reset for 16 cycles and
     // pwr_ack falls only at the end. In two the supply returns in the first cycle after a pulse, and
-    // in the last it fails in that cycle and the power-up starts again when it returns.
+    // in the last it fails in that cycle, a supply fault, and the power-up waits for the FAULT clear.
     early = 0;
     for (int i = 0; i < 7; i++) begin
       what = $sformatf("reset_aon_power: aon_rst_n during a power-up (%0d)", i);
@@ -2247,15 +2298,15 @@ module luffa_omb_tb;
       aon_tick(2 + i % 2);
       aon_rst_n = 1;
       if (i == 6) begin
-        pwr_good = 0;
+        drop_supply(1);
         tick(60);
         stop_status();
-        start_status(what, '0, '0);
-        aon_tick(1);
-        pwr_good = 1;
-        note_release_bound();
+        expect_fault(what);
+        hold_after_fault(what, 200);
+        clear_fault(what);
+      end else begin
+        checked_power_up(what);
       end
-      checked_power_up(what);
       if (pulse_edge < status_released_edge)
         early++;
       random_phase(30, 10, 5);
@@ -2571,6 +2622,757 @@ module luffa_omb_tb;
     enable_regions(4'b0000);
     region_pair(1, INNER, INNER + 48'h1000, 0, "regions: map cleared");
     region_pair(0, OTHER, OTHER_ALIAS, 0, "regions: map cleared");
+  endtask
+
+  // requests keep coming from the mesh stop while traffic_on is set
+  bit traffic_on = 0;
+
+  always begin
+    wait (traffic_on);
+    while (traffic_on) begin
+      if (mesh.pending.size() < 4)
+        void'(send(stim.random_request(8, 4), stim.chance(70) ? 0 : stim.range(1, 3)));
+      tick(1);
+    end
+  end
+
+  // 3 clk cycles after a fall that the clk side must see, the clamps are due. For 2 clk_aon cycles
+  // after any fall and a clk cycle to see it, pwr_ack may still fall once at the end of a power-up.
+  bit clamp_timer = 0;
+  real clamp_delay;
+  bit ack_timer = 0;
+
+  always begin
+    wait (clamp_timer);
+    clamp_timer = 0;
+    #(clamp_delay);
+    if (sb.fault_watch)
+      sb.clamp_due = 1;
+  end
+
+  always begin
+    wait (ack_timer);
+    ack_timer = 0;
+    #(20.0 + 2.0 * period_ns);
+    sb.ack_fall_allowed = 0;
+  end
+
+  real ack_rise_ns = 0.0;
+  real fall_ns = 0.0;
+
+  always @(posedge pwr_ack)
+    ack_rise_ns = $realtime;
+
+  // FAULT is cleared, and the power-up may begin
+  task automatic release_block();
+    sb.fault_expect = 0;
+    sb.release_fault();
+    status_held_watch = 0;
+  endtask
+
+  // pwr_good falls now, for good when lasting is set
+  task automatic drop_supply(bit lasting);
+    sb.fault_watch = 1;
+    sb.clamp_due = 0;
+    sb.closed = 0;
+    sb.ack_after_close = 0;
+    sb.ack_fall_allowed = 1;
+    sb.fault_expect = 2;
+    if (lasting) begin
+      clamp_delay = 3.0 * period_ns + 0.002;
+      clamp_timer = 1;
+      status_held_watch = 1;
+    end
+    ack_timer = 1;
+    pwr_good = 0;
+    fall_ns = $realtime;
+  endtask
+
+  // the clamps closed, pwr_ack high 8 clk_aon cycles after the fall, and STATUS with FAULT set and
+  // the fields of the switched region at 0
+  task automatic expect_fault(string what);
+    real left;
+    left = fall_ns + 80.1 - $realtime;
+    if (left > 0.0)
+      #(left);
+    if (!sb.closed)
+      fail($sformatf("%s: switched-region outputs not clamped after a supply fault", what));
+    if (pwr_ack !== 1'b1)
+      fail($sformatf("%s: pwr_ack not 1 within 8 clk_aon cycles of a supply fault", what));
+    tick(4);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_002e, {what, ", STATUS after a supply fault"});
+    sb.fault_expect = 1;
+  endtask
+
+  // held off with the supply good and no power-down requested: no output moves
+  task automatic hold_after_fault(string what, int cycles);
+    pwr_good = 1;
+    pwr_req = 0;
+    start_status({what, ", held off"}, 32'hffff_ffff, 32'h0000_002e);
+    output_what = {what, ", held off"};
+    outputs_held = outputs_now();
+    output_watch = 1;
+    tick(cycles);
+    output_watch = 0;
+    stop_status();
+  endtask
+
+  // R and B that the fabric owed before the fault, offered to the clamped block
+  task automatic offer_owed(string what);
+    for (int i = 0; i < QUEUES; i++) begin
+      fabric.r_release[i] = 0;
+      fabric.b_release[i] = 0;
+    end
+    tick(6);
+    if (axi_rvalid !== 1'b1 || axi_bvalid !== 1'b1)
+      fail($sformatf("bench error: %s: R and B not offered while held off", what));
+  endtask
+
+  // The AXI path and the mesh stop's side are reset, then FAULT is cleared by a write, and an AHB
+  // read follows in each of the two cycles after it. The first still reads FAULT at 1.
+  task automatic write_clear(string what, logic [31:0] expect_after);
+    int id_clear, id_first, id_second;
+    fabric.clear();
+    default_fabric();
+    mesh.reset_side();
+    tick(2);
+    sb.fault_expect = 2;
+    id_clear = ahb.push(1, 12'h00c, 32'h0000_0020, 3'd2, 0);
+    id_first = ahb.push(0, 12'h00c, '0, 3'd2, 0);
+    id_second = ahb.push(0, 12'h00c, '0, 3'd2, 0);
+    wait_for(UNTIL_AHB, id_second, 100, what);
+    if (ahb.error_seen[id_clear] || ahb.error_seen[id_first] || ahb.error_seen[id_second])
+      fail($sformatf("%s: ERROR response to the FAULT clear or the reads after it", what));
+    if (ahb.done_edge[id_first] != ahb.done_edge[id_clear] + 1 || ahb.done_edge[id_second] != ahb.done_edge[id_first] + 1)
+      fail($sformatf("%s: AHB transfers after the FAULT clear not served at once", what));
+    if (ahb.read_data[id_first] !== (expect_after | 32'h0000_0020))
+      fail($sformatf("%s: STATUS %h in the first cycle after the FAULT clear, expected %h", what,
+                     ahb.read_data[id_first], expect_after | 32'h0000_0020));
+    if (ahb.read_data[id_second] !== expect_after)
+      fail($sformatf("%s: STATUS %h after the FAULT clear, expected %h", what, ahb.read_data[id_second], expect_after));
+    release_block();
+  endtask
+
+  // the flit that waits first in the mesh stop goes out in the cycle after the first request credit
+  int first_flit;
+
+  task automatic queue_first_flit();
+    first_credit_edge = 0;
+    mesh.hold = 0;
+    if (mesh.pending.size() == 0)
+      void'(send(stim.read_request(7'd33, 6'd9, 48'h0070_0000 + 48'(mesh.captured * 64), 3'd5, 1)));
+    first_flit = mesh.captured;
+  endtask
+
+  task automatic check_first_flit(string what);
+    wait_for(UNTIL_ANSWERED, first_flit, 400, what);
+    if (first_credit_edge == 0 || sb.records[first_flit].capture_edge != first_credit_edge + 1)
+      fail($sformatf("%s: first flit captured at edge %0d, the first request credit came at edge %0d", what,
+                     sb.records[first_flit].capture_edge, first_credit_edge));
+  endtask
+
+  // the clear after a fault, and the power-up that follows it
+  task automatic clear_fault(string what);
+    queue_first_flit();
+    write_clear(what, 32'h0000_000e);
+    note_release_bound();
+    start_status({what, ", power-up after the clear"}, 32'h0000_0020, 32'h0);
+    checked_power_up(what);
+    check_first_flit(what);
+  endtask
+
+  // Random traffic, with two reads whose R and two writes whose B the fabric holds, and then an AW
+  // without its W (w_alone 0) or a W without its AW (w_alone 1).
+  task automatic owed_traffic(bit w_alone, string what);
+    random_fabric();
+    fabric.error_pct = 0;
+    fabric.aw_ready_pct = 100;
+    fabric.w_ready_pct = 100;
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 8, 2000, what);
+    for (int k = 0; k < 2; k++) begin
+      fabric.r_release[queue_of(7'(36 + k), 6'd1)] = NEVER;
+      fabric.b_release[queue_of(7'(38 + k), 6'd1)] = NEVER;
+      void'(send(stim.read_request(7'(36 + k), 6'd1, 48'h0071_0000 + 48'(k * 64), 3'd5, 0)));
+      void'(send(stim.write_request(7'(38 + k), 6'd1, 48'h0072_0000 + 48'(k * 64), 3'd5, 0)));
+    end
+    wait_for(UNTIL_HELD, 0, 400, what);
+    if (w_alone)
+      fabric.aw_ready_pct = 0;
+    else
+      fabric.w_ready_pct = 0;
+    for (int k = 0; k < 3; k++)
+      void'(send(stim.write_request(7'(40 + k), 6'd2, 48'h0073_0000 + 48'(k * 64), 3'd5, 1)));
+    wait_for(UNTIL_HALF_WRITE, int'(w_alone), 400, what);
+    tick(stim.range(0, 4));
+  endtask
+
+  // a supply fault in each state of the power controller in which the block is up
+  task automatic run_fault_states();
+    string what;
+    int seqs[24];
+    int answered;
+    random_fabric();
+    ahb_access(1, 12'h014, 32'h7ea7_0001, AHB_OKAY, '0, "SCRATCH");
+
+    // RUN, with R and B owed, and an AW without its W or a W without its AW
+    for (int i = 0; i < 2; i++) begin
+      what = $sformatf("fault_states: supply fault in RUN, %s", i == 0 ? "AW without W" : "W without AW");
+      owed_traffic(i == 1, what);
+      if (i == 0) begin
+        mesh.rsp_withhold = 1;
+        wait_for(UNTIL_OWED_ABOVE, 4, 400, what);
+      end
+      drop_supply(1);
+      traffic_on = 0;
+      expect_fault(what);
+      offer_owed(what);
+      hold_after_fault(what, 300);
+      ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h7ea7_0001, {what, ", SCRATCH"});
+      clear_fault(what);
+
+      // responses unanswered at the fault are forgotten, so exactly RSP_CREDITS go out without a credit
+      if (i == 0) begin
+        mesh.rsp_withhold = 1;
+        for (int k = 0; k < 24; k++)
+          seqs[k] = send(stim.read_request(7'(40 + k), 6'd3, 48'h0074_0000 + 48'(k * 64), 3'd5, 0));
+        tick(200);
+        answered = 0;
+        for (int k = 0; k < 24; k++)
+          if (sb.records[seqs[k]].answered)
+            answered++;
+        if (answered != 16)
+          fail($sformatf("%s: %0d responses sent without credits after the FAULT clear, expected 16", what, answered));
+        mesh.rsp_withhold = 0;
+      end
+      random_phase(60, 10, 5);
+      drain(4000);
+    end
+
+    // DRAIN, with the drain held by the owed R and B; the block stays off after pwr_req falls
+    what = "fault_states: supply fault in DRAIN";
+    owed_traffic(0, what);
+    traffic_on = 0;
+    mesh.hold = 1;
+    pwr_req = 1;
+    tick(40);
+    ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, what);
+    if (ahb_data[4] !== 1'b1 || ahb_data[1] !== 1'b0 || pwr_ack !== 1'b0 || fabric.aw_wait.size() == 0)
+      fail($sformatf("bench error: %s: STATUS %h, pwr_ack %b, no drain held by the fabric", what, ahb_data, pwr_ack));
+    drop_supply(1);
+    expect_fault(what);
+    offer_owed(what);
+    pwr_good = 1;
+    tick(100);
+    hold_after_fault(what, 300);
+    clear_fault(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // ISOLATE, as soon as STATUS shows isolation in a power-down with pwr_ack still 0
+    what = "fault_states: supply fault in ISOLATE";
+    random_phase(40, 10, 5);
+    wait_for(UNTIL_ROOM, 0, 1000, what);
+    mesh.hold = 1;
+    start_status(what, '0, '0);
+    pwr_req = 1;
+    wait_for(UNTIL_ISOLATING, 0, 2000, what);
+    drop_supply(1);
+    stop_status();
+    expect_fault(what);
+    tick(100);
+    hold_after_fault(what, 300);
+    clear_fault(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // RELEASE, early with the core still held in reset, and late with isolation released before
+    // pwr_ack falls. In the last the fall comes 1 ns after a clk_aon edge, so that the controller
+    // still ends the power-up at the next edge and pwr_ack falls once before the fault raises it.
+    for (int i = 0; i < 4; i++) begin
+      what = $sformatf("fault_states: supply fault %s in RELEASE (%0d)", i < 2 ? "early" : "late", i);
+      random_phase(30, 10, 5);
+      power_down(what);
+      start_status(what, '0, '0);
+      aon_tick(1);
+      pwr_req = 0;
+      if (i < 2) begin
+        aon_tick(4);
+        #(real'(stim.range(0, 8000)) / 1000.0);
+        if (status_last[2] !== 1'b1)
+          fail($sformatf("bench error: %s: STATUS %h, the core reset already ended", what, status_last));
+      end else begin
+        wait_for(UNTIL_RELEASING, 0, 400, what);
+        if (i == 3)
+          aon_tick(1);
+        if (pwr_ack !== 1'b1)
+          fail($sformatf("bench error: %s: the power-up ended before the fall", what));
+      end
+      drop_supply(1);
+      if (i < 2)
+        tick(30);
+      stop_status();
+      if (i == 3)
+        early_clears(what, 10, 0, 0);
+      expect_fault(what);
+      hold_after_fault(what, 200);
+      clear_fault(what);
+    end
+    random_phase(60, 10, 5);
+    drain(4000);
+  endtask
+
+  // A FAULT clear and two STATUS reads in turn from the fall, until pwr_ack rises or for the given
+  // cycles; the second read shows the cycle after the clear. Before the power controller holds the
+  // block off a clear does nothing, so FAULT never reads 0 after it has read 1, unless may_clear
+  // allows the hold to begin meanwhile, and then it stays 0 once cleared. ISO and CORE_RESET stay 1
+  // from the second read that shows ISO. A clear ends its data phase before the synchronized pwr_ack
+  // can be high.
+  task automatic early_clears(string what, int cycles, bit may_clear, bit until_ack);
+    int ids[$];
+    int isolated;
+    bit was_set;
+    bit cleared;
+    logic [31:0] value;
+    ids.delete();
+    isolated = 0;
+    was_set = 0;
+    cleared = 0;
+    tick(4);
+    for (int n = 0; n < cycles && !(until_ack && ack_rise_ns > fall_ns); n += 3) begin
+      void'(ahb.push(1, 12'h00c, 32'h0000_0020, 3'd2, 0));
+      ids.push_back(ahb.push(0, 12'h00c, '0, 3'd2, 0));
+      ids.push_back(ahb.push(0, 12'h00c, '0, 3'd2, 0));
+      tick(3);
+    end
+    wait_for(UNTIL_AHB, ids[ids.size() - 1], 100, what);
+    foreach (ids[k]) begin
+      value = ahb.read_data[ids[k]];
+      if (isolated >= 2 && value[2:1] !== 2'b11)
+        fail($sformatf("%s: STATUS %h, isolation or the core reset ended after a supply fault", what, value));
+      isolated = value[1] === 1'b1 ? isolated + 1 : 0;
+      if (value[5] === 1'b1 && cleared)
+        fail($sformatf("%s: STATUS %h, FAULT set again after a clear", what, value));
+      if (value[5] === 1'b0 && was_set && !may_clear)
+        fail($sformatf("%s: STATUS %h, FAULT cleared before the block was held off", what, value));
+      if (value[5] === 1'b0 && was_set)
+        cleared = 1;
+      if (value[5] === 1'b1)
+        was_set = 1;
+    end
+    if (!may_clear && value[5] !== 1'b1)
+      fail($sformatf("%s: STATUS %h after the clears, expected FAULT at 1", what, value));
+  endtask
+
+  // clock edges of clk and clk_aon inside a pulse, with a margin at both ends
+  function automatic bit covers_edge(real first, real period, real from, real to);
+    real k;
+    real at;
+    k = $ceil((from + 0.02 - first) / period);
+    at = first + k * period;
+    return at < to - 0.02;
+  endfunction
+
+  // the start of a pulse of the given width that covers a clk_aon edge and no clk edge
+  function automatic real aon_only_start(real width);
+    real at;
+    at = 3.217 + 10.0 * $ceil(($realtime + 2.0 - 3.217) / 10.0);
+    for (int n = 0; n < 4; n++) begin
+      if (!covers_edge(1.0, period_ns, at - width / 2.0, at + width / 2.0))
+        return at - width / 2.0;
+      at += 10.0;
+    end
+    return -1.0;
+  endfunction
+
+  // Low pulses of pwr_good in mid-traffic, from shorter than a clk cycle to longer than a clk_aon
+  // cycle. Either the whole fault sequence follows (pwr_ack high, FAULT set, the block clamped until
+  // the clear) or nothing at all does. A pulse over a clk or clk_aon edge must be seen.
+  task automatic run_fault_pulses();
+    int faults, unseen, clk_only, aon_only;
+    real width, start, wait_ns;
+    bit seen_clk, seen_aon;
+    string what;
+    random_fabric();
+    fabric.error_pct = 0;
+    faults = 0;
+    unseen = 0;
+    clk_only = 0;
+    aon_only = 0;
+    for (int i = 0; i < 24; i++) begin
+      case (i % 6)
+        0, 1: width = real'(stim.range(50, 1100)) / 1000.0;
+        2: width = real'(stim.range(200, 500)) / 1000.0;
+        3: width = real'(stim.range(50, 600)) / 1000.0;
+        4: width = real'(stim.range(1200, 9900)) / 1000.0;
+        default: width = real'(stim.range(10100, 15000)) / 1000.0;
+      endcase
+      what = $sformatf("fault_pulses: pulse %0d of %0.3f ns", i, width);
+      traffic_on = 1;
+      wait_for(UNTIL_LIVE, 6, 2000, what);
+      tick(stim.range(0, 20));
+
+      // pulses of kind 2 cover a clk_aon edge and no clk edge
+      start = $realtime + real'(stim.range(0, 9999)) / 1000.0;
+      if (i % 6 == 2)
+        start = aon_only_start(width);
+      if (start < $realtime)
+        fail($sformatf("bench error: %s: no clk_aon edge away from clk edges", what));
+      #(start - $realtime);
+      seen_clk = covers_edge(1.0, period_ns, start, start + width);
+      seen_aon = covers_edge(3.217, 10.0, start, start + width);
+      drop_supply(width > period_ns + 0.01);
+      #(width);
+      pwr_good = 1;
+      if (seen_clk || seen_aon)
+        early_clears(what, 120, 0, 1);
+
+      // the outcome, from the ports alone
+      wait_ns = fall_ns + 90.0 - $realtime;
+      if (wait_ns < 50.0)
+        wait_ns = 50.0;
+      #(wait_ns);
+      tick(1);
+      if (pwr_ack === 1'b1) begin
+        faults++;
+        if (seen_clk && !seen_aon)
+          clk_only++;
+        if (seen_aon && !seen_clk)
+          aon_only++;
+        traffic_on = 0;
+        expect_fault(what);
+        hold_after_fault(what, 60);
+        clear_fault(what);
+      end else begin
+        if (sb.closed)
+          fail($sformatf("%s: the clamps closed and opened again without a fault", what));
+        if (seen_clk || seen_aon)
+          fail($sformatf("%s: a pulse over a %s edge left the block running", what, seen_clk ? "clk" : "clk_aon"));
+        sb.fault_watch = 0;
+        sb.fault_expect = 0;
+        unseen++;
+        ahb_access(0, 12'h00c, '0, AHB_OKAY, '0, what);
+        if (ahb_data[5:1] !== 5'b00000)
+          fail($sformatf("%s: STATUS %h after a pulse that left the block running", what, ahb_data));
+      end
+    end
+    traffic_on = 0;
+    drain(4000);
+
+    // pulses longer than a clk cycle late in a power-up, while pwr_ack is high and the power
+    // controller does not yet hold the block off, so that the clears after them do nothing
+    for (int i = 0; i < 3; i++) begin
+      what = $sformatf("fault_pulses: pulse late in a power-up (%0d)", i);
+      random_phase(30, 10, 5);
+      power_down(what);
+      start_status(what, '0, '0);
+      aon_tick(1);
+      pwr_req = 0;
+      wait_for(UNTIL_RELEASING, 0, 400, what);
+      stop_status();
+      if (pwr_ack !== 1'b1)
+        fail($sformatf("bench error: %s: the power-up ended before the pulse", what));
+      width = real'(stim.range(1300, 4000)) / 1000.0;
+      drop_supply(1);
+      #(width);
+      pwr_good = 1;
+      early_clears(what, 9, 0, 0);
+      faults++;
+      expect_fault(what);
+      hold_after_fault(what, 60);
+      clear_fault(what);
+    end
+    random_phase(40, 10, 5);
+    drain(4000);
+    $display("fault_pulses: %0d pulses gave a fault (%0d over a clk edge alone, %0d over a clk_aon edge alone), %0d left the block running",
+             faults, clk_only, aon_only, unseen);
+    if (clk_only == 0 || aon_only == 0 || unseen == 0)
+      fail("bench error: fault_pulses needs faults seen by each side alone and pulses that neither sees");
+  endtask
+
+  // the block stays off after a fault until FAULT is cleared, and clears that find nothing to clear
+  task automatic run_fault_hold();
+    int id_read, rise;
+    string what;
+    random_fabric();
+    fabric.error_pct = 0;
+
+    // a clear with no fault changes nothing
+    what = "fault_hold: FAULT clear while running";
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 8, 2000, what);
+    run_what = what;
+    run_watch = 1;
+    ahb_access(1, 12'h00c, 32'hffff_ffff, AHB_OKAY, '0, what);
+    ahb_access(1, 12'h00c, 32'h0000_0020, AHB_OKAY, '0, what);
+    tick(40);
+    run_watch = 0;
+
+    // clears before the controller holds the block off do nothing
+    what = "fault_hold: FAULT clear before pwr_ack";
+    drop_supply(1);
+    traffic_on = 0;
+    early_clears(what, 200, 0, 1);
+    if (ack_rise_ns < fall_ns)
+      fail($sformatf("bench error: %s: pwr_ack not high after the clears", what));
+    expect_fault(what);
+
+    // held off for long, through a power-down request, a pulse of pwr_good and aon_rst_n
+    what = "fault_hold: held off after a fault";
+    pwr_good = 1;
+    pwr_req = 0;
+    start_status(what, 32'hffff_ffff, 32'h0000_002e);
+    output_what = what;
+    outputs_held = outputs_now();
+    output_watch = 1;
+    tick(600);
+    pwr_req = 1;
+    tick(300);
+    pwr_req = 0;
+    tick(300);
+    pwr_good = 0;
+    tick(20);
+    pwr_good = 1;
+    tick(300);
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(3);
+    aon_rst_n = 1;
+    tick(600);
+    output_watch = 0;
+    stop_status();
+    ahb_access(1, 12'h00c, 32'hffff_ffdf, AHB_OKAY, '0, {what, ", STATUS write with bit 5 at 0"});
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_002e, {what, ", STATUS after a write with bit 5 at 0"});
+
+    // a clear with pwr_good low clears FAULT, and the power-up waits for the supply
+    what = "fault_hold: FAULT cleared with pwr_good low";
+    pwr_good = 0;
+    tick(30);
+    write_clear(what, 32'h0000_000e);
+    start_status(what, 32'hffff_ffff, 32'h0000_000e);
+    output_what = what;
+    outputs_held = outputs_now();
+    output_watch = 1;
+    tick(200);
+    output_watch = 0;
+    stop_status();
+    queue_first_flit();
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_good = 1;
+    note_release_bound();
+    checked_power_up(what);
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // clears repeated from a fall early in a power-up, where pwr_ack is already high: FAULT clears
+    // once the controller holds the block off, and the power-up waits for the supply
+    what = "fault_hold: FAULT clears from a fall in a power-up";
+    power_down(what);
+    aon_tick(1);
+    pwr_req = 0;
+    aon_tick(4);
+    drop_supply(1);
+    early_clears(what, 160, 1, 0);
+    if (ahb.read_data[ahb.issued - 1] !== 32'h0000_000e)
+      fail($sformatf("%s: STATUS %h after the clears, expected 0000000e", what, ahb.read_data[ahb.issued - 1]));
+    release_block();
+    fabric.clear();
+    mesh.reset_side();
+    queue_first_flit();
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_good = 1;
+    note_release_bound();
+    checked_power_up(what);
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // a clear with pwr_req high clears FAULT, and the power-up waits for pwr_req to fall
+    what = "fault_hold: FAULT cleared with pwr_req high";
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 8, 2000, what);
+    drop_supply(1);
+    traffic_on = 0;
+    expect_fault(what);
+    pwr_req = 1;
+    tick(40);
+    pwr_good = 1;
+    tick(40);
+    write_clear(what, 32'h0000_000e);
+    output_what = what;
+    outputs_held = outputs_now();
+    output_watch = 1;
+    tick(200);
+    output_watch = 0;
+    queue_first_flit();
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_req = 0;
+    note_release_bound();
+    checked_power_up(what);
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // rst_n clears FAULT too, and the power-up follows it
+    what = "fault_hold: FAULT cleared by rst_n";
+    ahb_access(1, 12'h014, 32'h7ea7_0002, AHB_OKAY, '0, what);
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 8, 2000, what);
+    drop_supply(1);
+    traffic_on = 0;
+    expect_fault(what);
+    hold_after_fault(what, 100);
+    rst_n = 0;
+    note_release_bound();
+    tick(3);
+    rise = int'(edge_no) + 1;
+    rst_n = 1;
+    id_read = ahb.push(0, 12'h00c, '0, 3'd2, rise);
+    wait_for(UNTIL_AHB, id_read, 100, what);
+    if (ahb.done_edge[id_read] != rise + 1 || ahb.read_data[id_read] !== 32'h0000_000e)
+      fail($sformatf("%s: STATUS %h at edge %0d, expected 0000000e in the first cycle after rst_n rose at edge %0d",
+                     what, ahb.read_data[id_read], ahb.done_edge[id_read], rise));
+    ahb_access(0, 12'h014, '0, AHB_VALUE, 32'h0, {what, ", SCRATCH"});
+    queue_first_flit();
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    checked_power_up(what);
+    if (first_credit_edge < rise + 17)
+      fail($sformatf("%s: first request credit at edge %0d, rst_n rose at edge %0d", what, first_credit_edge, rise));
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // a clear while off after a power-down changes nothing
+    what = "fault_hold: FAULT clear after a power-down";
+    power_down(what);
+    ahb_access(1, 12'h00c, 32'h0000_0020, AHB_OKAY, '0, what);
+    start_status(what, 32'hffff_ffff, 32'h0000_000e);
+    tick(100);
+    stop_status();
+    if (pwr_ack !== 1'b1)
+      fail($sformatf("%s: pwr_ack fell with pwr_req high", what));
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_req = 0;
+    note_release_bound();
+    checked_power_up(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+  endtask
+
+  // Nothing accepts a transfer while the logic behind it is in reset, and each reset is followed by
+  // an access in its first cycle.
+  bit reset_watch = 0;
+
+  always @(posedge sample_clk) begin
+    if (reset_watch && {axi_rready, axi_bready, mesh_req_credit, axi_arvalid, axi_awvalid, axi_wvalid,
+                        mesh_rsp_valid} !== '0)
+      fail($sformatf("reset_ports: rready %b, bready %b, request credit %b or a valid high with rst_n low", axi_rready,
+                     axi_bready, mesh_req_credit));
+  end
+
+  task automatic run_reset_ports();
+    int rise, id;
+    string what;
+    random_fabric();
+    fabric.error_pct = 0;
+
+    // rst_n in mid-traffic, with held R released: clamped from the first edge with rst_n low
+    what = "reset_ports: rst_n in mid-traffic";
+    for (int i = 0; i < QUEUES; i++)
+      fabric.r_release[i] = i % 3 == 0 ? NEVER : 0;
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 16, 2000, what);
+    traffic_on = 0;
+    for (int i = 0; i < QUEUES; i++)
+      fabric.r_release[i] = 0;
+    tick(1);
+    rst_n = 0;
+    tick(1);
+    reset_watch = 1;
+    tick(3);
+    first_credit_edge = 0;
+    rise = int'(edge_no) + 1;
+    rst_n = 1;
+    reset_watch = 0;
+    id = ahb.push(0, 12'h00c, '0, 3'd2, rise);
+    wait_for(UNTIL_AHB, id, 100, what);
+    if (ahb.done_edge[id] != rise + 1 || ahb.read_data[id] !== 32'h0000_0006)
+      fail($sformatf("%s: STATUS %h at edge %0d, expected 00000006 in the first cycle after rst_n rose at edge %0d",
+                     what, ahb.read_data[id], ahb.done_edge[id], rise));
+    start_status(what, 32'h0000_0038, 32'h0);
+    queue_first_flit();
+    wait_for(UNTIL_ANSWERED, first_flit, 400, what);
+    stop_status();
+    if (first_credit_edge < rise + 17)
+      fail($sformatf("%s: first request credit at edge %0d, rst_n rose at edge %0d", what, first_credit_edge, rise));
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // a fall of pwr_good while rst_n is low is no fault, and the power-up follows the supply
+    what = "reset_ports: pwr_good falls while rst_n is low";
+    random_phase(40, 10, 5);
+    aon_tick(1);
+    rst_n = 0;
+    aon_tick(3);
+    pwr_good = 0;
+    fall_ns = $realtime;
+    aon_tick(8);
+    if (pwr_ack !== 1'b1 || ack_rise_ns < fall_ns)
+      fail($sformatf("%s: pwr_ack %b, not raised within 8 clk_aon cycles of the fall", what, pwr_ack));
+    rst_n = 1;
+    tick(40);
+    ahb_access(0, 12'h00c, '0, AHB_VALUE, 32'h0000_000e, {what, ", STATUS"});
+    queue_first_flit();
+    start_status({what, ", power-up"}, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_good = 1;
+    note_release_bound();
+    checked_power_up(what);
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // the core reset of a power-up, with STATUS read in every cycle
+    what = "reset_ports: power-up";
+    random_phase(40, 10, 5);
+    power_down(what);
+    queue_first_flit();
+    start_status(what, 32'h0000_0020, 32'h0);
+    aon_tick(1);
+    pwr_req = 0;
+    note_release_bound();
+    checked_power_up(what);
+    check_first_flit(what);
+    random_phase(60, 10, 5);
+    drain(4000);
+
+    // a supply fault in the first clk_aon cycle after aon_rst_n, and an AHB access in the first clk
+    // cycle after it
+    what = "reset_ports: supply fault as aon_rst_n rises";
+    ahb_access(1, 12'h014, 32'h7ea7_0003, AHB_OKAY, '0, what);
+    traffic_on = 1;
+    wait_for(UNTIL_LIVE, 12, 2000, what);
+    aon_tick(1);
+    aon_rst_n = 0;
+    aon_tick(3);
+    aon_rst_n = 1;
+    id = ahb.push(0, 12'h014, '0, 3'd2, 0);
+    drop_supply(1);
+    traffic_on = 0;
+    wait_for(UNTIL_AHB, id, 100, what);
+    if (ahb.read_data[id] !== 32'h7ea7_0003)
+      fail($sformatf("%s: SCRATCH reads %h", what, ahb.read_data[id]));
+    expect_fault(what);
+    hold_after_fault(what, 200);
+    clear_fault(what);
+    random_phase(60, 10, 5);
+    drain(4000);
   endtask
 
 endmodule

@@ -262,6 +262,25 @@ module omb_tb_fabric
     b_busy = 0;
   endfunction
 
+  // reads and writes accepted whose R or B is held back for now
+  function automatic int reads_held();
+    int n;
+    n = 0;
+    for (int i = 0; i < QUEUES; i++)
+      if (r_release[i] > int'(edge_no) + 1)
+        n += reads[i].size();
+    return n;
+  endfunction
+
+  function automatic int writes_held();
+    int n;
+    n = 0;
+    for (int i = 0; i < QUEUES; i++)
+      if (b_release[i] > int'(edge_no) + 1)
+        n += writes[i].size();
+    return n;
+  endfunction
+
   // a write of one ID that must reach memory after an earlier one
   function automatic int apply_edge(logic [4:0] id, logic [47:0] addr, bit device, int proposed);
     int at;

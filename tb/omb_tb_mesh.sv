@@ -104,6 +104,14 @@ module omb_tb_mesh
     $fatal(1, "mesh");
   endfunction
 
+  // reset of the mesh stop's side of the link: the request credits it holds and the response
+  // credits it still owes; flits not yet sent stay queued
+  function automatic void reset_side();
+    credits = 0;
+    rsp_due.delete();
+    rsp_owed = 0;
+  endfunction
+
   function automatic bit ready_to_send(int upcoming);
     if (!rst_n || hold || pending.size() == 0 || credits == 0)
       return 0;

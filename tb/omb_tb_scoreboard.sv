@@ -141,6 +141,23 @@ module omb_tb_scoreboard
 
   int history_fill;
 
+  // supply faults, armed by the testbench when pwr_good falls while the block may run. The clamps
+  // count as closed at the first sample with axi_rready 0, which never happens while the switched
+  // region runs, and from then on every switched output must stay 0 until the testbench releases
+  // the block after the FAULT clear. clamp_due is set 3 clk cycles after a fall that lasts.
+  bit fault_watch;
+  bit clamp_due;
+  bit closed;
+  bit ack_after_close;
+  int lost;
+
+  // A power-up that ends as pwr_good falls lets pwr_ack fall once before the controller sees the
+  // fault, in the first 2 clk_aon cycles after the fall.
+  bit ack_fall_allowed;
+
+  // STATUS.FAULT expected: 0, 1, or 2 while it may be either
+  int fault_expect;
+
   // measurement
   int ar_handshakes;
   int aw_handshakes;
@@ -206,6 +223,13 @@ module omb_tb_scoreboard
     responses = 0;
     max_capture_to_valid = 0;
     history_fill = 0;
+    fault_watch = 0;
+    clamp_due = 0;
+    closed = 0;
+    ack_after_close = 0;
+    lost = 0;
+    ack_fall_allowed = 0;
+    fault_expect = 0;
   end
 
   int upcoming;
@@ -475,9 +499,9 @@ module omb_tb_scoreboard
         high++;
     h.quiet = live.size() == 0 && req_credits_held == WINDOW;
     h.busy = live.size() != 0;
-    h.draining = pwr_req === 1'b1 && pwr_ack === 1'b0;
-    h.running = running && pwr_req === 1'b0 && pwr_ack === 1'b0 && pwr_good === 1'b1;
-    h.off = pwr_ack === 1'b1 && (pwr_req === 1'b1 || pwr_good === 1'b0);
+    h.draining = pwr_req === 1'b1 && pwr_ack === 1'b0 && !idle();
+    h.running = running && pwr_req === 1'b0 && pwr_ack === 1'b0 && pwr_good === 1'b1 && !fault_watch;
+    h.off = pwr_ack === 1'b1 && (pwr_req === 1'b1 || pwr_good === 1'b0 || ack_after_close);
     h.entries_low = 7'(low);
     h.entries_high = 7'(high);
     history[upcoming % HISTORY] = h;
@@ -487,8 +511,10 @@ module omb_tb_scoreboard
   function automatic void check_status(logic [31:0] value);
     bit all_quiet, all_busy, all_draining, all_running, all_off;
     int low, high;
-    if (value[31:15] !== '0 || value[7:5] !== '0)
+    if (value[31:15] !== '0 || value[7:6] !== '0)
       fail($sformatf("STATUS %h has bits set that are not defined", value));
+    if (fault_expect != 2 && value[5] !== fault_expect[0])
+      fail($sformatf("STATUS %h: FAULT is %b, expected %0d", value, value[5], fault_expect));
     if (value[1] === 1'b1 && (value[0] !== 1'b0 || value[4] !== 1'b0 || value[14:8] !== '0))
       fail($sformatf("STATUS %h: IDLE, DRAINING and the entry count must read 0 while ISO is 1", value));
     if (int'(32'(value[14:8])) > WINDOW)
@@ -639,6 +665,38 @@ module omb_tb_scoreboard
     for (int i = 0; i < 16; i++)
       err_history[i] = 0;
     ahb_data_phase = 0;
+    fault_expect = 0;
+  endfunction
+
+  // the whole fault sequence, judged at the ports
+  function automatic void watch_fault();
+    if (!closed && axi_rready === 1'b0) begin
+      if (switched_outputs_set() != "")
+        fail({"isolation closed on part of the outputs after a supply fault:", switched_outputs_set()});
+      closed = 1;
+      running = 0;
+      lost += live.size();
+      drop_all();
+    end
+    if (!closed && clamp_due)
+      fail("switched-region outputs still open 3 clk cycles after pwr_good fell");
+    if (closed && switched_outputs_set() != "")
+      fail({"switched-region outputs open again after a supply fault, before FAULT was cleared:", switched_outputs_set()});
+    if (closed && pwr_ack === 1'b1)
+      ack_after_close = 1;
+    if (ack_after_close && pwr_ack !== 1'b1 && ack_fall_allowed)
+      ack_after_close = 0;
+    if (ack_after_close && pwr_ack !== 1'b1)
+      fail("pwr_ack fell after a supply fault, before FAULT was cleared");
+  endfunction
+
+  // the testbench has cleared FAULT, and the power-up may begin
+  function automatic void release_fault();
+    fault_watch = 0;
+    clamp_due = 0;
+    closed = 0;
+    ack_after_close = 0;
+    since_power_up = 0;
   endfunction
 
   function automatic void check_channels();
@@ -765,8 +823,57 @@ module omb_tb_scoreboard
     end
   endfunction
 
-  always @(posedge sample_clk) begin
+  // AXI channels, the response link and the credits, while the block is not clamped by a fault
+  function automatic void check_outputs();
     int limit;
+    check_channels();
+
+    if (mesh_rsp_valid === 1'b1) begin
+      limit = int'(rsp_limit_history[0]);
+      if (int'(rsp_limit_history[1]) > limit)
+        limit = int'(rsp_limit_history[1]);
+      if (int'(rsp_limit_history[2]) > limit)
+        limit = int'(rsp_limit_history[2]);
+      if (int'(rsp_limit_history[3]) > limit)
+        limit = int'(rsp_limit_history[3]);
+      if (rsp_unanswered >= limit)
+        fail($sformatf("response sent with %0d unanswered and RSP_CREDITS %0d", rsp_unanswered, rsp_credits));
+      rsp_unanswered++;
+      check_response();
+    end else if (mesh_rsp_valid !== 1'b0) begin
+      fail("mesh_rsp_valid unknown");
+    end
+    if (mesh_rsp_credit === 1'b1) begin
+      if (rsp_unanswered <= 0)
+        fail("bench error: response credit with none owed");
+      rsp_unanswered--;
+    end
+
+    // request credits never exceed free entries or free slots
+    if (mesh_req_credit === 1'b1) begin
+      req_credits_held++;
+      req_credits_total++;
+      if (!isolated_now && pwr_ack !== 1'b1)
+        running = 1;
+      if (pwr_ack === 1'b1)
+        fail("request credit returned while pwr_ack is 1");
+    end else if (mesh_req_credit !== 1'b0) begin
+      fail("mesh_req_credit unknown");
+    end
+    if (req_credits_held > WINDOW)
+      fail($sformatf("%0d request credits held, more than W", req_credits_held));
+    if (req_credits_held + live.size() > SLOTS)
+      fail($sformatf("%0d request credits held with %0d slots in use", req_credits_held, live.size()));
+    if (req_credits_held + entries_in_use() > WINDOW)
+      fail($sformatf("%0d request credits held with %0d window entries in use", req_credits_held, entries_in_use()));
+
+    // R and B are never held off while the switched region runs
+    if (running && pwr_req === 1'b0 && pwr_ack === 1'b0 && pwr_good === 1'b1 &&
+        (axi_rready !== 1'b1 || axi_bready !== 1'b1))
+      fail($sformatf("rready %b bready %b while the switched region runs", axi_rready, axi_bready));
+  endfunction
+
+  always @(posedge sample_clk) begin
     upcoming = int'(edge_no) + 1;
 
     for (int i = 3; i > 0; i--)
@@ -780,6 +887,7 @@ module omb_tb_scoreboard
       running = 0;
       drop_all();
       reset_registers();
+      release_fault();
       history_fill = 0;
       if (reset_edges >= 2)
         armed = 1;
@@ -790,9 +898,12 @@ module omb_tb_scoreboard
     end else if (armed) begin
       reset_edges = 0;
 
+      if (fault_watch)
+        watch_fault();
+
       // power handshake
       if (pwr_ack === 1'b1 && pwr_ack_last !== 1'b1) begin
-        if (!(pwr_req === 1'b1 || pwr_good === 1'b0))
+        if (!(pwr_req === 1'b1 || pwr_good === 1'b0 || fault_watch))
           fail("pwr_ack rose without a power-down request or a supply fault");
         if (live.size() != 0)
           fail($sformatf("pwr_ack rose with %0d requests not answered", live.size()));
@@ -801,7 +912,7 @@ module omb_tb_scoreboard
         req_credits_held = 0;
         running = 0;
       end
-      if (pwr_ack === 1'b0 && pwr_ack_last === 1'b1 && !(pwr_req === 1'b0 && pwr_good === 1'b1))
+      if (pwr_ack === 1'b0 && pwr_ack_last === 1'b1 && !(pwr_req === 1'b0 && pwr_good === 1'b1) && !ack_fall_allowed)
         fail("pwr_ack fell while pwr_req is high or pwr_good low");
       if (pwr_ack !== 1'b0 && pwr_ack !== 1'b1)
         fail("pwr_ack unknown");
@@ -826,12 +937,13 @@ module omb_tb_scoreboard
         running = 0;
       end
 
-      // request link
+      // request link; a flit that reaches a clamped block is lost
       if (mesh_req_valid === 1'b1) begin
         record_t r;
-        if (req_credits_held <= 0)
+        if (!closed && req_credits_held <= 0)
           fail("bench error: flit sent without a request credit");
-        req_credits_held--;
+        if (!closed)
+          req_credits_held--;
         if (captured >= MAX_REQUESTS)
           fail("bench error: too many requests");
         r.request.opcode = mesh_req_opcode;
@@ -865,57 +977,18 @@ module omb_tb_scoreboard
         r.effect_seen = 0;
         r.effect_order = 0;
         records[captured] = r;
-        live.push_back(captured);
-        queue_order[r.queue].push_back(captured);
-        just_captured = captured;
+        if (closed) begin
+          lost++;
+        end else begin
+          live.push_back(captured);
+          queue_order[r.queue].push_back(captured);
+          just_captured = captured;
+        end
         captured++;
       end
 
-      check_channels();
-
-      if (mesh_rsp_valid === 1'b1) begin
-        limit = int'(rsp_limit_history[0]);
-        if (int'(rsp_limit_history[1]) > limit)
-          limit = int'(rsp_limit_history[1]);
-        if (int'(rsp_limit_history[2]) > limit)
-          limit = int'(rsp_limit_history[2]);
-        if (int'(rsp_limit_history[3]) > limit)
-          limit = int'(rsp_limit_history[3]);
-        if (rsp_unanswered >= limit)
-          fail($sformatf("response sent with %0d unanswered and RSP_CREDITS %0d", rsp_unanswered, rsp_credits));
-        rsp_unanswered++;
-        check_response();
-      end else if (mesh_rsp_valid !== 1'b0) begin
-        fail("mesh_rsp_valid unknown");
-      end
-      if (mesh_rsp_credit === 1'b1) begin
-        if (rsp_unanswered <= 0)
-          fail("bench error: response credit with none owed");
-        rsp_unanswered--;
-      end
-
-      // request credits never exceed free entries or free slots
-      if (mesh_req_credit === 1'b1) begin
-        req_credits_held++;
-        req_credits_total++;
-        if (!isolated_now && pwr_ack !== 1'b1)
-          running = 1;
-        if (pwr_ack === 1'b1)
-          fail("request credit returned while pwr_ack is 1");
-      end else if (mesh_req_credit !== 1'b0) begin
-        fail("mesh_req_credit unknown");
-      end
-      if (req_credits_held > WINDOW)
-        fail($sformatf("%0d request credits held, more than W", req_credits_held));
-      if (req_credits_held + live.size() > SLOTS)
-        fail($sformatf("%0d request credits held with %0d slots in use", req_credits_held, live.size()));
-      if (req_credits_held + entries_in_use() > WINDOW)
-        fail($sformatf("%0d request credits held with %0d window entries in use", req_credits_held, entries_in_use()));
-
-      // R and B are never held off while the switched region runs
-      if (running && pwr_req === 1'b0 && pwr_ack === 1'b0 && pwr_good === 1'b1 &&
-          (axi_rready !== 1'b1 || axi_bready !== 1'b1))
-        fail($sformatf("rready %b bready %b while the switched region runs", axi_rready, axi_bready));
+      if (!closed)
+        check_outputs();
 
       check_ahb();
       take_ahb_address();

@@ -273,9 +273,10 @@ Power-up:
    drops ``pwr_ack``.
 3. The bridge returns request credits anew, one per cycle.
 
-``pwr_req`` must not rise again before ``pwr_ack`` has fallen. The response
-credit count restarts at 0 after the power-up, which is correct because the
-drain waited until all response credits had returned.
+Except while a supply fault holds the block off, ``pwr_req`` must not rise
+again before ``pwr_ack`` has fallen. The response credit count restarts at 0
+after the power-up, which is correct because the drain waited until all
+response credits had returned.
 
 =====================================================  ===================================
 step                                                   length

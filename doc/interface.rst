@@ -192,8 +192,8 @@ taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
 access to an address that no register decodes, or with ``ahb_hsize`` other than
 2, gets the two-cycle ERROR response and has no effect. Writes to read-only
 registers are ignored with an OKAY response, except to ``ERR_COUNT`` and to bit
-5 of ``STATUS``. A read in the cycle after a write to the same register
-returns the written value, except for ``STATUS.FAULT`` (see below). In
+5 of ``STATUS``. A read in the cycle after a write to a RW register returns the
+written value, and after a write to ``ERR_COUNT`` it returns 0. In
 reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is 0, and the first transfer
 after ``rst_n`` rises is served.
 
@@ -247,18 +247,29 @@ credits have returned. A value of 0 stops the response link. A response appears
 on the link three cycles after it is picked, so up to three responses picked
 under the old value can still be sent in the first three cycles after the
 write. The count of unanswered responses includes these. The power-down drain
-waits until no response is unanswered and does not depend on the value. The
-reset value 16 must not exceed the number of responses that the mesh stop can
-buffer. A mesh stop with room for fewer responses needs ``RSP_CREDITS`` written
-before its first request reaches the bridge.
+waits until every response has been sent and every response credit has
+returned, so with ``RSP_CREDITS`` at 0 and a response owed it waits until a
+value above 0 is written. The reset value 16 must not exceed the number of
+responses that the mesh stop can buffer. A mesh stop with room for fewer
+responses needs ``RSP_CREDITS`` written before its first request reaches the
+bridge.
 
-``STATUS`` fields from the switched region (``IDLE``, ``DRAINING`` and the
-entry count) read 0 while ``ISO`` is 1. ``ERR_COUNT`` and the region registers
-keep their values across a power cycle of VDD_SW and are reset by ``rst_n``.
-The region registers describe the I/O fabric's peripheral regions for
-ordering rule 1 (see `Peripheral regions`_). Software changes them only while
-no Device request is in the window, for example while the entry count of
-``STATUS`` is 0. The bridge does not check this.
+``DRAINING`` is 1 while the power controller withholds request credits from
+the running switched region: at a power-down from the rise of ``pwr_req``
+until ``ISO``, and at a power-up from the release of isolation until
+``pwr_ack`` falls. ``STATUS`` fields from the switched region (``IDLE``,
+``DRAINING`` and the entry count) read 0 while ``ISO`` is 1.
+
+``ERR_COUNT`` and the region registers keep their values across a power cycle
+of VDD_SW and are reset by ``rst_n``. An error counts at the ``clk`` edge after
+its R or B handshake. A write clears the count at the end of its data phase,
+so an error handshaken at that edge counts after the clear. One handshaken at
+the edge at which a supply fault closes the clamps is not counted.
+
+The region registers describe the I/O fabric's peripheral regions for ordering
+rule 1 (see `Peripheral regions`_). Software changes them only while no Device
+request is in the window, for example while the entry count of ``STATUS`` is
+0. The bridge does not check this.
 
 ``STATUS.FAULT`` is new in release 1.1, and in release 1.0 bit 5 reads 0. It is
 set by a supply fault (`Supply faults`_) and kept in the always-on region, so
@@ -281,11 +292,12 @@ After a reset of the switched region the bridge returns request credits, one
 per cycle, until the mesh stop holds as many credits as the smaller of the free
 window entries and the free slots, which is W after reset. A read or write
 takes a window entry from capture until its R or B handshake, and a fence until
-every older request of its core has had its R or B handshake. Every request
-takes a slot until its response has been sent on the response link. The bridge
-returns one more credit for every entry and slot that frees, so the mesh stop
-never holds more credits than the smaller of the free entries and the free
-slots. A flit sent without a credit is a protocol violation of the mesh stop.
+the issue stage picks it, after every older request of its core has had its R
+or B handshake. Every request takes a slot until its response has been sent on
+the response link. The bridge returns one more credit for every entry and slot
+that frees, so the mesh stop never holds more credits than the smaller of the
+free entries and the free slots. A flit sent without a credit is a protocol
+violation of the mesh stop.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -398,13 +410,15 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge accepts one flit, issues one AXI transaction, takes one R and one B
-and sends one response in every cycle. With no contention (channels ready,
-no ordering wait and no older request of the same channel waiting),
+and sends one response in every cycle. With no contention (channels ready, no
+ordering wait and no older read, write or fence waiting to be picked),
 ``axi_awvalid`` or ``axi_arvalid`` of a request rises at most 7 cycles after
 its capture. In this design it rises after the fifth edge that follows the
-capture edge, so the fabric samples it at the sixth. Full rate is sustained
-while the fabric's latency from AR handshake to R handshake is under about
-W - 10 cycles and response credits return within ``RSP_CREDITS`` - 4 cycles.
+capture edge, so the fabric samples it at the sixth. One request is picked in
+each cycle, oldest first, so each older request picked ahead of it adds one
+cycle. Full rate is sustained while the fabric's latency from AR handshake to R
+handshake is under about W - 10 cycles and response credits return within
+``RSP_CREDITS`` - 4 cycles.
 
 Resets
 ------
@@ -431,7 +445,8 @@ event                       effect
 power-on reset              The power controller enters its initial state. It isolates the
                             switched region, holds it in reset and keeps ``pwr_ack`` at 0
                             until both are in place. Then, with ``pwr_good`` low, ``pwr_ack``
-                            rises within 8 ``clk_aon`` cycles of the reset. This is no supply
+                            rises within 8 ``clk_aon`` cycles of the end of the power-on reset
+                            (the first rise of ``rst_n`` or ``aon_rst_n``). This is no supply
                             fault, ``FAULT`` stays 0, and the power-up steps begin once
                             ``pwr_good`` is high with ``pwr_req`` low. With ``pwr_good`` high
                             and ``pwr_req`` high, ``pwr_ack`` rises and the block is in the
@@ -475,8 +490,7 @@ this bridge, and drops it only after restoring VDD_SW.
 
 Power-down:
 
-1. ``pwr_req`` rises. The bridge stops returning request credits
-   (``DRAINING`` is 1).
+1. ``pwr_req`` rises. The bridge stops returning request credits.
 2. Every request already captured, and any flit that still arrives, is issued,
    completed and answered on the response link, and every response credit comes
    back.
@@ -486,9 +500,11 @@ Power-down:
    then on.
 
 If ``pwr_req`` falls again before ``pwr_ack`` has risen, the drain ends,
-``DRAINING`` clears and request credits are returned again. Once isolation has
-been raised the power-down completes, and ``pwr_ack`` rises before the
-power-up steps begin.
+``DRAINING`` clears and request credits are returned again. The mesh stop
+sends again only after ``pwr_ack`` has stayed low for 10 ``clk_aon`` cycles
+after the fall of ``pwr_req``. If ``pwr_ack`` rises instead, the power-down has
+completed and its credits are void. Once isolation has been raised the
+power-down completes, and ``pwr_ack`` rises before the power-up steps begin.
 
 Power-up:
 

@@ -53,7 +53,8 @@ the ECO's routed DEF (SHA-256 8bc27de2), and the sign-off command ended:
     levels, faults, record
 
 The frozen check found placement, pins and outline of release 1.0 unchanged,
-with 40 cells added and 80 nets rerouted, and the equivalence checks proved
+with 40 cells added and 80 nets rerouted (the frozen check's count, where the
+ECO stage's router counts 72), and the equivalence checks proved
 the ECO's netlist equal to the resynthesized RTL of release 1.1. The record is
 [runs/signoff_f7.rst](runs/signoff_f7.rst), with a table of release 1.0
 against release 1.1. Each new bench test fails on release 1.0 and passes on
@@ -112,7 +113,7 @@ estimates.
 | capture to AW or AR valid | at most 7 cycles | 6 (edges from capture to the first that samples valid) | F7, bench `+test=workload` |
 | requests issued per cycle | at least 1.0 | 1.0 | F7, bench `+test=workload` |
 | 32-byte returns per cycle | at least 1.0 | 1.0 | F7, bench `+test=workload` |
-| cells | about 50,000 planned, 1.5 times as a bound | 53,227 after resynthesis of release 1.1 (sign-off's count; 53,614 for release 1.0); 64,925 after the ECO's routing, fill and taps apart (64,885 for release 1.0) | F7, F6 |
+| cells | about 50,000 planned, at most 100,000 at sign-off | 53,227 after resynthesis of release 1.1 (sign-off's count; 53,614 for release 1.0); 64,925 after the ECO's routing, fill and taps apart (64,885 for release 1.0) | F7, F6 |
 | SLVT share | at most 32% of cells | 3.3% of 64,925 cells after the ECO | F7, `make vt-mix` |
 | outline | die area at most 42,215 um2, the outline of the RTL freeze | die 168.48 x 250.56 um (42,214 um2), fixed in the floorplan script; core 164.16 x 246.24 um, 53.0% at the floorplan, 58.6% after routing | F6, R4, `make check-floorplan` |
 | routing | no violation, signals M1 to M7, power M8 and M9 | 0 router violations (R4, E1); sign-off routing, DRC and LVS pass | F7 |

@@ -138,37 +138,35 @@ foreach name {VDD_SW VDD_AON VSS} {
 puts "strap joints: $joints"
 
 # bumps
-# Each rail's bumps stand at 50 um pitch. The VDD_SW and VSS columns alternate 25 um apart
-# and are centred on the die, and their rows are centred on the switched rows, so that no
-# corner lies far from either rail's bumps. VDD_AON bumps sit on the south strip below the
-# VDD_SW columns.
+# Every bump stands on one grid of 50 um pitch, the package's bump pitch, whatever its net. The
+# columns are centred on the die and the lowest row sits on the south strip, where every other
+# site takes VDD_AON and the rest VSS. Above it VDD_SW and VSS alternate along each row and
+# column, so that each rail has a bump within one pitch of any point.
 set bump 16.0
 set bump_pitch 50.0
 set core_uy [um [[$block getCoreArea] yMax]]
-set column_count [expr {int(($die_width - $bump) / ($bump_pitch / 2)) + 1}]
-set row_count [expr {int(($core_uy - $aon_top - $bump) / $bump_pitch) + 1}]
-set row_center [expr {round(($aon_top + $core_uy) / 2 * 100) / 100.0}]
-set columns {}
-for {set i 0} {$i < $column_count} {incr i} {
-  set net [expr {$i % 2 ? "VSS" : "VDD_SW"}]
-  lappend columns $net [expr {$die_width / 2 + ($i - ($column_count - 1) / 2.0) * $bump_pitch / 2}]
-}
+set column_count [expr {int(($die_width - $bump) / $bump_pitch) + 1}]
+set row_count [expr {int(($core_uy - $core_ly - $bump) / $bump_pitch) + 1}]
 set bumps {}
-foreach {net x} $columns {
-  if {$net eq "VDD_SW"} {
-    lappend bumps VDD_AON $x [expr {$core_ly + $bump / 2}]
-  }
+for {set i 0} {$i < $column_count} {incr i} {
+  set x [expr {$die_width / 2 + ($i - ($column_count - 1) / 2.0) * $bump_pitch}]
   for {set j 0} {$j < $row_count} {incr j} {
-    lappend bumps $net $x [expr {$row_center + ($j - ($row_count - 1) / 2.0) * $bump_pitch}]
+    if {$j == 0} {
+      set site($i,$j) [expr {$i % 2 ? "VSS" : "VDD_AON"}]
+    } else {
+      set site($i,$j) [expr {($i + $j) % 2 ? "VDD_SW" : "VSS"}]
+    }
+    lappend bumps $site($i,$j) $x [expr {$core_ly + $bump / 2 + $j * $bump_pitch}]
   }
 }
 
 # M9 straps and landings
 # M9 is too thin for one strap a bump, and the deck allows it at most 2 um wide. Each bump
 # lands on five straps 2 um wide with 1.5 um slots between them, joined by a bar along its
-# top and bottom edges, and the straps run on as its column over the height of the rail's
-# region. VDD_SW columns stop 1 um short of the VDD_AON landings below them. Straps beyond
-# the core, where no M8 runs, are drawn only within the landings.
+# top and bottom edges. The column's straps run on halfway to the next bump, stopping
+# 0.5 um short where that bump is of another net, and to the core edge beyond the outer rows.
+# VDD_AON straps stay within their landings, and the strap above one starts 1 um above it.
+# Straps beyond the core, where no M8 runs, are drawn only within the landings.
 proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
@@ -183,20 +181,45 @@ set strap_offsets {}
 for {set s 0} {$s < 5} {incr s} {
   lappend strap_offsets [expr {($strap - $bump) / 2 + $s * ($strap + $slot)}]
 }
-set landing_top [expr {$core_ly + $bump}]
-if {$row_center - (($row_count - 1) / 2.0 * $bump_pitch) - $bump / 2 < $landing_top + $m9_spacing} {
-  puts "Error: the lowest VDD_SW bumps reach the VDD_AON landings"
-  exit 1
+
+# M9 has 0.4 ohm a square, so the columns are wider than the landings: two more straps on each
+# side carry the current along the column, and the landing's bars run across all nine.
+set column_offsets {}
+for {set s -4} {$s <= 4} {incr s} {
+  lappend column_offsets [expr {$s * ($strap + $slot)}]
 }
 
 set straps {}
-foreach {net x} $columns {
-  set bottom [expr {$net eq "VSS" ? $core_ly : $landing_top + $m9_spacing}]
-  foreach offset $strap_offsets {
-    set left [expr {$x + $offset - $strap / 2}]
-    set right [expr {$left + $strap}]
-    if {$left >= $core_lx && $right <= $core_ux} {
-      lappend straps [list $net [dbu $left] [dbu $bottom] [dbu $right] [dbu $core_uy]]
+for {set i 0} {$i < $column_count} {incr i} {
+  for {set j 0} {$j < $row_count} {incr j} {
+    set net $site($i,$j)
+    if {$net eq "VDD_AON"} {
+      continue
+    }
+    set x [expr {$die_width / 2 + ($i - ($column_count - 1) / 2.0) * $bump_pitch}]
+    set y [expr {$core_ly + $bump / 2 + $j * $bump_pitch}]
+    if {$j == 0} {
+      set bottom $core_ly
+    } elseif {$site($i,[expr {$j - 1}]) eq "VDD_AON"} {
+      set bottom [expr {$y - $bump_pitch + $bump / 2 + $m9_spacing}]
+    } elseif {$site($i,[expr {$j - 1}]) ne $net} {
+      set bottom [expr {$y - ($bump_pitch - $m9_spacing) / 2}]
+    } else {
+      set bottom [expr {$y - $bump_pitch / 2}]
+    }
+    if {$j == $row_count - 1} {
+      set top $core_uy
+    } elseif {$site($i,[expr {$j + 1}]) ne $net} {
+      set top [expr {$y + ($bump_pitch - $m9_spacing) / 2}]
+    } else {
+      set top [expr {$y + $bump_pitch / 2}]
+    }
+    foreach offset $column_offsets {
+      set left [expr {$x + $offset - $strap / 2}]
+      set right [expr {$left + $strap}]
+      if {$left >= $core_lx && $right <= $core_ux} {
+        lappend straps [list $net [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+      }
     }
   }
 }
@@ -231,6 +254,15 @@ foreach {net x y} $bumps {
   $pin setPlacementStatus FIRM
   set left [dbu [expr {$x - $bump / 2}]]
   set right [dbu [expr {$x + $bump / 2}]]
+  if {$net ne "VDD_AON"} {
+    foreach offset $column_offsets {
+      set strap_left [expr {$x + $offset - $strap / 2}]
+      if {$strap_left >= $core_lx && $strap_left + $strap <= $core_ux} {
+        set left [expr {min($left, [dbu $strap_left])}]
+        set right [expr {max($right, [dbu [expr {$strap_left + $strap}]])}]
+      }
+    }
+  }
   lappend bars [list $net $left $bottom $right [expr {$bottom + [dbu $strap]}]]
   lappend bars [list $net $left [expr {$top - [dbu $strap]}] $right $top]
 }

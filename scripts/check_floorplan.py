@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import re
 import sys
 
@@ -116,7 +117,20 @@ class Def:
             self.components[name] = (master, place)
         elif section == "PINS":
             name = clean(words[1])
-            info = {"net": clean(words[4]), "use": "SIGNAL", "layers": set(), "place": None, "direction": None}
+            info = {"net": clean(words[4]), "use": "SIGNAL", "layers": set(), "place": None, "direction": None,
+                    "ports": []}
+            boxes = []
+            for index, word in enumerate(words):
+                if word == "PORT":
+                    boxes = []
+                elif word == "LAYER" and words[index + 2] == "(":
+                    boxes.append([int(words[index + value]) for value in (3, 4, 7, 8)])
+                elif word in ("PLACED", "FIXED", "FIRM") and boxes:
+                    x, y = int(words[index + 2]), int(words[index + 3])
+                    centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+                    centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+                    info["ports"].append(((x + centre_x) / self.units, (y + centre_y) / self.units))
+                    boxes = []
             for index, word in enumerate(words):
                 if word == "USE":
                     info["use"] = words[index + 1]
@@ -260,6 +274,34 @@ def check_pins(check, design):
                 check.expect(region[1] - 2.0 <= y <= region[3],
                              f"pin {name} at y {y:.2f} lies beside no always-on strip "
                              f"({region[1]:.2f} to {region[3]:.2f})")
+
+
+def check_bumps(check, design, pitch=50.0):
+    bumps = [(name, x, y) for name, info in sorted(design.pins.items()) if info["use"] in ("POWER", "GROUND")
+             for x, y in info["ports"]]
+    check.expect(bumps, "no bump landing on a supply pin")
+    if not bumps:
+        return
+    closest = None
+    for index, (name, x, y) in enumerate(bumps):
+        for other, other_x, other_y in bumps[index + 1:]:
+            distance = math.hypot(x - other_x, y - other_y)
+            if closest is None or distance < closest[0]:
+                closest = (distance, name, x, y, other, other_x, other_y)
+            check.expect(distance > pitch - 0.005, f"bumps {name} ({x:.2f}, {y:.2f}) and {other} "
+                         f"({other_x:.2f}, {other_y:.2f}) stand {distance:.2f} um apart, under the {pitch:g} um pitch")
+    _, first_x, first_y = bumps[0]
+    for name, x, y in bumps:
+        off_x = (x - first_x) / pitch - round((x - first_x) / pitch)
+        off_y = (y - first_y) / pitch - round((y - first_y) / pitch)
+        check.expect(abs(off_x) * pitch < 0.005 and abs(off_y) * pitch < 0.005,
+                     f"bump {name} ({x:.2f}, {y:.2f}) is off the {pitch:g} um grid of ({first_x:.2f}, {first_y:.2f})")
+    counts = {}
+    for name, _, _ in bumps:
+        counts[name] = counts.get(name, 0) + 1
+    if closest:
+        print(f"bumps: {', '.join(f'{count} {name}' for name, count in sorted(counts.items()))}, "
+              f"closest two {closest[0]:.2f} um apart")
 
 
 def check_clamps(check, design, lef):
@@ -521,6 +563,7 @@ def main():
     check_outline(check, floorplan, lef, "floorplan", True)
     check_outline(check, placed, lef, "layout", False)
     check_pins(check, placed)
+    check_bumps(check, placed)
     check_clamps(check, placed, lef)
     check_supply_regions(check, placed, lef)
     check_macros(check, placed, lef, floorplan)

@@ -56,6 +56,16 @@ def always_on_cell_unpowered(text):
     return changed
 
 
+def bump_half_pitch(text):
+    # the first VSS landing moves 25 um east, half the bump pitch, as in the map of release 1.1
+    start = text.index("- VSS + NET VSS")
+    pattern = re.compile(r"(\+ FIXED \( )(-?\d+)( -?\d+ \) N)")
+    found = pattern.search(text, start)
+    assert found, "no VSS landing found"
+    return text[:found.start()] + found.group(1) + str(int(found.group(2)) + 25000) + found.group(3) + \
+        text[found.end():]
+
+
 def main():
     placed, floorplan, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
     with open(placed) as handle:
@@ -71,6 +81,7 @@ def main():
         ("switched cell in the west strip", switched_cell_in_strip(text, "aon_west"), 1,
          "stands outside the region of its supply"),
         ("always-on cell off VDD_AON", always_on_cell_unpowered(text), 1, "expected VDD_AON"),
+        ("bumps at half the pitch", bump_half_pitch(text), 1, "under the 50 um pitch"),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:

@@ -62,7 +62,7 @@ define stage
 endef
 
 .PHONY: signoff warning-time all synth floorplan pdn scan gpl stitch dpl place picture cts trim grt route route-picture gds \
-  views views-layout views-timing views-netlist check-upf test-check-upf check-abstract test-check-abstract \
+  views views-layout views-timing views-netlist check-views-sdc test-check-views-sdc sdc-check-flat-on-hier check-upf test-check-upf check-abstract test-check-abstract \
   ci-flow early check-floorplan trace-cost \
   test-check-floorplan equiv-synth equiv-place clean-flow model function test-model ci
 
@@ -186,9 +186,32 @@ views-netlist: views-layout
 	  $(PYTHON) scripts/hier_netlist.py --netlist $(VIEWS)/$(DESIGN).v --supplies $(VIEWS)/supplies.txt \
 	  --lef $(LEF_FILES) --rtl-ports $(NETLIST) --group $(HIER_GROUPS) --port $(HIER_PORTS) \
 	  --outer-port $(HIER_OUTER_PORTS) \
-	  --out $(VIEWS)/$(DESIGN)_hier.v --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef
+	  --out $(VIEWS)/$(DESIGN)_hier.v --spef $(VIEWS)/$(DESIGN).spef --spef-out $(VIEWS)/$(DESIGN)_hier.spef \
+	  --sdc $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc=$(VIEWS)/$(DESIGN)_hier_$(mode).sdc)
 	$(EQUIV_VIEWS_COMMAND)
 	@$(MAKE) --no-print-directory check-upf UPF_CHECK_STAGE=
+	@$(MAKE) --no-print-directory check-views-sdc SDC_CHECK_STAGE=
+
+# Each hand-off SDC file read with the netlist that it serves. A timer only warns on a name that
+# matches nothing, so any warning fails the check.
+SDC_CHECK_STAGE ?= views-netlist
+SDC_CHECK_WORK ?= $(OUT)/sdc_check
+sdc_check = @mkdir -p $(SDC_CHECK_WORK) && \
+  SDC_CHECK_NETLIST=$(2) SDC_CHECK_FILES="$(foreach mode,$(MODES),$(mode) $(3)$(mode).sdc)" \
+  $(PNR_COMMAND) flow/sdc_check.tcl > $(SDC_CHECK_WORK)/$(1).log 2>&1 && \
+  ! grep -i -E 'warning|error' $(SDC_CHECK_WORK)/$(1).log && grep '^sdc check' $(SDC_CHECK_WORK)/$(1).log \
+  || { echo "sdc check: $(notdir $(2)) with $(3)*.sdc failed"; exit 1; }
+
+check-views-sdc: $(SDC_CHECK_STAGE)
+	$(call sdc_check,flat,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_)
+	$(call sdc_check,hier,$(VIEWS)/$(DESIGN)_hier.v,$(VIEWS)/$(DESIGN)_hier_)
+
+# the flat netlist's files with the hierarchical netlist
+test-check-views-sdc: $(SDC_CHECK_STAGE)
+	$(call expect_failure,sdc_flat_names_on_hier,sdc-check-flat-on-hier SDC_CHECK_STAGE=,u_seq.u_iso_gate)
+
+sdc-check-flat-on-hier:
+	$(call sdc_check,flat_on_hier,$(VIEWS)/$(DESIGN)_hier.v,$(VIEWS)/$(DESIGN)_)
 
 # every name of the power intent in the hierarchical netlist, each clamp on its source
 UPF_FILES = upf/$(DESIGN).upf

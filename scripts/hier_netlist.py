@@ -308,6 +308,35 @@ def write_spef(source, target, renamed):
     return count
 
 
+def write_sdc(source, target, moved):
+    """Copy a flat SDC, with the cells and pins of cells that moved into an instance given their path."""
+    count = 0
+
+    def rename(kind, name):
+        nonlocal count
+        plain = name.replace("\\", "")
+        if kind == "get_cells" and plain in moved:
+            count += 1
+            return moved[plain]
+        if kind == "get_pins":
+            cell, slash, pin = plain.rpartition("/")
+            if slash and cell in moved:
+                count += 1
+                return moved[cell] + "/" + pin
+        return name
+
+    def objects(found):
+        kind, names = found.group(1), found.group(2)
+        if kind == "get_nets" and any(name.replace("\\", "") in moved for name in names.split()):
+            raise NetlistError("%s names a net inside a moved cell: %s" % (source, names))
+        return "[%s {%s}]" % (kind, " ".join(rename(kind, name) for name in names.split()))
+
+    with open(source) as flat, open(target, "w") as hierarchical:
+        for line in flat:
+            hierarchical.write(re.sub(r"\[(get_cells|get_pins|get_nets) \{([^}]*)\}\]", objects, line))
+    return count
+
+
 def spef_name(name):
     return re.sub(r"([^A-Za-z0-9_/])", r"\\\1", name)
 
@@ -855,6 +884,22 @@ def split(args):
         count = write_spef(args.spef, args.spef_out, renamed)
         print("%s: %d names of %s given their path in the hierarchy" % (args.spef_out, count, args.spef))
 
+    # constraints for the hierarchical netlist
+    if args.sdc:
+        moved = {}
+        for path, group in groups.items():
+            if path == "":
+                continue
+            for master, name, pins in group.leaves:
+                if path + "/" + place[name][1] != name:
+                    moved[name] = path + "/" + place[name][1]
+        for pair in args.sdc:
+            source, equals, target = pair.partition("=")
+            if not equals:
+                raise NetlistError("an SDC pair is FLAT=HIERARCHICAL, not '%s'" % pair)
+            count = write_sdc(source, target, moved)
+            print("%s: %d object names of %s given their path in the hierarchy" % (target, count, source))
+
     # summary
     for path in sorted(groups):
         if path == "":
@@ -901,6 +946,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", help="parasitics of the flat netlist")
     parser.add_argument("--spef-out", help="the same parasitics with the names of the hierarchical netlist")
+    parser.add_argument("--sdc", nargs="*", default=[], metavar="FLAT=HIERARCHICAL",
+                        help="constraints written for the flat netlist, and the copy for the hierarchical one")
     args = parser.parse_args()
     if bool(args.spef) != bool(args.spef_out):
         parser.error("--spef and --spef-out go together")

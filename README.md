@@ -12,6 +12,35 @@ west and east edges.
 ![the block without wires: SRAM macros in green, the always-on strips in blue
 with their cells in yellow, pins on the die edges](runs/eco1/overview.png)
 
+## Release 1.2, in progress
+
+Release 1.1 (built from commit 0e61e86, signed off in run F7) is the signed-off
+release. The figures and pictures below are release 1.1's. Release 1.2 is a new
+layout of the tree and is not signed off. Its state at this commit:
+
+- `rtl/` and `tb/` now hold release 1.1's RTL and testbench. The ECO of release
+  1.1 (`eco/`, `flow/eco.tcl`, `scripts/eco.mk`, `scripts/eco_bench.mk`,
+  `signoff/luffa_omb_eco.toml`) is no longer built or run in CI, and runs at
+  commit a27e6d2.
+- Bumps: every bump now stands on one 50 um grid (2 VDD_AON, 8 VDD_SW and 10
+  VSS), and the floorplan check fails on two bumps closer than 50 um. The
+  sign-off command's ir and power checks alone (run P1, `--only ir,power` on
+  the layout of commit 4808aaa, not a whole run) read 2.25% on VDD_SW, 1.42% on
+  VSS and 0.52% on VDD_AON against 2.4%, that is 2.82%, 1.78% and 0.64% at 1.25
+  times the workload's power of 68.73 mW. The specification's Power grid
+  section and the integration notes' Supplies and bumps section still describe
+  the map of release 1.1.
+- The views step writes a second set of mode constraints for the hierarchical
+  netlist and reads each set with its netlist (`make check-views-sdc`). It has
+  not yet run on a routed layout.
+- Open: the request credit that the root clock gate delays by one cycle when
+  `CTRL.GATE_EN` is 1. Taking `credit_pending` into the gate's enable makes the
+  testbench set `reset_aon,reset_aon_power` fail (pwr_ack rose without a
+  power-down request), so that change is reverted until its cause is found.
+  The testbench run that compares the ports for both values of `GATE_EN` is
+  not yet in the tree.
+- Open: a whole sign-off run of release 1.2.
+
 ## Release 1.1
 
 Release 1.1 adds the handling of a supply fault (a fall of `pwr_good` while

@@ -174,25 +174,27 @@ Supplies and bumps
 
 Each supply pin is a set of bump landings on M9. A landing is 16 by 16 um, made
 of five M9 straps 2 um wide with 1.5 um slots, and the package bump lands on
-it. Bumps of one rail stand at 50 um pitch.
+it. Every bump of the three rails stands on one grid of 50 um pitch, four
+columns at x = 9.24, 59.24, 109.24 and 159.24 um and five rows at y = 10.16,
+60.16, 110.16, 160.16 and 210.16 um in R0.
 
 =========  ======  ========  =================================================
 pin        use     landings  centres in R0 (um)
 =========  ======  ========  =================================================
-VDD_SW     POWER   20        x = 9.24, 59.24, 109.24, 159.24 and
-                             y = 30.34, 80.34, 130.34, 180.34, 230.34
-VSS        GROUND  15        x = 34.24, 84.24, 134.24 and the same five y
-VDD_AON    POWER   4         x = 9.24, 59.24, 109.24, 159.24 and y = 10.16
+VDD_SW     POWER   8         x = 9.24, 109.24 at y = 60.16, 160.16 and
+                             x = 59.24, 159.24 at y = 110.16, 210.16
+VSS        GROUND  10        x = 59.24, 159.24 at y = 10.16, 60.16, 160.16 and
+                             x = 9.24, 109.24 at y = 110.16, 210.16
+VDD_AON    POWER   2         x = 9.24, 109.24 at y = 10.16
 =========  ======  ========  =================================================
 
-In MX a centre at y moves to 250.56 - y, so the VDD_SW and VSS rows lie at
-20.22 to 220.22 um and the VDD_AON row at 240.40 um. The VDD_SW and VSS
-columns alternate 25 um apart, which leaves 9 um between neighbouring
-landings. The VDD_AON landings sit 20.18 um below the lowest VDD_SW landings
-of the same columns, 4.18 um apart edge to edge. The outer landings lie 1.24
-um inside the west and east edges, 2.16 um inside the south edge and 12.22 um
-inside the north edge. The chip's bumps beside the block must keep the
-package's bump spacing from them.
+In MX a centre at y moves to 250.56 - y, so the rows lie at 240.40, 190.40,
+140.40, 90.40 and 40.40 um, with the VDD_AON landings in the row at 240.40 um.
+Neighbouring landings are 50 um apart centre to centre, 34 um edge to edge.
+The outer landings lie 1.24 um inside the west and east edges, 2.16 um inside
+the south edge and 32.40 um inside the north edge. The chip's bumps beside the
+block must stand on the same 50 um grid, or keep the package's bump spacing
+from these.
 
 Each copy's VDD_SW must be a package supply of its own, because the package
 power controller removes it for one I/O stack at a time. VDD_AON and VSS may

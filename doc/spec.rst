@@ -1018,41 +1018,55 @@ M5       vertical    0.12 / 5.4      0.12 / 5.4
 M6       horizontal  0.288 / 5.4     0.288 / 2.7
 M7       vertical    0.544 / 10.8    0.544 / 10.8
 M8       horizontal  1.6 / 5.2       1.6 / 8
-M9       vertical    5 x 2.0 / 50    5 x 2.0 / 50
+M9       vertical    9 x 2.0 / 50    9 x 2.0 / 50
 =======  ==========  ==============  ==============
 
 Figures are width and pitch in um, and each pitch holds one strap of every
-net of the grid. On M9 each net has columns of five straps at 50 um pitch,
-described below. The west and east strips have their own rails, M6 straps at
-5.4 um and one M5 and one M7 strap each, which run on into the south strip's
-grid. Their VSS straps also meet the switched grid's M8 above them. The SRAMs
-connect to the switched grid from M4 through M5 and M6. The VSS columns on M9
-run through the south strip, which joins the two grounds.
+net of the grid. On M9 each bump has a column of nine straps, described below.
+The west and east strips have their own rails, M6 straps at 5.4 um and one M5
+and one M7 strap each, which run on into the south strip's grid. Their VSS
+straps also meet the switched grid's M8 above them. The SRAMs connect to the
+switched grid from M4 through M5 and M6. The VSS columns on M9 run through the
+south strip, which joins the two grounds.
 
-Each rail's bumps are 16 um wide and stand at 50 um pitch. The VDD_SW and VSS
-bumps lie in alternate columns 25 um apart, centred on the die, and in five
-rows 50 um apart, centred on the switched rows. The VDD_AON bumps sit on the
-south strip below the VDD_SW columns. The deck allows M9 at most 2 um wide,
-so each bump lands on five M9 straps 2 um wide with 1.5 um slots, joined by a
-bar along its top and bottom edges. These straps are the bump's pin shapes.
-They run on as the bump's column over the height of its rail's region, except
-that the VDD_SW columns stop 1 um short of the VDD_AON landings below them.
-At W = 58 there are 4 VDD_AON, 20 VDD_SW and 15 VSS bumps.
+Every bump stands on one grid of 50 um pitch, the package's bump pitch, whatever
+its net. The grid has four columns centred on the die and five rows, the lowest
+on the south strip. In the lowest row the first and third columns take VDD_AON
+and the others VSS. Above it VDD_SW and VSS alternate along each row and each
+column, so that every point of the switched rows has a bump of each rail within
+one pitch. This gives 2 VDD_AON, 8 VDD_SW and 10 VSS bumps.
+
+=====  =========  =========  =========  =========
+row    column 0   column 1   column 2   column 3
+=====  =========  =========  =========  =========
+4      VSS        VDD_SW     VSS        VDD_SW
+3      VDD_SW     VSS        VDD_SW     VSS
+2      VSS        VDD_SW     VSS        VDD_SW
+1      VDD_SW     VSS        VDD_SW     VSS
+0      VDD_AON    VSS        VDD_AON    VSS
+=====  =========  =========  =========  =========
+
+Bumps are 16 um wide. The deck allows M9 at most 2 um wide, so each bump lands
+on five M9 straps 2 um wide with 1.5 um slots, joined by bars along its top and
+bottom edges. M9 has 0.4 ohm a square, so the column under a bump is nine
+straps wide at the same 3.5 um pitch, two more on each side than the landing,
+and the bars run across all nine. These straps are the bump's pin shapes. A
+column runs halfway to the next bump above and below, stops 0.5 um short of
+halfway where that bump is of the other rail, and reaches the core edge beyond the
+outer rows. The VDD_AON straps stay within their landings, and the column above
+a VDD_AON bump starts 1 um above its landing. Straps beyond the core edge, where
+no M8 runs, are drawn only within the landings.
 
 The static IR drop limit is 3% of each supply at 1.25 times the power of the
 sustained workload. Static drop is proportional to current, so the limit is
 2.4% at the power that sign-off measures. Each SRAM counts as 2.5 mW, 25 mW for
 the ten.
 
-Sign-off run F1 measured 4.91% on VDD_SW and 4.69% on VSS, both at the
-north-west header register file. That grid had one 1.6 um M9 strap for each
-bump column, its last VDD_SW row lay 56 um below the north edge, and its
-first VSS column 47 um east of the west edge. On the grid above, sign-off's
-ir check measures 1.23% on VDD_SW, 1.28% on VSS and 0.72% on VDD_AON. The
-largest drops on VDD_SW and VSS are still at the header register files.
-Sign-off charges each with about 7 mW, its Liberty power and the 2.5 mW on
-top, and each is fed through twelve vias from M5 to M6. The largest drop on
-VDD_AON is at the top of the west strip.
+Run P1 measured 2.25% on VDD_SW, 1.42% on VSS and 0.52% on VDD_AON at the
+power that sign-off measures. The largest drops on VDD_SW and VSS are at the
+header register files. Sign-off charges each with about 7 mW, its Liberty power
+and the 2.5 mW on top, and each is fed through twelve vias from M5 to M6. The
+largest drop on VDD_AON is at the top of the west strip.
 
 Clock tree
 ~~~~~~~~~~

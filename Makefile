@@ -193,13 +193,15 @@ views-netlist: views-layout
 	@$(MAKE) --no-print-directory check-views-sdc SDC_CHECK_STAGE=
 
 # Each hand-off SDC file read with the netlist that it serves. A timer only warns on a name that
-# matches nothing, so any warning fails the check.
+# matches nothing, so any warning from the first file on fails the check. The libraries' own
+# warnings come before it.
 SDC_CHECK_STAGE ?= views-netlist
 SDC_CHECK_WORK ?= $(OUT)/sdc_check
 sdc_check = @mkdir -p $(SDC_CHECK_WORK) && \
   SDC_CHECK_NETLIST=$(2) SDC_CHECK_FILES="$(foreach mode,$(MODES),$(mode) $(3)$(mode).sdc)" \
   $(PNR_COMMAND) flow/sdc_check.tcl > $(SDC_CHECK_WORK)/$(1).log 2>&1 && \
-  ! grep -i -E 'warning|error' $(SDC_CHECK_WORK)/$(1).log && grep '^sdc check' $(SDC_CHECK_WORK)/$(1).log \
+  ! sed -n '/^reading /,$$p' $(SDC_CHECK_WORK)/$(1).log | grep -i -E 'warning|error' && \
+  grep '^sdc check' $(SDC_CHECK_WORK)/$(1).log \
   || { echo "sdc check: $(notdir $(2)) with $(3)*.sdc failed"; exit 1; }
 
 check-views-sdc: $(SDC_CHECK_STAGE)

@@ -690,11 +690,23 @@ Hand-off views
      - ``make views-layout``, ``make views-netlist``
      - One extraction serves both corners, because the platform's rules hold
        one model.
-   * - constraints
+   * - constraints of the flat netlist
      - ``luffa_omb_func.sdc``, ``luffa_omb_sw_off.sdc``,
        ``luffa_omb_shift.sdc``
      - ``make views-layout``
-     - one file for each mode, with propagated clocks
+     - One file for each mode, with propagated clocks, for ``luffa_omb.v``
+       and the flat SPEF.
+   * - constraints of the hierarchical netlist
+     - ``luffa_omb_hier_func.sdc``, ``luffa_omb_hier_sw_off.sdc``,
+       ``luffa_omb_hier_shift.sdc``
+     - ``make views-netlist``
+     - The same constraints for ``luffa_omb_hier.v`` and the hierarchical
+       SPEF, with the names of the cells that the netlist moves into
+       ``u_aon/u_seq`` and the clamp groups rewritten (for example the
+       isolation enable's case analysis in mode ``sw_off`` on
+       ``u_aon/u_seq/u_iso_gate.g_bit[0].u_and/Y``).
+       ``make check-views-sdc`` reads each set with its own netlist and
+       fails on any name that matches nothing.
    * - supply list
      - ``supplies.txt``
      - ``make views-layout``

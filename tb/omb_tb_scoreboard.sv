@@ -151,6 +151,12 @@ module omb_tb_scoreboard
   bit ack_after_close;
   int lost;
 
+  // pwr_req and pwr_good at the last change of pwr_ack. pwr_ack changes on clk_aon at any phase
+  // of clk, and a test that polls it can change pwr_req before the next sample, so the handshake
+  // checks accept the inputs of either moment.
+  logic req_at_ack;
+  logic good_at_ack;
+
   // A power-up that ends as pwr_good falls lets pwr_ack fall once before the controller sees the
   // fault, in the first 2 clk_aon cycles after the fall.
   bit ack_fall_allowed;
@@ -873,6 +879,11 @@ module omb_tb_scoreboard
       fail($sformatf("rready %b bready %b while the switched region runs", axi_rready, axi_bready));
   endfunction
 
+  always @(pwr_ack) begin
+    req_at_ack = pwr_req;
+    good_at_ack = pwr_good;
+  end
+
   always @(posedge sample_clk) begin
     upcoming = int'(edge_no) + 1;
 
@@ -903,7 +914,7 @@ module omb_tb_scoreboard
 
       // power handshake
       if (pwr_ack === 1'b1 && pwr_ack_last !== 1'b1) begin
-        if (!(pwr_req === 1'b1 || pwr_good === 1'b0 || fault_watch))
+        if (!(pwr_req === 1'b1 || pwr_good === 1'b0 || req_at_ack === 1'b1 || good_at_ack === 1'b0 || fault_watch))
           fail("pwr_ack rose without a power-down request or a supply fault");
         if (live.size() != 0)
           fail($sformatf("pwr_ack rose with %0d requests not answered", live.size()));
@@ -912,7 +923,8 @@ module omb_tb_scoreboard
         req_credits_held = 0;
         running = 0;
       end
-      if (pwr_ack === 1'b0 && pwr_ack_last === 1'b1 && !(pwr_req === 1'b0 && pwr_good === 1'b1) && !ack_fall_allowed)
+      if (pwr_ack === 1'b0 && pwr_ack_last === 1'b1 && !(pwr_req === 1'b0 && pwr_good === 1'b1) &&
+          !(req_at_ack === 1'b0 && good_at_ack === 1'b1) && !ack_fall_allowed)
         fail("pwr_ack fell while pwr_req is high or pwr_good low");
       if (pwr_ack !== 1'b0 && pwr_ack !== 1'b1)
         fail("pwr_ack unknown");

@@ -72,7 +72,7 @@
       "+test=power,supply_fault",
       "+test=workload",
       "+test=shared_queue",
-      "+test=credits",
+      "+test=credits,gate_ports",
       "+test=regions",
       "+test=fault_states,fault_pulses,fault_hold,reset_ports"
     ]

@@ -51,18 +51,72 @@ run                             what it checks
                                 (``FIGURE issue_per_cycle`` and ``FIGURE return_per_cycle``)
 ``+test=shared_queue``          32 write and 32 read streams sharing the 32 queues in pairs,
                                 with the issue rate at least 0.97 per cycle
-``+test=credits``               ``RSP_CREDITS`` raised and lowered under traffic, then a
-                                power-down
+``+test=credits,gate_ports``    ``RSP_CREDITS`` raised and lowered under traffic, then a
+                                power-down, and the ports with ``GATE_EN`` at 0 and 1 (see
+                                `Ports with the clock gated`_)
 ``+test=regions``               Device order of one stream across peripheral regions
 ==============================  ===========================================================
+
+Every run uses the default window depth, W = 58, which the testbench package
+also holds as a constant. No run at W = 32 was made, because the bench does not
+pass a window depth to the design.
+
+Ports with the clock gated
+--------------------------
+
+*Luffa-OMB interface, Power sequence* requires that stopping the core clock
+changes nothing at the ports. ``gate_ports`` runs one scenario with
+``CTRL.GATE_EN`` written 0 during the core reset of the power-on, and again
+with ``GATE_EN`` left at its reset value 1, and compares every output except
+``scan_out`` at every sample. ``scan_out`` is driven low in the RTL and
+shows the last flip-flop of a chain in a stitched netlist, so it is left out.
+
+The scenario has five segments:
+
+==========================  ==============================================================
+segment                     steps
+==========================  ==============================================================
+power-on                    power-on reset with ``pwr_good`` high and ``pwr_req`` low, the
+                            mesh stop takes all W request credits and sends nothing
+power-down                  ``pwr_req`` rises with the core idle, the drain completes and
+                            ``pwr_ack`` rises
+power-up                    ``pwr_req`` falls, the core is held in reset for 16 cycles,
+                            isolation drops, the core goes idle, and the request credits
+                            return after ``pwr_ack`` falls
+traffic                     12 reads, writes and fences, until every credit is back
+drain ended by ``pwr_req``  6 requests whose R and B come 80 cycles after their handshake,
+                            ``pwr_req`` rises before they complete, the mesh stop
+                            withholds response credits, and ``pwr_req`` falls 40 cycles
+                            after the last response, with 6 request credits due
+==========================  ==============================================================
+
+The pass with ``GATE_EN`` at 0 is recorded and the pass with ``GATE_EN`` at 1
+is compared with it, each edge against the same edge of the same segment. A
+first pass, not compared, leaves the datapath registers and the fabric model's
+memory as the two others find them. The two clocks repeat their phases every
+1,250 ``clk`` cycles (1.47 us, 147 ``clk_aon`` cycles), so a pass lasts 1,250
+cycles and each segment starts at a fixed edge of it, with the noise of the
+models reseeded. A lag in one segment therefore does not move the next.
+
+On the RTL the test passes in the simulator and in Verilator (54 requests,
+3,724 cycles after ``credits``). On release 1.1's ``omb_idle``, where a request
+credit that falls due while the root clock gate is closed opens the gate only
+one edge late, ``+test=credits,gate_ports`` fails in both at edge 4818 with
+``gate ports: power-on: mesh_req_credit 0 with GATE_EN 1, 1 with GATE_EN 0``.
+With the failure printed instead of stopping the run, the power-up (edge 5209)
+and the drain ended by ``pwr_req`` (edge 5626) show the same difference, and
+the power-down and traffic segments match.
+
+The test does not catch mutant 19 below, because with it both passes stop the
+clock.
 
 Mutants
 -------
 
 The sign-off command's mutants check draws 30 mutants over all modules and 20
 more in the control logic, and counts a mutant as caught when a bench run
-fails or hangs. Run F4 gave the following, and neither the RTL nor the
-testbench has changed since.
+fails or hangs. Run F4 gave the following. The check has not been run since
+``gate_ports`` was added.
 
 ==================  ===========  ===================  ========
 draw                caught       proved equivalent    limit

@@ -950,6 +950,7 @@ module luffa_omb_tb;
       "ahb": run_ahb();
       "shared_queue": run_shared_queue();
       "credits": run_credits();
+      "gate_ports": run_gate_ports();
       "regions": run_regions();
       "clock_gate": run_clock_gate();
       "fault_states": run_fault_states();
@@ -2488,6 +2489,227 @@ module luffa_omb_tb;
     ahb_access(1, 12'h008, 32'd16, AHB_OKAY, '0, "RSP_CREDITS");
     random_phase(100, 10, 5);
     drain(4000);
+  endtask
+
+  // Every output but scan_out, whose value outside scan test is the last flip-flop of a chain in
+  // a stitched netlist. The names and widths follow the order of the concatenation.
+  localparam int PORT_COUNT = 35;
+  localparam int PORT_BITS = 752;
+
+  string port_name [PORT_COUNT] = '{
+    "mesh_req_credit", "mesh_rsp_valid", "mesh_rsp_opcode", "mesh_rsp_core", "mesh_rsp_txn", "mesh_rsp_status",
+    "mesh_rsp_data", "axi_awvalid", "axi_awid", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst",
+    "axi_awlock", "axi_awcache", "axi_awprot", "axi_wvalid", "axi_wdata", "axi_wstrb", "axi_wlast", "axi_bready",
+    "axi_arvalid", "axi_arid", "axi_araddr", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache",
+    "axi_arprot", "axi_rready", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata", "pwr_ack"};
+  int port_width [PORT_COUNT] = '{
+    1, 1, 2, 7, 6, 2,
+    256, 1, 5, 48, 8, 3, 2,
+    1, 4, 3, 1, 256, 32, 1, 1,
+    1, 5, 48, 8, 3, 2, 1, 4,
+    3, 1, 1, 1, 32, 1};
+
+  function automatic logic [PORT_BITS-1:0] ports_now();
+    return {mesh_req_credit, mesh_rsp_valid, mesh_rsp_opcode, mesh_rsp_core, mesh_rsp_txn, mesh_rsp_status,
+            mesh_rsp_data, axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awlock,
+            axi_awcache, axi_awprot, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready, axi_arvalid, axi_arid,
+            axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot, axi_rready,
+            ahb_hreadyout, ahb_hresp, ahb_hrdata, pwr_ack};
+  endfunction
+
+  function automatic string port_difference(logic [PORT_BITS-1:0] gated, logic [PORT_BITS-1:0] running);
+    int low;
+    logic [PORT_BITS-1:0] mask;
+    logic [PORT_BITS-1:0] one;
+    logic [PORT_BITS-1:0] other;
+    low = PORT_BITS;
+    for (int i = 0; i < PORT_COUNT; i++) begin
+      low -= port_width[i];
+      mask = ~({PORT_BITS{1'b1}} << port_width[i]);
+      one = (gated >> low) & mask;
+      other = (running >> low) & mask;
+      if (one !== other)
+        return $sformatf("%s %0h with GATE_EN 1, %0h with GATE_EN 0", port_name[i], one, other);
+    end
+    return "no port differs";
+  endfunction
+
+  // The outputs of the pass with GATE_EN 0 are recorded, segment after segment, in one queue, and
+  // the pass with GATE_EN 1 is compared with them. The segments share the queue because Verilator
+  // lost elements of a queue in an array of five queues whose methods were called through a
+  // variable index.
+  localparam int GATE_SEGMENTS = 5;
+  localparam int GATE_OFF = 0;
+  localparam int GATE_RECORD = 1;
+  localparam int GATE_COMPARE = 2;
+
+  int gate_mode = GATE_OFF;
+  int gate_segment = 0;
+  int gate_index = 0;
+  string gate_what = "";
+  logic [PORT_BITS-1:0] gate_record [$];
+  int gate_base [GATE_SEGMENTS] = '{0, 0, 0, 0, 0};
+  int gate_length [GATE_SEGMENTS] = '{0, 0, 0, 0, 0};
+
+  always @(posedge sample_clk) begin
+    logic [PORT_BITS-1:0] recorded;
+    if (gate_mode == GATE_RECORD)
+      gate_record.push_back(ports_now());
+    if (gate_mode == GATE_COMPARE) begin
+      if (gate_index < gate_length[gate_segment]) begin
+        recorded = gate_record[gate_base[gate_segment] + gate_index];
+        if (ports_now() !== recorded)
+          fail($sformatf("gate ports: %s: %s", gate_what, port_difference(ports_now(), recorded)));
+      end
+      gate_index++;
+    end
+  end
+
+  // A pass lasts 1,250 clk cycles, exactly 147 clk_aon cycles, and each segment starts at a fixed
+  // edge of its pass, so every segment meets clk_aon at the same phases in each pass. The models
+  // draw their noise from seeds set at each start.
+  localparam int GATE_PASS_EDGES = 1250;
+  int gate_slot [GATE_SEGMENTS] = '{0, 260, 420, 620, 740};
+  string gate_segment_name [GATE_SEGMENTS] = '{"power-on", "power-down", "power-up", "traffic",
+                                               "drain ended by pwr_req"};
+  int gate_origin = 0;
+  int gate_pass = 0;
+
+  task automatic gate_segment_start(int segment, int mode);
+    int start;
+    start = gate_origin + gate_pass * GATE_PASS_EDGES + gate_slot[segment];
+    if (int'(edge_no) > start)
+      fail($sformatf("bench error: gate ports: %s starts at edge %0d, after its slot at edge %0d",
+                     gate_segment_name[segment], edge_no, start));
+    while (int'(edge_no) < start)
+      tick(1);
+    mesh.rng = 64'h6d65_7368_0000_0001 + 64'(segment);
+    fabric.rng = 64'h6661_6272_0000_0001 + 64'(segment);
+    ahb.rng = 64'h6168_6221_0000_0001 + 64'(segment);
+    gate_segment = segment;
+    gate_what = gate_segment_name[segment];
+    gate_index = 0;
+    if (mode == GATE_RECORD)
+      gate_base[segment] = gate_record.size();
+    gate_mode = mode;
+  endtask
+
+  task automatic gate_segment_end();
+    int mode;
+    mode = gate_mode;
+    gate_mode = GATE_OFF;
+    if (mode == GATE_RECORD)
+      gate_length[gate_segment] = gate_record.size() - gate_base[gate_segment];
+    if (mode == GATE_COMPARE && gate_index != gate_length[gate_segment])
+      fail($sformatf("gate ports: %s: %0d edges with GATE_EN 1, %0d with GATE_EN 0", gate_what, gate_index,
+                     gate_length[gate_segment]));
+  endtask
+
+  // one pass of the scenario, with CTRL.GATE_EN written 0 or left at its reset value 1
+  task automatic gate_scenario(bit gate_en, int mode);
+    stimulus requests;
+    request_t r;
+    int id;
+    default_fabric();
+
+    // power-on: the core leaves reset, takes its credits and goes idle
+    gate_segment_start(0, mode);
+    fork
+      power_on();
+      if (!gate_en) begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        id = ahb.push(1, 12'h004, 32'h0, 3'd2, 0);
+        while (!ahb.finished(id))
+          tick(1);
+      end
+    join
+    gate_segment_end();
+
+    // power-down of the idle core
+    gate_segment_start(1, mode);
+    mesh.hold = 1;
+    pwr_req = 1;
+    wait_for(UNTIL_ACK_HIGH, 0, 400, "gate ports: power-down");
+    tick(20);
+    gate_segment_end();
+
+    // power-up and the credit ramp
+    gate_segment_start(2, mode);
+    pwr_req = 0;
+    wait_for(UNTIL_ACK_LOW, 0, 400, "gate ports: power-up");
+    wait_for(UNTIL_CREDITS, 0, 200, "gate ports: request credits after power-up");
+    mesh.hold = 0;
+    tick(20);
+    gate_segment_end();
+
+    // reads, writes and fences, and the idle core after them
+    gate_segment_start(3, mode);
+    requests = new(64'h6761_7465_0000_0001);
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: r = requests.write_request(7'(20 + i), 6'd4, 48'h0031_0000 + 48'(i * 64), 3'd5, 1);
+        1: r = requests.read_request(7'(20 + i), 6'd5, 48'h0032_0000 + 48'(i * 64), 3'd3, 0);
+        2: r = requests.read_request(7'd20, 6'd4, 48'h0032_0000 + 48'(i * 64), 3'd5, 1);
+        default: r = requests.fence_request(7'd20, 6'd6);
+      endcase
+      void'(send(r, i % 3));
+    end
+    wait_for(UNTIL_DRAINED, 0, 400, "gate ports: traffic");
+    tick(20);
+    gate_segment_end();
+
+    // Requests complete only after the drain has begun, so their credits fall due under the drain,
+    // which then waits for the withheld response credits with the core idle.
+    gate_segment_start(4, mode);
+    fabric.read_latency_min = 80;
+    fabric.read_latency_max = 80;
+    fabric.write_latency_min = 80;
+    fabric.write_latency_max = 80;
+    mesh.rsp_withhold = 1;
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        r = requests.write_request(7'(40 + i), 6'd7, 48'h0033_0000 + 48'(i * 64), 3'd5, 0);
+      else
+        r = requests.read_request(7'(40 + i), 6'd7, 48'h0034_0000 + 48'(i * 64), 3'd5, 0);
+      void'(send(r));
+    end
+    wait_for(UNTIL_ROOM, 0, 100, "gate ports: requests before the drain");
+    mesh.hold = 1;
+    pwr_req = 1;
+    wait_for(UNTIL_ALL_ANSWERED, 0, 400, "gate ports: responses in the drain");
+    tick(40);
+    if (pwr_ack !== 1'b0)
+      fail("gate ports: pwr_ack rose with response credits withheld");
+    if (mesh.credits != WINDOW - 6)
+      fail($sformatf("bench error: gate ports: %0d request credits held in the drain, expected W - 6", mesh.credits));
+    pwr_req = 0;
+    wait_for(UNTIL_CREDITS, 0, 200, "gate ports: request credits after the drain");
+    aon_tick(10);
+    mesh.rsp_withhold = 0;
+    mesh.hold = 0;
+    wait_for(UNTIL_DRAINED, 0, 400, "gate ports: response credits after the drain");
+    tick(20);
+    gate_segment_end();
+    default_fabric();
+  endtask
+
+  // the ports with GATE_EN 0 and 1 through power-on, power-down, power-up, traffic and a drain
+  // ended by pwr_req. The first pass only sets the datapath registers and the fabric's memory that
+  // the others start from.
+  task automatic run_gate_ports();
+    pwr_req = 0;
+    pwr_good = 1;
+    tick(1);
+    gate_origin = int'(edge_no) + 10;
+    gate_pass = 0;
+    gate_scenario(1, GATE_OFF);
+    gate_pass = 1;
+    gate_record.delete();
+    gate_scenario(0, GATE_RECORD);
+    gate_pass = 2;
+    gate_scenario(1, GATE_COMPARE);
+    gate_record.delete();
   endtask
 
   // Device order across peripheral regions

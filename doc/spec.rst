@@ -819,12 +819,21 @@ The clock of the switched region is gated at its root by ``omb_clock_gate`` in
 ``omb_core``, whose test enable is ``scan_en``. Leaf gates alone cannot meet
 the idle power limit, because the matrix registers load in every cycle and
 take no leaf gate. ``omb_idle`` opens the gate while ``core_rst_n`` is low,
-while ``GATE_EN`` is 0, while the receive register holds a flit, and for two
-cycles after the last cycle with work. Work is any unit being busy (a stage
-valid, a window entry or response list in use, a slot held, a transfer in a
-channel) or a request credit due. The enable uses work through a register, one
-cycle late, and holds one cycle more, so that the gate closes only after the
-last edge that could have started work.
+while ``GATE_EN`` is 0, while the receive register holds a flit, while a
+request credit is due, and for two cycles after the last cycle with work. Work
+is any unit being busy (a stage valid, a window entry or response list in use,
+a slot held, a transfer in a channel) or a request credit due. The enable uses
+work through a register, one cycle late, and holds one cycle more, so that the
+gate closes only after the last edge that could have started work.
+
+A request credit becomes due when the drain request from the always-on region
+falls, and that can happen while the clock is stopped. The due credit
+therefore opens the gate directly, in the same cycle, because through the work
+register the credit pools and ``mesh_req_credit`` would miss that edge and the
+credit would leave one cycle late. The other inputs from the always-on region
+(``GATE_EN``, the region registers and ``RSP_CREDITS``) either open the gate
+directly or act only on work that already holds it open. Returned response
+credits are counted on the ungated clock.
 
 A flit that arrives while the clock is stopped is captured on the ungated
 branch and opens the gate for the next edge, so it takes the same pipeline as

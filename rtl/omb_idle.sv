@@ -30,7 +30,7 @@ module omb_idle (
     end
   end
 
-  assign clock_enable = !rst_n || !gate_en || rx_valid || work_seen || wake_seen;
+  assign clock_enable = !rst_n || !gate_en || rx_valid || credit_pending || work_seen || wake_seen;
 
   // a flit on the link now is in the receive register at the next edge, so it counts as captured
   always_ff @(posedge clk) begin

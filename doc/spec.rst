@@ -1071,7 +1071,7 @@ sustained workload. Static drop is proportional to current, so the limit is
 2.4% at the power that sign-off measures. Each SRAM counts as 2.5 mW, 25 mW for
 the ten.
 
-Run P1 measured 2.25% on VDD_SW, 1.42% on VSS and 0.52% on VDD_AON at the
+Run I1 measured 2.25% on VDD_SW, 1.42% on VSS and 0.52% on VDD_AON at the
 power that sign-off measures. The largest drops on VDD_SW and VSS are at the
 header register files. Sign-off charges each with about 7 mW, its Liberty power
 and the 2.5 mW on top, and each is fed through twelve vias from M5 to M6. The

@@ -1,4 +1,4 @@
-Run P1: IR drop on the 50 um bump grid
+Run I1: IR drop on the 50 um bump grid
 ======================================
 
 The layout of commit 4808aaa (make gds THREADS=8, release 1.1's RTL) was checked
@@ -17,7 +17,7 @@ columns were widened to nine straps, and the second try passed.
    figures: power_mw=68.728
 
 =======  =====================  ======================  ==========================
-rail     release 1.1 map (F7)   50 um grid, 5 straps    50 um grid, 9 straps (P1)
+rail     release 1.1 map (F7)   50 um grid, 5 straps    50 um grid, 9 straps (I1)
 =======  =====================  ======================  ==========================
 VDD_SW   1.21%                  2.45%                   2.25% (2.82% at 1.25 x)
 VSS      1.26%                  1.54%                   1.42% (1.78% at 1.25 x)

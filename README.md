@@ -24,7 +24,7 @@ layout of the tree and is not signed off. Its state at this commit:
   commit a27e6d2.
 - Bumps: every bump now stands on one 50 um grid (2 VDD_AON, 8 VDD_SW and 10
   VSS), and the floorplan check fails on two bumps closer than 50 um. The
-  sign-off command's ir and power checks alone (run P1, `--only ir,power` on
+  sign-off command's ir and power checks alone (run I1, `--only ir,power` on
   the layout of commit 4808aaa, not a whole run) read 2.25% on VDD_SW, 1.42% on
   VSS and 0.52% on VDD_AON against 2.4%, that is 2.82%, 1.78% and 0.64% at 1.25
   times the workload's power of 68.73 mW. The specification's Power grid

@@ -9,7 +9,7 @@ PICTURES = runs/$(PICTURE_RUN)
 
 pictures: overview-picture
 
-# the whole block with its pins, macros, always-on strips and bumps, without wires
+# the whole block with its pins, macros and always-on strips, without wires or bumps
 overview-picture: route
 	@mkdir -p $(PICTURES)
 	@$(STAMP) $(OUT)/stamps/picture_overview --log $(OUT)/logs/picture_overview.log \

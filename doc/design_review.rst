@@ -233,8 +233,9 @@ in CI.
      - No always-on counters. After a fault the block stays off until
        software clears ``STATUS.FAULT``. *Luffa-OMB integration notes, Supply
        faults* gives what must be reset first.
-     - The isolation simulation of release 1.1, with VDD_SW collapsing at the
-       warning time after ``pwr_good`` falls, and ``make check-upf``.
+     - The isolation simulation (``make isolation-sim``), with VDD_SW
+       collapsing at the warning time after ``pwr_good`` falls, and ``make
+       check-upf``, both run by ``make signoff`` on the routed layout.
    * - R20
      - AR valid and ready are high in cycle n, and ``pwr_good`` falls 300 ps
        before edge n+1. An always-on counter on a short path samples no
@@ -262,8 +263,9 @@ in CI.
        range.
      - ``+test=fault_pulses`` (24 pulses of 0.05 to 15 ns at random phases in
        mid-traffic, under the bench's protocol checks). The isolation
-       simulation of release 1.1 (``make isolation-sim`` with ``--collapse``),
-       and the timing of the clamp tree behind the warning time.
+       simulation (``make isolation-sim`` with ``--collapse``), which ``make
+       signoff`` runs on the routed layout, and the timing of the clamp tree
+       behind the warning time (``make warning-time``).
    * - R22
      - With the clamps closed from ``pwr_good`` without a clock, a ``clk``
        edge inside the clamp delay lets ``ERR_COUNT`` add an unknown error
@@ -271,17 +273,17 @@ in CI.
      - serious
      - As R21. The new crossings are two-flip-flop synchronizers under the
        existing crossing bound (see R24).
-     - The sign-off command's crossing check, and the isolation simulation of
-       release 1.1, which requires every always-on flip-flop to stay known.
+     - The sign-off command's crossing check, and the isolation simulation,
+       which requires every always-on flip-flop to stay known.
    * - R23
      - With the clamps of ``axi_rready`` and ``axi_bready`` at 1, both outputs
        are high through ``rst_n``, the 16-cycle core reset and INIT, so a port
        takes transfers while the logic behind it is in reset.
      - minor
      - Already handled. Every clamp, the two ready outputs included, has an
-       idle value of 0, and release 1.1 keeps it.
-     - ``+test=reset_ports``, and the bench check in every run of release 1.1
-       that no port accepts a transfer while the logic behind it is in reset.
+       idle value of 0, and the supply-fault handling keeps it.
+     - ``+test=reset_ports``, and the bench check in every run that no port
+       accepts a transfer while the logic behind it is in reset.
    * - R24
      - ``pwr_good`` pulses low for 4 ns between two ``clk_aon`` edges in RUN.
        With the one new synchronizer of the plan, the ``clk`` side closes the

@@ -5,9 +5,7 @@ Luffa-OMB (block ``luffa_omb``) accepts uncached reads, writes and fences from
 one mesh stop, issues each read and write as a single-beat AXI4 transaction to
 the I/O fabric, and returns read data and acknowledgements to the mesh. This
 document gives what is seen at the ports and in the configuration registers.
-The testbench and the reference model are written from it. It describes
-release 1.1, which differs from release 1.0 only in the outcome of a supply
-fault (`Supply faults`_) and in bit 5 of ``STATUS``.
+The testbench and the reference model are written from it.
 
 All times are in cycles of ``clk`` unless a clock is named. A signal is sampled
 on the rising edge of its clock. "Capture" of a request is the rising edge of
@@ -271,9 +269,8 @@ rule 1 (see `Peripheral regions`_). Software changes them only while no Device
 request is in the window, for example while the entry count of ``STATUS`` is
 0. The bridge does not check this.
 
-``STATUS.FAULT`` is new in release 1.1, and in release 1.0 bit 5 reads 0. It is
-set by a supply fault (`Supply faults`_) and kept in the always-on region, so
-it reads correctly with VDD_SW off. It is cleared by ``rst_n``, or by a write
+``STATUS.FAULT`` is set by a supply fault (`Supply faults`_) and kept in the
+always-on region, so it reads correctly with VDD_SW off. It is cleared by ``rst_n``, or by a write
 to ``STATUS`` with bit 5 at 1 while the power controller holds the block off
 after the fault. That is the case from 8 ``clk_aon`` cycles after the fall of
 ``pwr_good`` for as long as ``PWR_ACK`` reads 1, and never while ``PWR_ACK``
@@ -571,7 +568,3 @@ describes. Once ``FAULT`` is 0, the power-up steps follow when ``pwr_good`` is
 high and ``pwr_req`` low. Request credits are then returned anew, and the
 count of unanswered responses starts at 0. ``FAULT`` may be cleared with
 VDD_SW still off, and the power-up then waits for ``pwr_good``.
-
-In release 1.0 the clamps closed up to 8 ``clk_aon`` cycles after ``pwr_good``
-fell, not on a ``clk`` edge, and the block powered up again by itself once
-``pwr_good`` returned with ``pwr_req`` low.

@@ -20,11 +20,11 @@ partition for VDD_SW would need an always-on buffer for every west and east
 port at the top level, outside the always-on region, and was rejected for that
 reason.
 
-This specification describes release 1.1. It differs from release 1.0 only in
-the always-on region, which isolates a supply fault on a ``clk`` edge within a
-stated warning time, records it in ``STATUS.FAULT`` and keeps the switched
-region off until software clears that bit (see `Supply faults`_). Release 1.1
-is applied as an ECO on the routed layout of release 1.0.
+The always-on region also handles a fall of the switched supply that comes
+without a power-down request. It isolates the switched region on a ``clk``
+edge within a stated warning time, records the fault in ``STATUS.FAULT`` and
+keeps the switched region off until software clears that bit (see `Supply
+faults`_).
 
 The ports, registers, ordering rules at the ports, resets and power sequence
 are specified in *Luffa-OMB interface*. The sections below give the internal
@@ -401,28 +401,27 @@ ingress, classifier, allocation         900          1,008        1,008        3
 response lists, slot tags, drain        3,500        4,042        4,042        8,500
 issue and AXI output                    900          1,688        1,688        2,000
 retire and response output              900          675          675          2,500
-always-on region                        500          399          399          2,500
+always-on region                        500          408          408          2,500
 clock gate, idle detection, spare                    4            4            1,500
-total                                   13,800       13,861       15,886       50,000
+total                                   13,800       13,870       15,895       50,000
 ======================================  ===========  ===========  ===========  ===============
 
 Against the plan, the RTL saves the issue matrix and spends more on the
 payload of the three-entry skid queues (1,242) and on the per-slot response
 state (3,200). The region map (finding R18) adds 260 configuration registers
 and 11 other flip-flops to the always-on region, and four bits to each window
-entry and to stage 1. Release 1.1 adds nine flip-flops to the always-on region
-(the fault bit, the fault request, the data-phase select of a ``STATUS`` write
-and three two-stage synchronizers), 408 in all.
+entry and to stage 1. The supply-fault handling takes nine flip-flops of the
+always-on region (the fault bit, the fault request, the data-phase select of a
+``STATUS`` write and three two-stage synchronizers).
 
 W is set after the first synthesis to the value in range whose cell count is
 nearest 50,000. The sizing run in ``runs/`` found 41,934 standard cells at
 W = 48, after the issue matrix had gone, and W = 58 nearest, at 50,572 cells.
 W = 58 is the default of the RTL and of *Luffa-OMB interface*, and the choice
-is checked again at RTL freeze. Synthesis of the current RTL at W = 58 gives
-53,614 standard cells, of which 15,886 are flip-flops and 697 clock gates. The
-same synthesis gave 50,238 cells before the region map and the power-on reset,
-so these added 3,376 cells (6.7%). A smaller W may now be nearest 50,000,
-which the check at RTL freeze decides. The floorplan and layout figures below
+is checked again at RTL freeze. Synthesis of the RTL at W = 58 gives 53,392
+cells, of which 15,895 are flip-flops and 697 clock gates. Before the region
+map and the power-on reset it gave 50,238 cells. A smaller W may now be
+nearest 50,000, which the check at RTL freeze decides. The floorplan and layout figures below
 are from the netlist before the region map.
 
 An entry is held from allocation until its R or B, so the window limits the
@@ -475,9 +474,9 @@ synchronizer, so that the AHB slave serves a transfer in the first cycle after
 it rises. The ``clk_aon`` domain is reset by the power-on reset, ``aon_rst_n``
 ORed with ``rst_n`` through a two-flip-flop synchronizer on ``clk_aon``, so
 that it is reset only while both are low. The one exception is the fault
-request of release 1.1, which the synchronized ``rst_n`` resets alone, so that
-a ``rst_n`` that clears the fault bit also drops a report of a fault that the
-bit has not yet taken (see `Supply faults`_). No ASAP7 scan flip-flop has an
+request, which the synchronized ``rst_n`` resets alone, so that a ``rst_n``
+that clears the fault bit also drops a report of a fault that the bit has not
+yet taken (see `Supply faults`_). No ASAP7 scan flip-flop has an
 asynchronous reset. Only control state is reset (valid bits, counters,
 pointers, list flags and state machines). Datapath registers, tables and SRAM
 contents are read only under a valid bit that is reset. Synchronizers have no
@@ -544,13 +543,13 @@ synchronizer (``omb_sync``).
 signals                                 from       to         use
 ======================================  =========  =========  ====================================
 ``pwr_req``, ``pwr_good``               ports      clk_aon    power controller
-``pwr_good`` (release 1.1)              port       clk        isolation at a supply fault
+``pwr_good``                            port       clk        isolation at a supply fault
 ``rst_n``                               port       clk_aon    power-on reset, fault request
 drain, isolate and hold requests        clk_aon    clk        sequencer, core drain, fault clear
-fault request (release 1.1)             clk_aon    clk        fault bit
+fault request                           clk_aon    clk        fault bit
 ``pwr_ack``                             clk_aon    clk        ``STATUS.PWR_ACK``, fault clear
 isolation, hold and drained registers   clk        clk_aon    power controller
-fault bit (release 1.1)                 clk        clk_aon    power controller, fault request
+fault bit                               clk        clk_aon    power controller, fault request
 ======================================  =========  =========  ====================================
 
 The drained flag is the core's drained signal ANDed with the synchronized
@@ -671,9 +670,8 @@ flag.
 
 The controller counts the supply as good while the synchronized ``pwr_good``
 is high, the synchronized fault bit is clear and its own fault request is
-clear. In release 1.0 it followed ``pwr_good`` alone. A recorded fault
-therefore keeps the controller in OFF just as a low ``pwr_good`` does (see
-`Supply faults`_).
+clear. A recorded fault therefore keeps the controller in OFF just as a low
+``pwr_good`` does (see `Supply faults`_).
 
 =========  ===================================  ==============================================
 state      requests and ``pwr_ack`` set         next state
@@ -718,11 +716,10 @@ Supply faults
 ~~~~~~~~~~~~~
 
 A supply fault is a low level of ``pwr_good`` while the switched region may be
-powered and unclamped. Release 1.1 handles it in the always-on region with the
-two registers below and three synchronizers. In release 1.0 the clamps closed
-only after ``pwr_good`` had crossed to ``clk_aon``, the controller had acted
-and its request had crossed back, up to 8 ``clk_aon`` cycles, and the core
-powered up again by itself once ``pwr_good`` returned.
+powered and unclamped. The always-on region handles it with the two registers
+below and three synchronizers. Through the controller alone the clamps would
+close only after ``pwr_good`` had crossed to ``clk_aon``, the controller had
+acted and its request had crossed back, up to 8 ``clk_aon`` cycles.
 
 =================  ===========  ===================================  ================================
 register           clock        set by                               cleared by
@@ -748,9 +745,8 @@ isolation and hold set whatever the controller requests.
 
 Both sides record every fault that either sees (finding R24). A low
 ``pwr_good`` that the ``clk_aon`` synchronizer samples while the controller is
-up sends the controller to HOLD, as in release 1.0, and also sets the fault
-request, which crosses to ``clk`` and sets the fault bit. The fault bit
-crosses back to ``clk_aon``, where it drops the request and makes the supply
+up sends the controller to HOLD and also sets the fault request, which crosses
+to ``clk`` and sets the fault bit. The fault bit crosses back to ``clk_aon``, where it drops the request and makes the supply
 count as bad. A pulse that either synchronizer samples, or both, thus leads to
 the whole fault sequence: the clamps close, the switched region is held in
 reset, the controller passes HOLD to OFF and raises ``pwr_ack``, and the fault
@@ -777,40 +773,38 @@ R26).
 The package controller must drop ``pwr_good`` at least 5 ns before VDD_SW
 leaves its working range, so that every clamp has closed while the outputs of
 the switched region are still valid. Both clocks must run whenever VDD_SW is
-on, as in release 1.0. The warning time is derived from the path from the
-fall of ``pwr_good`` to the block output that the clamps reach last, at SS
-with the 5% late derate.
+on. The warning time is derived from the path from the fall of ``pwr_good`` to
+the block output that the clamps reach last, at SS with the 5% late derate.
 
-==================================================  ========  ==============================
+==================================================  ========  ===============================
 part of the path                                    ps        source
-==================================================  ========  ==============================
+==================================================  ========  ===============================
 ``pwr_good`` falls to the ``clk`` edge that sets    3,528     three cycles of 1,176 ps
 the isolation register, counted at the clock port
-clock tree to ``u_aon/u_seq.iso_q``                 340.6     routed layout of release 1.0
-clock to output of the isolation register           47.3      routed layout of release 1.0
-scan gate, inverters and ``iso_en`` buffers to the  287.8     routed layout of release 1.0
-west strip
-clamp ``u_clamp_rsp`` bit 254                       63.7      routed layout of release 1.0
-output buffer to ``mesh_rsp_data[254]``             92.7      routed layout of release 1.0
-total                                               4,360
+clock port through the tree, the isolation          783.5     routed layout,
+register, the ``iso_en`` tree, the clamp and the              ``make warning-time``
+output buffer to the last output
+(``mesh_rsp_data[174]``)
+total                                               4,312
 warning time                                        5,000
-==================================================  ========  ==============================
+==================================================  ========  ===============================
 
 The three cycles are counted at edges of the clock port. The first stage of
-the synchronizer sees each edge at least 300 ps later through the clock tree,
-more than the input path of ``pwr_good`` and the setup time of that stage
-(46 ps and 45 ps at the ``clk_aon`` synchronizer of release 1.0), so the count
-bounds the time to the edge from above. The last AXI output is reached at
-746.9 ps after the clock edge, and the status clamps that always-on registers
-read at 582.8 ps, both earlier than the response link.
+the synchronizer sees each edge at least 300 ps later through the clock tree.
+That is more than the input path of ``pwr_good`` and the setup time of the
+first stage, which came to 46 ps and 45 ps at the ``clk_aon`` synchronizer on
+the layout of release 1.0 and were not measured on this layout. The count therefore bounds the time to the edge from above.
 
-The ECO leaves the isolation register, its ``iso_en`` tree and the clamps of
-release 1.0 in place, so the rows after the first were timed on the routed
-layout of release 1.0 (the routed DEF of run R4), with parasitics extracted by
-the platform's rules and the constraints of mode ``func``. On the ECO's
-layout (``make warning-time``, ECO E1) the last output is reached 832.9 ps
-after the clock edge, against 832.1 ps on release 1.0, so the total stays
-4.36 ns. It is rounded up to 5 ns, which leaves 0.64 ns of margin.
+``make warning-time`` times the routed layout with parasitics extracted by the
+platform's rules, in mode ``func`` at SS with the 5% late derate. It starts at
+the clock pin of ``u_aon/u_seq.iso_q``, follows the isolation enable to the
+705 outputs that it reaches, and reports the total arrival at each, counted
+from the edge at the clock port. The last output, ``mesh_rsp_data[174]``, is
+reached 783.5 ps after the edge. The last AXI output (``axi_wdata[191]``) is
+reached at 761.2 ps, ``scan_out[3]`` at 735.9 ps, and the status clamps that
+always-on registers read (``u_aon/u_clamp_status.g_bit[0].u_and``) at 566.6
+ps. The total of 4.31 ns is rounded up to 5 ns, which leaves 0.69 ns of
+margin.
 
 Idle detection and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -985,12 +979,13 @@ The always-on region has three parts, each an exclusive region of its own:
 
 - a south strip of 37 rows (9.99 um) across the core, which holds the AHB
   slave, the power controller and sequencer, the synchronizers and the status
-  clamps (2,221 cells after routing in run R2),
+  clamps,
 - a west strip, 2.16 um (40 sites) wide, which runs 46 um up the west edge
-  beside the response link and request credit pins and holds their clamps
-  (560 cells),
+  beside the response link and request credit pins and holds their clamps,
 - an east strip of the same width, which runs 79 um up the east edge beside
-  the AW, W, AR and ready pins and holds their clamps (898 cells).
+  the AW, W, AR and ready pins and holds their clamps.
+
+After the clock tree the three strips hold 2,431, 897 and 1,475 cells.
 
 One empty row separates the south strip from the switched rows, and each side
 strip ends one row and 20 sites short of them, so no rail is shared. A clamp
@@ -1071,10 +1066,11 @@ sustained workload. Static drop is proportional to current, so the limit is
 2.4% at the power that sign-off measures. Each SRAM counts as 2.5 mW, 25 mW for
 the ten.
 
-Run I1 measured 2.25% on VDD_SW, 1.42% on VSS and 0.52% on VDD_AON at the
-power that sign-off measures. The largest drops on VDD_SW and VSS are at the
-header register files. Sign-off charges each with about 7 mW, its Liberty power
-and the 2.5 mW on top, and each is fed through twelve vias from M5 to M6. The
+Run F8 measured 2.25% on VDD_SW, 1.42% on VSS and 0.52% on VDD_AON at the
+power that sign-off measures (68.73 mW). The largest drops on VDD_SW and VSS
+are at the header register file ``u_core/u_hdr_hi``. Sign-off charges each
+header register file with about 7 mW, its Liberty power and the 2.5 mW on top,
+and each is fed through twelve vias from M5 to M6. The
 largest drop on VDD_AON is at the top of the west strip.
 
 Clock tree
@@ -1097,20 +1093,21 @@ extracted routes by up to 25 ps on some branches. A trim stage therefore
 routes the placed tree on trial, extracts it, and sizes up to BUFx12f each
 BUFx8 of the ``clk`` tree whose registers arrive on average more than 18 ps
 after the mean of all registers at SS; the trial routes are then dropped.
-On run R4 it sized up 25 buffers, and the spread on its trial routes went
-from 66.8 to 47.5 ps.
+On the routed layout it sized up 26 buffers, and the spread on its trial routes
+went from 66.3 to 49.2 ps.
 
 =============  =========================  ===================  ==========
 clock          sinks                      insertion at SS      skew at SS
 =============  =========================  ===================  ==========
-``clk``        15,867 registers, 12 SRAM  305 to 352 ps        47.3 ps
-``clk_aon``    19 registers               77 to 78 ps          1.0 ps
+``clk``        15,873 registers           324.6 to 372.6 ps    48.0 ps
+``clk``        12 SRAM clock pins         306.5 to 359.7 ps    53.2 ps
+``clk_aon``    22 registers               78.3 to 78.7 ps      0.4 ps
 =============  =========================  ===================  ==========
 
-The figures are from ``make clock-report`` on the routed layout of run R4,
-extracted and without derates. The SRAM pins lie between 9 ps before and 11
-ps after the registers' mean, and the skew of ``clk`` at FF is 25.1 ps. After
-the tree the
+The figures are from ``make clock-report`` on the routed layout in run F8,
+extracted and without derates. The ``clk`` tree has 1,288 cells (55 always-on
+and 1,233 switched) and the ``clk_aon`` tree 5. At FF the skew of ``clk`` is
+35.0 ps over the registers and 27.6 ps over the SRAM pins. After the tree the
 constraints are read again with propagated clocks, so that the port budgets
 count from the mean arrival, and timing is repaired at the SS and FF corners.
 Signals are routed on M2 to M7, with global-route capacity held back by 0.3 on
@@ -1156,11 +1153,6 @@ chain  registers                           clock        flip-flops
 8      always-on region                    ``clk``      386
 9      always-on region                    ``clk_aon``  22
 =====  ==================================  ===========  ===================
-
-Release 1.1 adds six flip-flops on ``clk`` and three on ``clk_aon`` to the
-always-on region. The ECO stitches them into chains 8 and 9 next to the
-registers of the power sequence, so release 1.0's chains 8 and 9 (380 and 19)
-grow by six and three.
 
 Scan flip-flops are swapped in after the floorplan and power grid, each
 ``DFFHQN`` for the ``SDFH`` cell of the same drive and threshold voltage. The
@@ -1245,12 +1237,10 @@ reset are unknown after any reset until a transfer loads them, so after the
 power-up the check requires every register and control output to be known and
 every other output that was known before the power-down. The simulation reports
 the length of the planned power-down, the planned power-up and the fault
-sequence, on the ECO's routed netlist 13.0, 8.0 and 3.4 ``clk_aon`` cycles
-(*Luffa-OMB integration notes, Power sequence*).
+sequence, which in run F8 were 13.0, 8.0 and 3.4 ``clk_aon`` cycles on the
+routed netlist (*Luffa-OMB integration notes, Power sequence*).
 It has no cell delays, so it checks the clock edges within the warning time,
-and the delay of the clamp tree rests on the timing in `Supply faults`_. The
-simulation of release 1.0 kept VDD_SW up until ``pwr_ack`` answered a fault and
-ran no traffic.
+and the delay of the clamp tree rests on the timing in `Supply faults`_.
 
 Protocol models
 ---------------

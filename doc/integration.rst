@@ -13,17 +13,19 @@ routes no power into it. The ports, registers and ordering rules are specified
 in *Luffa-OMB interface*, and the internal design in *Luffa-OMB
 specification*.
 
-These notes describe release 1.1. It adds the handling of a supply fault to
-release 1.0 (`Supply faults`_) as an ECO in the always-on region, and keeps the
-outline, pins, power grid, bumps and clamps of release 1.0. Figures that the
-ECO does not change are those of release 1.0, built from commit 7f5c3e5.
-Layout figures are from run R4, the routed layout (routed DEF SHA-256
-b1f12914), and sign-off figures from run F6, the release run: ``make signoff``
-from a clean checkout of commit 7f5c3e5, which rebuilt R4's routed DEF and
-ended ``SIGNOFF PASS``. Figures read from the views are from ``make views`` of
-that commit on R4. The measured IR drop, idle power and isolation results are
-recorded in *Measured results of release 1.0*. Figures that only the release
-1.1 run can give are marked as such.
+These notes describe release 1.2. Its figures come from run F8, ``make
+signoff`` of commit 932f2e7, and from the routed layout that F8 builds (routed
+DEF SHA-256 22051237). Pin positions are read from that DEF, and the figures
+of the timing models from ``make views`` on it.
+
+OMB_ID reads version 2 in every release, so software cannot tell the releases
+apart by it. Release 1.0 has no supply-fault handling. There bit 5 of
+``STATUS`` reads 0, the clamps close only up to 8 ``clk_aon`` cycles after
+``pwr_good`` falls and not on a ``clk`` edge, and the block powers up again by
+itself once ``pwr_good`` returns with ``pwr_req`` low. In release 1.1, with
+``GATE_EN`` at 1, the first request credit after a power-on, a power-up or a
+drain ended by ``pwr_req`` can leave one cycle later than with ``GATE_EN`` at
+0. In release 1.2 ``GATE_EN`` changes nothing at the ports.
 
 Outline and pins
 ----------------
@@ -32,7 +34,7 @@ The outline is a rectangle with its origin at the south-west corner. Positions
 in this document are in um from that corner, in orientation R0.
 
 =========================  ===========================================
-quantity                   value (R4)
+quantity                   value
 =========================  ===========================================
 die (west-east x           168.48 x 250.56 um, 42,214 um2
 south-north)
@@ -59,7 +61,7 @@ part     span (um from      ports                                            pin
 =======  =================  ===============================================  =====
 south    14.61 to 56.22     ``mesh_req_credit`` and ``mesh_rsp_*`` outputs,  276
                             ``mesh_rsp_credit`` input
-north    60.25 to 226.52    ``mesh_req_*`` inputs                            363
+north    60.25 to 226.72    ``mesh_req_*`` inputs                            363
 =======  =================  ===============================================  =====
 
 East edge, I/O fabric:
@@ -68,10 +70,10 @@ East edge, I/O fabric:
 part     span (um from      ports                                            pins
          the south)
 =======  =================  ===============================================  =====
-south    29.44 to 88.67     ``axi_aw*``, ``axi_w*`` and ``axi_ar*``,         445
+south    24.16 to 88.67     ``axi_aw*``, ``axi_w*`` and ``axi_ar*``,         445
                             ``axi_rready``, ``axi_bready``
-north    92.69 to 167.77    ``axi_r*`` and ``axi_b*`` inputs                 272
-north    248.32             ``axi_rlast`` (not used by the block)            1
+middle   92.69              ``axi_rlast`` (not used by the block)            1
+north    133.50 to 170.56   ``axi_r*`` and ``axi_b*`` inputs                 272
 =======  =================  ===============================================  =====
 
 The switched outputs of each edge, and the ready inputs that control the AW, W
@@ -85,17 +87,18 @@ ports                                              pins   x (um)
 =================================================  =====  ================
 ``ahb_htrans[0]`` (not used by the block)          1      12.18
 ``scan_in[9:0]``                                   10     12.25 to 12.73
-``ahb_hwdata``, ``ahb_hrdata``                     64     30.68 to 62.74
-``rst_n``                                          1      43.16
-``clk``                                            1      47.25
-``ahb_haddr``                                      12     52.28 to 53.01
-``ahb_hwrite``, ``ahb_hready``, ``ahb_hsel``,      7      60.44 to 61.07
+``ahb_hwdata``, ``ahb_hrdata``                     64     33.66 to 66.30
+``rst_n``                                          1      52.11
+``clk``                                            1      52.76
+``ahb_haddr``                                      12     57.49 to 58.62
+``scan_en``                                        1      59.77
+``ahb_hwrite``, ``ahb_hready``, ``ahb_hsel``,      7      63.63 to 64.19
 ``ahb_htrans[1]``, ``ahb_hsize``
-``ahb_hreadyout``, ``scan_en``, ``ahb_hresp``      3      64.00 to 65.05
-``pwr_req``, ``clk_aon``, ``pwr_ack``,             5      66.06 to 67.16
-``pwr_good``, ``aon_rst_n``
-``scan_mode``                                      1      72.35
-``scan_out[9:0]``                                  10     89.62 to 90.11
+``ahb_hreadyout``, ``ahb_hresp``                   2      67.73 to 69.28
+``pwr_good``, ``clk_aon``, ``pwr_req``,            5      69.78 to 71.58
+``aon_rst_n``, ``pwr_ack``
+``scan_mode``                                      1      78.22
+``scan_out[9:0]``                                  10     86.54 to 87.04
 =================================================  =====  ================
 
 Placement
@@ -210,20 +213,25 @@ analyses the block with ideal supplies at its M9 pin shapes.
 rail       power (mW)   worst drop          place of the worst drop          at 1.25 x     left to bumps
                                                                              power         and package
 =========  ===========  ==================  ===============================  ============  ===============
-VDD_SW     68.2         8.48 mV (1.21%)     header register file             10.6 mV       10.4 mV
-                                            ``u_core/u_hdr_lo`` (21.1,       (1.51%)       (1.49%)
-                                            191.9)
-VSS        68.8         8.79 mV (1.26%)     header register file             11.0 mV       10.0 mV
-                                            ``u_core/u_hdr_hi`` (21.1,       (1.57%)       (1.43%)
+VDD_SW     68.2         15.8 mV (2.25%)     header register file             19.7 mV       1.3 mV
+                                            ``u_core/u_hdr_hi`` (21.1,       (2.82%)       (0.18%)
+                                            230.8)
+VSS        68.7         9.96 mV (1.42%)     header register file             12.4 mV       8.6 mV
+                                            ``u_core/u_hdr_hi`` (21.1,       (1.78%)       (1.22%)
                                             230.4)
-VDD_AON    0.54         3.20 mV (0.46%)     clock buffer at the top of the   4.0 mV        17.0 mV
-                                            west strip (3.6, 58.1)           (0.57%)       (2.43%)
+VDD_AON    0.53         3.61 mV (0.52%)     response link clamp at the top   4.5 mV        16.5 mV
+                                            of the west strip,               (0.64%)       (2.36%)
+                                            ``u_aon/u_clamp_rsp`` bit 206
+                                            (4.05, 57.0)
 =========  ===========  ==================  ===============================  ============  ===============
 
-The figures are from the sign-off command's ir and power checks in F6, at the
-TT corner on the sustained workload (bench ``+test=workload``, total 68.76 mW). They are
-estimates, because the SRAMs count 2.5 mW each on top of their typical-only
-Liberty power, and the SRAMs carry 51.40 mW of the total.
+The figures are from the sign-off command's ir and power checks on the routed
+DEF of run F8, at the TT corner on the sustained workload (bench
+``+test=workload``, total 68.73 mW). The power of a rail is the total that the
+ir check puts on it. The figures are estimates, because the SRAMs count 2.5 mW
+each on top of their typical-only Liberty power, and the SRAMs carry 51.40 mW
+of the total. VDD_SW leaves only 1.3 mV of its 3% to the chip's bumps and the
+package.
 
 Power sequence
 --------------
@@ -294,9 +302,9 @@ drain at power-down                                    set by the traffic in fli
                                                        no bound
 =====================================================  ===================================
 
-The isolation simulation of release 1.1 measured these lengths on the ECO's
-routed netlist, without cell delays, with the traffic that it runs (11 R and
-14 B owed at the power-down request).
+The isolation simulation of run F8 measured these lengths on the routed
+netlist, without cell delays, with the traffic that it runs (11 R and 14 B
+owed at the power-down request).
 
 =====================================================  ======  ==========  ==============
 sequence                                               ns      ``clk``     ``clk_aon``
@@ -306,7 +314,7 @@ planned power-down, ``pwr_req`` rise to ``pwr_ack``    130.0   110.5       13.0
 rise
 planned power-up, ``pwr_req`` fall to ``pwr_ack``      80.0    68.0        8.0
 fall
-planned power-up, ``pwr_req`` fall to the first        83.9    71.3        8.4
+planned power-up, ``pwr_req`` fall to the first        82.7    70.3        8.27
 request credit
 supply fault, ``pwr_good`` fall to ``pwr_ack`` rise    34.0    28.9        3.4
 supply fault, ``pwr_good`` fall to the last block      3.48    3.0         0.35
@@ -336,9 +344,7 @@ stop gets no response for them. The clamps may have withdrawn an AXI valid
 before its handshake or left a write with only its AW or only its W taken, and
 the fabric may still owe R and B responses to the bridge. The block stays
 isolated and in reset, with ``pwr_ack`` high, until ``FAULT`` is cleared,
-whatever ``pwr_good`` and ``pwr_req`` do. In release 1.0 it powered up again
-by itself once ``pwr_good`` returned, and the clamps closed only within those 8
-``clk_aon`` cycles.
+whatever ``pwr_good`` and ``pwr_req`` do.
 
 Recovery from a supply fault:
 
@@ -431,34 +437,37 @@ Clocks
 clock        period                           pin (R0)        capacitance      registers
                                                               SS / FF (fF)
 ===========  ===============================  ==============  ===============  ==================
-``clk``      1.176 ns (850 MHz), 10 ns in     south, x 47.25  5.45 / 5.90      15,867 and 12 SRAM
-             scan shift                       on M7                            clock pins
-``clk_aon``  10 ns (100 MHz)                  south, x 66.19  6.97 / 7.43      19
-                                              on M7
+``clk``      1.176 ns (850 MHz), 10 ns in     south, x 52.76  6.65 / 7.11      15,873 and 12 SRAM
+             scan shift                       on M5                            clock pins
+``clk_aon``  10 ns (100 MHz)                  south, x 70.62  6.58 / 7.04      22
+                                              on M5
 ===========  ===============================  ==============  ===============  ==================
 
 The two clocks are asynchronous and meet only at two-flip-flop synchronizers
 inside the block, so the chip need not relate them. ``clk`` also clocks the
-always-on AHB slave and sequencer (380 registers in release 1.0), so it must
-run whenever the AHB slave is used and whenever VDD_SW is on. The core clock is
-gated at its root when the core is idle, which changes nothing at the ports.
+always-on AHB slave and sequencer (386 registers), so it must run whenever the
+AHB slave is used and whenever VDD_SW is on. The core clock is gated at its
+root when the core is idle, which changes nothing at the ports.
 
 Each tree starts at its pin inside the block. The figures below are from
-``make clock-report`` on R4, extracted and without derates, counted from the
-clock port through the driving cell of the constraints (``BUFx2_ASAP7_75t_R``).
+``make clock-report`` in run F8, extracted and without derates, counted from
+the clock port through the driving cell of the constraints
+(``BUFx2_ASAP7_75t_R``). The ``clk`` tree has 1,288 cells, 55 of them on
+VDD_AON, and the ``clk_aon`` tree 5.
 
-===========  ======  =====================  ======  =======  ======  ======
-clock        corner  sinks                  min ps  mean ps  max ps  skew
-                                                                     ps
-===========  ======  =====================  ======  =======  ======  ======
-``clk``      SS      15,867 registers       304.8   329.5    352.1   47.3
-``clk``      SS      12 SRAM clock pins     321.0   331.9    340.4   19.4
-``clk``      SS      380 always-on          315.6   329.0    344.2   28.7
-``clk``      FF      15,867 registers       182.0   192.4    207.1   25.1
-``clk``      FF      12 SRAM clock pins     186.3   196.2    210.3   24.1
-``clk_aon``  SS      19 registers           76.9    77.5     77.8    1.0
-``clk_aon``  FF      19 registers           41.2    41.9     42.3    1.1
-===========  ======  =====================  ======  =======  ======  ======
+===========  ======  =====================  ======  ======  ======
+clock        corner  sinks                  min ps  max ps  skew
+                                                            ps
+===========  ======  =====================  ======  ======  ======
+``clk``      SS      15,873 registers       324.6   372.6   48.0
+``clk``      SS      12 SRAM clock pins     306.5   359.7   53.2
+``clk``      SS      386 always-on          330.7   366.8   36.1
+``clk``      FF      15,873 registers       189.2   224.1   35.0
+``clk``      FF      12 SRAM clock pins     183.9   211.6   27.6
+``clk``      FF      386 always-on          197.2   216.8   19.6
+``clk_aon``  SS      22 registers           78.3    78.7    0.4
+``clk_aon``  FF      22 registers           42.5    43.0    0.5
+===========  ======  =====================  ======  ======  ======
 
 The limits are 450 ps insertion and 60 ps skew at SS, and 300 ps and 40 ps at
 FF. All are met.
@@ -474,51 +483,33 @@ without a driving cell. The clock pins of the clock gates are not counted.
 
 The models' arcs therefore lie below the clock report. ``make clock-arcs``
 times the block as the models do, and again with the driving cell, and splits
-the difference. On R4 its session agrees with the models within 0.01 ps, and
-the differences are these, in ps:
-
-===========  ======  =====  =======  ======  ========  ==========  =====
-clock        corner  arc    clock    model   driving   early       sink
-                            report           cell      against     kind
-                                                       late
-===========  ======  =====  =======  ======  ========  ==========  =====
-``clk``      SS      min    304.8    263.0   29.0      12.9        0
-``clk``      SS      max    352.1    323.1   29.1      0           0
-``clk``      FF      min    182.0    161.8   12.0      8.3         0
-``clk``      FF      max    207.1    198.4   12.0      0           -3.2
-``clk_aon``  SS      min    76.9     39.8    34.6      2.4         0
-``clk_aon``  SS      max    77.8     43.2    34.6      0           0
-``clk_aon``  FF      min    41.2     26.3    13.7      1.2         0
-``clk_aon``  FF      max    42.3     28.5    13.7      0           0
-===========  ======  =====  =======  ======  ========  ==========  =====
+the difference. It was not run on release 1.2.
 
 The driving cell (``BUFx2_ASAP7_75t_R`` of the constraints) adds its own delay
 and a slower edge at the pin. The clock report reads late arrivals only, and
 the early arrival lies below the late one even without derates, because the
-cell libraries give each input pin a range of capacitance. At FF the model's
-max arc ends at an SRAM clock pin (``u_core/u_cpl_bank0``), 3.2 ps after the
-latest register, and the clock report gives the SRAM pins a row of their own.
-Derates, the parasitics and clock reconvergence pessimism removal add
-nothing. The chip's tree builder should take the models' arcs, with the chip's
-own driver in place of the report's driving cell.
+cell libraries give each input pin a range of capacitance. A max arc can end
+at an SRAM clock pin, which the clock report gives a row of its own. The
+chip's tree builder should take the models' arcs, with the chip's own driver
+in place of the report's driving cell.
 
 ``make model-check`` compares each model with flat timing of the routed block
-under the same budgets, port by port, and fails on a difference over 5 ps. On
-R4 the largest is 1.6 ps at SS and 0.8 ps at FF (*Timing model against the
-block*). The models are trimmed where the layout tool's writer leaves out a
-cell's arc from one output to another (the AXI ready counters, up to 9.1 ps),
-and the check arcs of the reset synchronizer's first stage on ``clk_aon`` are
-left out of them, since ``rst_n`` reaches it across clocks under a maximum
-delay that Liberty can't state (+268 ps of slack at SS in the block).
+under the same budgets, port by port, and fails on a difference over 5 ps. In
+run F8 the largest is 1.6 ps at SS (an output setup arc) and 0.9 ps at FF
+(*Timing model against the block*). The models are trimmed where the layout
+tool's writer leaves out a cell's arc from one output to another (the AXI
+ready counters), and the check arcs of the reset synchronizer's first stage on
+``clk_aon`` are left out of them, since ``rst_n`` reaches it across clocks under a maximum
+delay that Liberty can't state.
 
 ===========  ======  ===========================  ===========================
 clock        corner  max_clock_tree_path, rise    min_clock_tree_path, rise
-                     (0 to 316 ps transition)     (0 to 316 ps transition)
+                     (0 to 314 ps transition)     (0 to 314 ps transition)
 ===========  ======  ===========================  ===========================
-``clk``      SS      323.1 to 354.4 ps            263.0 to 294.4 ps
-``clk``      FF      198.4 to 211.9 ps            161.8 to 175.4 ps
-``clk_aon``  SS      43.2 to 72.9 ps              39.8 to 69.8 ps
-``clk_aon``  FF      28.5 to 41.2 ps              26.3 to 38.9 ps
+``clk``      SS      339.1 to 369.7 ps            262.7 to 293.4 ps
+``clk``      FF      210.8 to 223.6 ps            164.9 to 178.0 ps
+``clk_aon``  SS      45.6 to 75.8 ps              42.4 to 72.6 ps
+``clk_aon``  FF      29.7 to 42.7 ps              27.7 to 40.8 ps
 ===========  ======  ===========================  ===========================
 
 The chip's tree should deliver ``clk`` to the block's pin earlier than to the
@@ -526,7 +517,8 @@ chip's other sinks by the block's insertion delay. The port budgets below count 
 the mean clock arrival at the block's registers (the hand-off constraints
 reference a register near that mean), so they hold for the chip only with the
 block's pin balanced that way. Without it the input hold arcs of the models
-ask for up to 212 ps at SS with ideal edges.
+ask for a hold time at the pin with ideal edges, which on the layout of release
+1.0 reached 212 ps at SS and was not measured on release 1.2.
 
 =================================  ===========  ===============  ===============
 interface                          clock        chip's share     block's share
@@ -565,12 +557,9 @@ chain  ports                  clock        registers   flip-flops  polarity
        ``scan_out[9]``
 =====  =====================  ===========  ==========  ==========  ============
 
-Lengths and polarities are those of release 1.1, from ``make scan-shift`` on
-the ECO's routed netlist, which shifted 0011 and a walking one through all ten
-chains at once and passed (15,895 flip-flops). The ECO stitches its six new
-flip-flops on ``clk`` into chain 8 and its three on ``clk_aon`` into chain 9,
-so release 1.0's chains 8 and 9 (380, not inverted, and 19, inverted) grow by
-six and three and neither inverts.
+Lengths and polarities are from ``make scan-shift`` on the routed netlist in
+run F8, which shifted 0011 and a walking one through all ten chains at once
+and passed (15,895 flip-flops).
 
 During the whole test ``scan_mode`` must be high. It holds the isolation enable
 low, so the clamps on the switched chains' outputs stay open. ``scan_en`` high
@@ -633,8 +622,11 @@ powered while VDD_SW is off.
      -driver_supply PD_AON.primary
 
 ``make check-upf`` resolves the names of a set of UPF files in the
-hierarchical netlist and checks each clamp's source. With the example layer
-added, at commit 0d5bf96 on the views of R4, it accepts the set:
+hierarchical netlist and checks each clamp's source. In run F8 it accepts the
+block's own files on the views of release 1.2 (736 clamps, 0 errors), and the
+hierarchical netlist is proven equal to the flat one. The set with the example
+layer added was checked at commit 0d5bf96 on the views of release 1.0, where
+the check accepts it, and has not been checked on release 1.2:
 
 ::
 
@@ -716,32 +708,48 @@ Hand-off views
      - ``make views``, ``make check-upf``
      - the three layers and the file that loads them
    * - IR drop and power
-     - run F6
+     - run F8
      - ``make signoff``
      - estimate (`Supplies and bumps`_)
+   * - timing
+     - run F8
+     - ``make signoff``
+     - worst setup slack +53.8 ps at SS and worst hold slack +5.9 ps at FF in
+       the sign-off command's slack check (54 of 54 items pass). The flow's
+       own report after routing gives +39.4 ps of setup slack at SS and +6.4
+       ps of hold slack at FF, with no router or antenna violation.
+   * - Vt mix
+     - run F8
+     - ``make vt-mix``
+     - 65,081 standard cells, 90.5% RVT, 6.2% LVT and 3.3% SLVT (2,118
+       cells), against at most 32% SLVT
    * - idle power
-     - ECO E1
+     - run F8
      - ``make idle-power``
-     - 3.0% of full load (0.679 mW against 22.798 mW, standard cells at the
-       TT corner, routed netlist with its extracted parasitics), estimate;
-       release 1.0 gives 2.9% the same way (2.8% in F6, with parasitics
-       estimated from placement)
+     - 2.9% of full load (0.649 mW against 22.587 mW, standard cells at the
+       TT corner, routed netlist with its extracted parasitics), estimate
    * - isolation
-     - run F6, ECO E1
+     - run F8
      - ``make isolation-sim``
-     - release 1.0: pass on the routed netlist through a power-down handshake
-       and a supply fault. Release 1.1, with VDD_SW collapsing 5 ns after a
-       supply fault with traffic in flight: pass on the ECO's routed netlist,
-       725 clamped output bits and 416 always-on registers known, clamps
-       closed 3.48 ns after the fall; release 1.0's netlist fails it with 765
-       unknown signals
-   * - scan shift, reset
-     - run F6
-     - ``make scan-shift``, ``make reset-sim``
-     - pass on the routed netlist
+     - Pass with VDD_SW collapsing 5 ns after ``pwr_good`` falls, with
+       traffic in flight. 725 clamped output bits, 736 switched outputs
+       forced unknown and none of them reaching always-on logic unclamped,
+       762 block output bits and 417 always-on registers known over 387
+       isolated samples, clamps closed 3.478 ns (3.0 ``clk`` cycles) after
+       the fall. The handshake lengths are in `Power sequence`_.
+   * - scan shift
+     - run F8
+     - ``make scan-shift``
+     - pass on the routed netlist, ten chains and 15,895 flip-flops
+       (`Scan`_)
+   * - reset
+     - run F8
+     - ``make reset-sim``
+     - pass on the routed netlist, 10 control outputs known over 2,549
+       ``clk`` and 300 ``clk_aon`` cycles after reset
    * - clock tree
-     - run F6
-     - ``make clock-report``, ``make clock-arcs``
+     - run F8
+     - ``make clock-report``
      - `Clocks`_
 
 The SRAMs have typical timing and power views only. The figures that rest on
@@ -761,13 +769,16 @@ Open items
      - effect on integration
    * - SRAM views are typical only.
      - SRAM paths, power, IR drop and idle power are estimates.
-   * - The warning time of 5 ns rests on a static timing bound of 4.36 ns
+   * - The warning time of 5 ns rests on a static timing bound of 4.31 ns
        at SS, and the isolation simulation has no cell delays.
      - The package controller's own delay in detecting the supply's fall
        comes on top and is not part of the figure.
-   * - The halo, the MX orientation and the bump spacing (4.18 um between
-       the VDD_AON and VDD_SW landings) have not been tried in a chip
-       floorplan or against a package rule.
+   * - The halo, the MX orientation and the bump landings have not been
+       tried in a chip floorplan or against a package rule.
      - A chip run and the package rules decide them.
+   * - VDD_SW drops 2.82% inside the block at 1.25 times the workload's
+       power.
+     - Only 1.3 mV (0.18%) of the 3% is left to the chip's bumps and the
+       package on VDD_SW.
    * - Only scan shift is constrained and simulated.
      - There is no capture mode and no test pattern in the hand-off.

@@ -115,8 +115,8 @@ Mutants
 
 The sign-off command's mutants check draws 30 mutants over all modules and 20
 more in the control logic, and counts a mutant as caught when a bench run
-fails or hangs. Run F4 gave the following. The check has not been run since
-``gate_ports`` was added.
+fails or hangs. Run F8 gave the following, with ``gate_ports`` in the
+bench.
 
 ==================  ===========  ===================  ========
 draw                caught       proved equivalent    limit
@@ -157,15 +157,15 @@ state                                    bank clocks
 flit captured while stopped              run from the edge after the capture
 =======================================  =============================================
 
-On the RTL it passes (25 requests, 604 cycles). ``make test-gating-check``
+On the RTL it passes (25 requests, 612 cycles). ``make test-gating-check``
 runs it on a copy of ``omb_idle`` with mutant 19 applied, where it fails with
-``0 of 8 bank clocks rose at edge 338, expected all``. With the test added to
+``0 of 8 bank clocks rose at edge 342, expected all``. With the test added to
 the first sign-off run (``+test=smoke,ahb,clock_gate``) and the probe in the
 bench, the sign-off command's mutants check caught 30 of 30 and 19 of 20, but
 its design check failed on the ``bind``, so the sign-off bench does not carry
 it. Both gating targets run in CI.
 
-Mutant 99 loads the address of the first ingress stage (``s1_addr`` in
+Mutant 100 loads the address of the first ingress stage (``s1_addr`` in
 ``omb_ingress``) at every edge of the core clock instead of only after a valid
 flit. The receive register loads a new address only at an edge that also sets
 ``rx_valid``, and the core clock always runs at the next edge, at which both

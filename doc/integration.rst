@@ -483,7 +483,22 @@ without a driving cell. The clock pins of the clock gates are not counted.
 
 The models' arcs therefore lie below the clock report. ``make clock-arcs``
 times the block as the models do, and again with the driving cell, and splits
-the difference. It was not run on release 1.2.
+the difference. On release 1.2 it rebuilt every arc within 0.5 ps.
+
+===========  ======  ===  ======  ======  =======  ========  =========  =====
+clock        corner  arc  model   report  driving  early     SRAM pin   rest
+                          ps      ps      cell ps  against   ps         ps
+                                                   late ps
+===========  ======  ===  ======  ======  =======  ========  =========  =====
+``clk``      SS      min  262.65  324.62  +33.58   +19.22    +9.18      0.00
+``clk``      SS      max  339.05  372.62  +33.58   0.00      0.00       0.00
+``clk_aon``  SS      min  42.35   78.29   +33.15   +2.79     0.00       0.00
+``clk_aon``  SS      max  45.58   78.73   +33.15   0.00      0.00       0.00
+``clk``      FF      min  164.93  189.16  +13.36   +8.54     +2.33      0.00
+``clk``      FF      max  210.79  224.12  +13.33   0.00      0.00       0.00
+``clk_aon``  FF      min  27.71   42.51   +13.33   +1.47     0.00       0.00
+``clk_aon``  FF      max  29.69   43.01   +13.32   0.00      0.00       0.00
+===========  ======  ===  ======  ======  =======  ========  =========  =====
 
 The driving cell (``BUFx2_ASAP7_75t_R`` of the constraints) adds its own delay
 and a slower edge at the pin. The clock report reads late arrivals only, and

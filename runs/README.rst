@@ -25,6 +25,9 @@ F5     df0dd6d       sign-off               +57.6     0           +6.7    0     
 F6     7f5c3e5       sign-off               +57.6     0           +6.7    0         0      23,851 um2 cells and macros   signoff_f6.rst
 E1     0e61e86       ECO on R4's routing    +43.5     0           +9.0    0         0      23,857 um2 cells and macros   eco1.rst
 F7     0e61e86       sign-off of the ECO    +57.0     0           +7.9    0         0      23,857 um2 cells and macros   signoff_f7.rst
+I1     4808aaa       IR and power checks    n/a       n/a         n/a     n/a       n/a    n/a                           ir1.rst
+R5     932f2e7       detailed routing       +39.4     0           +6.4    8 edges   0      23,860 um2 cells and macros   route5.rst
+F8     932f2e7       sign-off               +53.8     0           +5.9    8 edges   0      23,860 um2 cells and macros   signoff_f8.rst
 =====  ============  =====================  ========  ==========  ======  ========  =====  ============================  ==========================
 
 The commit is the one whose committed files rebuild the run. P1 is the flow of
@@ -71,3 +74,17 @@ SIGNOFF_OPTIONS=--record`` in a clean checkout of commit 0e61e86, which
 rebuilt release 1.0's routed DEF and the ECO (DEF SHA-256 8bc27de2) and ended
 ``SIGNOFF PASS``, 29 checks passed and none failed, the frozen and
 equivalence checks among them. Release 1.1 is built from commit 0e61e86.
+
+I1 is the sign-off command's ir and power checks alone (``--only ir,power``)
+on the layout of commit 4808aaa, the first with every bump on one 50 um grid,
+with release 1.1's RTL; it is no whole run. R5 is the flow of commit 932f2e7,
+release 1.2's RTL and power grid, on 8 threads in the project's own build; its
+slack and hold are the flow's own after detailed routing, and its overflow
+counts the gcell edges over capacity after global routing, all of which had
+free tracks. F8 is the release run of release 1.2: ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--record`` in a clean checkout of commit 932f2e7 with an empty
+build folder, which rebuilt R5's routed DEF (SHA-256 22051237) and ended
+``SIGNOFF PASS``, 28 checks passed and none failed; the own checks that
+followed passed. Release 1.2 is built from commit 932f2e7.
+Its slack and hold are the sign-off command's worst over all modes and
+corners.

@@ -2,19 +2,19 @@ name,figure,value
 luffa_omb,bench_capture_to_valid_cycles,6
 luffa_omb,bench_issue_per_cycle,1
 luffa_omb,bench_return_per_cycle,1
-luffa_omb,cell_area_um2,10668.6
+luffa_omb,cell_area_um2,10676.9
 luffa_omb,core_area_um2,40422.8
 luffa_omb,die_area_um2,42214.3
-luffa_omb,excepted_endpoints,48
+luffa_omb,excepted_endpoints,66
 luffa_omb,exceptions,8
-luffa_omb,hold_slack_ns,0.006681
+luffa_omb,hold_slack_ns,0.005866
 luffa_omb,max_delays_ns,1.176
 luffa_omb,period_ns,1.176
-luffa_omb,power_mw,68.7627
-luffa_omb,setup_slack_ns,0.057563
-luffa_omb,synth_cells,53614
-luffa_omb,timed_endpoints,105626
-luffa_omb,wire_length_um,790495
+luffa_omb,power_mw,68.7278
+luffa_omb,setup_slack_ns,0.053845
+luffa_omb,synth_cells,53382
+luffa_omb,timed_endpoints,105683
+luffa_omb,wire_length_um,786093
 luffa_omb_eco,bench_capture_to_valid_cycles,6
 luffa_omb_eco,bench_issue_per_cycle,1
 luffa_omb_eco,bench_return_per_cycle,1

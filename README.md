@@ -117,7 +117,8 @@ and the GDS with scan, the clock trees and their trim on trial routes, port
 buffers, the power grid with every bump on the 50 um grid, the die outline
 fixed in the floorplan script, the UPF with all 736 clamps, the hand-off views
 (`make views`) with an abstract whose supply straps on M8 and M9 are pins,
-timing models within 1.6 ps of flat timing, a set of mode constraints for each
+timing models within 1.6 ps of flat timing and their clock tree arcs
+reconciled with the clock report (`make clock-arcs`), a set of mode constraints for each
 netlist handed off, each read with its netlist, the integration notes, the
 measured results, and release 1.2 with its whole sign-off run F8 and the own
 checks after it.
